@@ -1,0 +1,648 @@
+..
+   ===========================================================================
+   plan.rst : anabranch-tlc specification, floorplan and clocking
+   ===========================================================================
+
+=======================================================
+anabranch-tlc Transmit-Leakage Canceller: Specification
+=======================================================
+
+1. Design
+=========
+
+anabranch-tlc removes the leakage of four transmitters from the eight receive
+channels of an imaging radar. Each transmitter sends a binary phase code at one
+chip per core clock cycle. Antenna coupling and bumper reflections add every
+code, delayed and scaled, to every receiver. The canceller regenerates the four
+codes, models each transmitter-to-receiver coupling as a complex filter of
+``TAPS`` taps, subtracts the sum of the four replicas from every received sample
+and adapts the taps by sign-data normalized LMS. One sample per receiver is
+processed in every cycle.
+
+The design is built in IHP SG13G2 for 133.33 MHz as one hardened partition,
+``tlc_slice``, placed four times, and the top level ``tlc``.
+
+The main figures are given in the following table.
+
+==========================  =============================================
+Item                        Value
+==========================  =============================================
+Transmitters, receivers     4, 8
+Taps per path (``TAPS``)    8 (the RTL accepts 6, 7 or 8)
+Sample format               12-bit two's complement I and Q
+Core clock ``clk``          133.33 MHz (7.5 ns)
+Register clock ``cfg_clk``  50 MHz, asynchronous to ``clk``
+Stored profiles             16 per coupling path, in SRAM
+Tap memory                  16 x RM_IHPSG13_2P_256x32_c2_bm_bist
+Raw-to-cleaned latency      4 cycles
+Error-to-tap-write latency  5 cycles
+Memory BIST                 March C-, 10N, 5,146 cycles for all 16 macros
+==========================  =============================================
+
+1.1 Blocks
+----------
+
+The partition ``tlc_slice`` serves one transmitter. Instance ``u_slice<t>``
+serves transmitter ``t``. The top contains the code generators, the spine
+registers between the top and each partition, the arm sums, the junction that
+forms the cleaned samples and the errors, the memory BIST controller, the
+register port and the reset and test control.
+
+The RTL hierarchy below is used by the floorplan and clock scripts.
+
+=================  ==================  ===================================================
+Instance           Module              Content
+=================  ==================  ===================================================
+``u_reset``        ``tlc_reset``       core and register-port reset synchronizers
+``u_reg_port``     ``tlc_reg_port``    ``cfg_clk`` side of the register port
+``u_reg_file``     ``tlc_reg_file``    registers, host tap access sequencer
+``u_frame``        ``tlc_frame_ctrl``  ``frame_start`` input, reload counter, chip counter
+``u_code_gen<t>``  ``tlc_code_gen``    generator of transmitter ``t``
+``u_spine<t>``     ``tlc_spine``       spine registers of partition ``t``, both directions
+``u_arm_short``    ``tlc_arm_sum``     replica sum of partitions 0 and 1
+``u_arm_long``     ``tlc_arm_sum``     replica sum of partitions 2 and 3
+``u_sample_in``    ``tlc_sample_in``   raw sample input register
+``u_junction``     ``tlc_junction``    alignment, subtraction, error, normalization
+``u_sample_out``   ``tlc_sample_out``  cleaned sample output register
+``u_bist``         ``tlc_bist_ctrl``   March C- sequencer and fail register
+``u_slice<t>``     ``tlc_slice``       partition of transmitter ``t``
+=================  ==================  ===================================================
+
+Inside ``tlc_slice`` the units are named as follows.
+
+========================================================================================  ====================  ================================================
+Instance                                                                                  Module                Content
+========================================================================================  ====================  ================================================
+``u_ports``                                                                               ``tlc_slice_ports``   input registers and output registers at the pins
+``u_code``                                                                                ``tlc_code_history``  chip lead and code history
+``u_lane<m>``                                                                             ``tlc_lane``          lane ``m`` (receivers 2m and 2m+1)
+``u_lane<m>/u_ram``                                                                       ``tlc_tap_ram``       SRAM wrapper, macro clock gate
+``u_lane<m>/u_engine``                                                                    ``tlc_tap_engine``    sweep, profile load, write-back, host, BIST port
+``u_lane<m>/u_taps``                                                                      ``tlc_tap_bank``      working taps of the two receivers, clock gates
+``u_lane<m>/u_tree<j>`` ``tlc_replica_tree`` replica tree ``j`` (0: I of 2m, 1: Q of 2m,                        2: I of 2m+1, 3: Q of 2m+1)
+========================================================================================  ====================  ================================================
+
+Wrappers ``tlc_tap_ram`` (the macro), ``tlc_clock_gate`` (kit cell
+``sg13g2_slgcp_1``) and ``tlc_sync`` (two-stage synchronizer) hold every
+macro, clock gate and synchronizer.
+
+2. Number Formats
+=================
+
+All samples, taps and errors are two's complement. The formats are given in
+the following table.
+
+======================  ====  ==========================================
+Quantity                Bits  Range or rule
+======================  ====  ==========================================
+raw and cleaned sample  12    -2,048 to +2,047 per component
+stored tap (SRAM)       16    -32,736 to +32,735 after an update
+working tap             10    -511 to +511
+partition replica       14    sum of ``TAPS`` working taps, no overflow
+arm sum                 15    sum of two partition replicas, no overflow
+error                   16    exact, no overflow
+normalized error        12    saturated
+magnitude mean          16    unsigned
+======================  ====  ==========================================
+
+``sat12(x)`` clamps ``x`` to -2,048 to +2,047. ``>>>`` is an arithmetic right
+shift, which rounds toward minus infinity. A SRAM word holds the I tap in bits
+15:0 and the Q tap in bits 31:16.
+
+The working tap is the stored tap divided by 64, rounded half up and clamped::
+
+    working = clamp((stored + 32) >>> 6, -511, +511)
+
+The clamp matters only for host writes, because an update saturates the stored
+tap to -32,736 to +32,735, whose rounded values are -511 and +511.
+
+3. Code Generators
+==================
+
+Each transmitter has its own generator, built as in "VLSI Implementation of a
+Non-Linear Feedback Shift Register for High-Speed Cryptography Applications",
+Section 2, with one output bit per cycle. Three maximal-length LFSRs, A, B and
+C, feed an encoded majority function, which a 6-bit selector LFSR S picks anew
+in every cycle.
+
+3.1 LFSRs
+---------
+
+Each LFSR is a Fibonacci register ``s[n-1:0]`` that shifts left::
+
+    s <= {s[n-2:0], s[n-1] ^ s[k-1]}
+
+The lengths and feedback taps are given in the following table. Each
+polynomial is primitive.
+
+====  ==  ==  ===============  ===========
+LFSR  n   k   Polynomial       Output bit
+====  ==  ==  ===============  ===========
+A     23  18  x^23 + x^18 + 1  s[22]
+B     29  27  x^29 + x^27 + 1  s[28]
+C     31  28  x^31 + x^28 + 1  s[30]
+S     6   5   x^6 + x^5 + 1    whole state
+====  ==  ==  ===============  ===========
+
+A seed of zero gives a register that stays at zero. The hardware accepts it, and
+the code is then constant.
+
+3.2 Encoded majority functions
+------------------------------
+
+An encoded majority function of three inputs has exactly four true minterms.
+There are 70 such functions. They are numbered 0 to 69 in increasing order of
+their truth table ``T``, where the function's value is ``T[{a, b, c}]`` with
+``a`` the most significant index bit. The selector state ``S`` (1 to 63 for a
+nonzero seed) is the number of the function in use. The chip bit is::
+
+    chip = T_S[{A[22], B[28], C[30]}]
+
+The truth tables of functions 0 to 63 are given in the following table, eight
+to a row.
+
+======  ==  ==  ==  ==  ==  ==  ==  ==
+Number  +0  +1  +2  +3  +4  +5  +6  +7
+======  ==  ==  ==  ==  ==  ==  ==  ==
+0       0F  17  1B  1D  1E  27  2B  2D
+8       2E  33  35  36  39  3A  3C  47
+16      4B  4D  4E  53  55  56  59  5A
+24      5C  63  65  66  69  6A  6C  71
+32      72  74  78  87  8B  8D  8E  93
+40      95  96  99  9A  9C  A3  A5  A6
+48      A9  AA  AC  B1  B2  B4  B8  C3
+56      C5  C6  C9  CA  CC  D1  D2  D4
+======  ==  ==  ==  ==  ==  ==  ==  ==
+
+A chip bit of 0 sends +1 and a chip bit of 1 sends -1.
+
+3.3 Reload and chip sequence
+----------------------------
+
+All four generators reload together at the reload edge ``R`` (Section 4.2).
+At ``R`` each LFSR takes its seed register. The chip register of the generator
+holds chip ``j`` of the frame after edge ``R + j + 1``, so chip 0 is the
+function of the seed states. Every LFSR then shifts once per cycle. The chip
+counter ``j`` counts from 0 at the reload and stops at 65,535.
+
+Chip ``j`` of transmitter ``t`` is active when ``t``'s bit of ``TX_ENABLE``
+was set at the reload and either ``FRAME_LENGTH`` is 0 or ``j`` is less than
+``FRAME_LENGTH``. An inactive chip contributes zero to the replica and gives no
+tap update. Before the first reload after a core reset every chip is inactive.
+
+4. Sample Pipeline
+==================
+
+4.1 Raw to cleaned
+------------------
+
+Edges are counted from the raw sample input register. The raw-to-cleaned path
+holds exactly four registers, so a sample on ``raw_*`` in cycle ``c`` leaves on
+``clean_*`` in cycle ``c + 4``.
+
+====  ======================================================  ==============
+Edge  Register                                                Place
+====  ======================================================  ==============
+E1    raw sample and ``raw_valid`` (``u_sample_in``)          notch edges
+E2    alignment register (``u_junction``)                     junction
+E3    ``clean = sat12(e)`` and the error ``e = raw - S - L``  junction
+E4    output register driving ``clean_*`` (``u_sample_out``)  long arm's end
+E4    normalized error register, the top error register       junction
+====  ======================================================  ==============
+
+``S`` and ``L`` are the short and long arm sums. ``clean_valid`` is
+``raw_valid`` delayed by four cycles. The replica is formed whether or not
+``raw_valid`` is high.
+
+4.2 Replica lead and reload offset
+----------------------------------
+
+The replica of sample ``n`` must be in the arm-sum registers after edge
+``E2(n)``. The replica lead ``L_R`` is the number of registers from the
+generator's chip register to the arm sum, both counted. It is 12, as the
+following table shows.
+
+===  =======================  ==================================
+No.  Register                 Unit
+===  =======================  ==================================
+1    chip register            ``u_code_gen<t>``
+2    spine code register      ``u_spine<t>``
+3    code input register      ``u_slice<t>/u_ports``
+4-7  four lead registers      ``u_slice<t>/u_code``
+8    history position 0       ``u_slice<t>/u_code``
+9    tree stage 1             ``u_slice<t>/u_lane<m>/u_tree<j>``
+10   replica output register  ``u_slice<t>/u_ports``
+11   spine replica register   ``u_spine<t>``
+12   arm sum                  ``u_arm_short``, ``u_arm_long``
+===  =======================  ==================================
+
+The four lead registers give each partition's engines five cycles of notice of
+a new frame before its first chip reaches the taps (Section 7.1).
+
+``frame_start`` marks the cycle in which chip 0 is sent. Let ``F`` be the edge
+at which the ``frame_start`` input register captures it. The first sample that
+carries chip 0's leakage is on ``raw_*`` ``CODE_DELAY`` cycles after
+``frame_start``, so it is registered at ``E1 = F + CODE_DELAY``. The generators
+therefore reload at::
+
+    R = F + CODE_DELAY - L_R + 1 = F + CODE_DELAY - 11
+
+which is ``CODE_DELAY - L_R + 2`` cycles after the cycle in which
+``frame_start`` was high. ``CODE_DELAY`` must be at least ``L_R`` = 12, and a
+smaller value written to the register acts as 12. With that, sample ``n`` of
+the frame is registered at ``E1(n) = R + n + 11``.
+
+``frame_profile`` is captured with ``frame_start``. A ``frame_start`` is
+accepted only when no reload is pending and at least 32 cycles have passed
+since the last reload. Otherwise it is ignored. Note that frames must therefore
+start at least ``CODE_DELAY - 11 + 32`` cycles apart.
+
+4.3 Replica
+-----------
+
+The replica of transmitter ``t`` for receiver ``r`` and sample ``n`` is::
+
+    rep_I[t][r](n) = sum over k = 0 .. TAPS-1 of  a(n-k) * (chip(n-k) ? -wI[t][r][k] : +wI[t][r][k])
+
+with ``a`` the chip's active bit and ``w`` the working taps as they stand when
+tree stage 1 computes sample ``n`` (edge ``R + n + 9``). The Q replica uses
+``wQ``. Each arm sum adds the replicas of its two partitions, and the junction
+subtracts both arm sums from the raw sample.
+
+5. Errors and Normalization
+===========================
+
+For receiver ``r`` the junction forms at E3 the exact error of each component::
+
+    e = raw - S - L                 (16 bits)
+    clean = sat12(e)
+
+At E4 it forms the normalized error and updates a running mean of the error
+magnitude, both per receiver::
+
+    a     = |e_I| + |e_Q|
+    shift = 0                       if mean < 256
+          = msb(mean) - 7           otherwise (0 to 8)
+    en    = valid ? sat12(e >>> shift) : 0        (I and Q alike)
+    mean <= valid ? mean + ((a - mean) >>> 4) : mean
+
+``msb`` is the index of the highest set bit, ``valid`` is the sample's
+``raw_valid``, and ``mean`` on the right-hand side is the value before this
+sample. ``mean`` is reset to 0 by a core reset. An invalid sample therefore
+gives a zero error, which updates no tap, and leaves the mean unchanged.
+
+The normalized errors of all eight receivers (192 bits) are broadcast to every
+partition through one spine register each.
+
+6. Adaptation
+=============
+
+6.1 Update rule
+---------------
+
+Tap ``k`` of the path from transmitter ``t`` to receiver ``r`` is updated with
+the normalized error of sample ``n`` and chip ``n - k`` of ``t``::
+
+    u     = en >>> CONTROL.mu_shift
+    step  = a(n-k) ? (chip(n-k) ? -u : +u) : 0
+    tap  <= clamp(tap + step, -32,736, +32,735)
+
+I and Q taps are updated with ``en_I`` and ``en_Q`` alike. Adaptation runs while
+``CONTROL.adapt`` is 1.
+
+6.2 Sweep
+---------
+
+SRAM ``m`` of a partition holds the taps of receivers ``2m`` and ``2m+1`` for
+all 16 profiles at word address ``{profile[3:0], slot[3:0]}``. Slot ``s``
+holds tap ``k = s mod TAPS`` of receiver ``2m + s / TAPS`` (integer division),
+so slots ``2 x TAPS`` to 15 are unused. The engine of each lane sweeps the
+slots ``0, 1, .., 2 x TAPS - 1`` and again, one per cycle, so each tap is
+refreshed every ``2 x TAPS`` cycles.
+
+The sweep reads on port A in every cycle in which port A is not needed for a
+profile load (Section 7) and BIST is not holding the engines. The read data is
+captured at the macro pins and loads the working tap of that slot one cycle
+later. The sweep continues while adaptation is off, so the working taps follow
+host writes within ``2 x TAPS`` cycles.
+
+6.3 Update pipeline
+-------------------
+
+The read of a tap and its write-back are paired with one error. The sweep read
+issued at the macro edge ``E5(n)`` pairs with the error of sample ``n``. The
+path from the top error register to the tap write takes exactly five cycles.
+
+====  ==================================================================  ==========================
+Edge  Step                                                                Place
+====  ==================================================================  ==========================
+E4    normalized error register (top error register)                      junction
+E5    spine error register; macro samples the port A read address         spine; macro
+E6    partition error input register; ``A_DOUT`` capture register         partition pins; macro pins
+E7    tap sum ``tap + step``                                              engine
+E8    write register, saturated, drives ``B_DIN``, ``B_ADDR``, ``B_WEN``  engine, at the macro pins
+E9    SRAM write                                                          macro
+====  ==================================================================  ==========================
+
+Read and write of one address are four cycles apart and an address recurs every
+``2 x TAPS`` cycles (at least 12), so no forwarding is needed. The write-back
+carries the profile of its read.
+
+With ``E1(n) = R + n + 11`` the pairing is: the sweep read at macro edge
+``R + n + 15`` is written back at ``R + n + 19`` with the error of frame sample
+``n`` and chip ``n - k``.
+
+7. Profiles
+===========
+
+7.1 Profile switch
+------------------
+
+A profile takes effect with the chip stream, not at ``frame_start``. Every
+accepted frame loads the profile given by ``frame_profile``, even when it equals
+the current one. The partition learns of the frame from ``code_first`` and
+``code_profile``, which travel with chip 0.
+
+When chip 0 of the new frame reaches history position ``k``, tap ``k`` of every
+receiver is loaded from the new profile. Each lane reads tap ``k`` of receiver
+``2m`` on port A and of receiver ``2m+1`` on port B. The edges relative to the
+reload ``R`` are given in the following table, for ``k = 0 .. TAPS-1``.
+
+=========  =====================================================
+Edge       Event
+=========  =====================================================
+R + 3      ``code_first`` in the partition's input register
+R + k + 5  load read address ``{new profile, slot}`` registered
+R + k + 6  macro samples the load reads on ports A and B
+R + k + 7  read data captured at the macro pins
+R + k + 8  working tap ``k`` of all eight receivers loaded
+R + k + 9  tree stage 1 computes sample ``k`` with new tap ``k``
+=========  =====================================================
+
+Sample ``n`` of the new frame is therefore cancelled with new taps at positions
+``k <= n`` and old taps (which multiply chips of the previous frame) at
+positions ``k > n``. No sample is cancelled with a mix of two profiles on the
+same chips.
+
+7.2 Sweep and write-back around a switch
+----------------------------------------
+
+The last sweep read before the switch is at macro edge ``R + 5`` and uses the
+old profile. Port A and port B carry load reads from ``R + 6`` to
+``R + TAPS + 5``. The sweep resumes at ``R + TAPS + 6`` at slot 0 with the new
+profile.
+
+Write-backs are suppressed for every sweep read from macro edge ``R + 2`` to
+``R + TAPS + 13``, which are those paired with frame samples ``-13`` to
+``TAPS - 2``. This keeps port B free for the load reads and discards every
+error whose replica used taps of the old profile on chips of the new frame. The
+first write-back belongs to sample ``TAPS - 1``, the first whose replica used
+only the new profile.
+
+7.3 Profile switch during BIST
+------------------------------
+
+While BIST holds the engines, a frame updates the partition's current profile
+but performs no load reads, and the working taps keep their values.
+
+8. Host Tap Access
+==================
+
+The host reads and writes stored taps through ``TAP_ADDR`` and ``TAP_DATA``
+(see the interface document). Access uses port B and is served only while
+``CONTROL.adapt`` is 0 and BIST is idle. A request made otherwise is
+acknowledged without effect, sets ``STATUS.tap_error``, and a read returns 0.
+
+In the partition a served request waits, without being acknowledged, in the
+following cases, in this order of priority:
+
+1. a profile load is in progress or starts in the cycle of the access (the
+   load keeps port B from its first read to its last),
+2. a write-back is in flight (possible only for a few cycles after adaptation
+   is turned off),
+3. the access is a write to the address that the sweep reads on port A in the
+   same cycle, which holds it for one cycle.
+
+A write is stored before the acknowledgement, and a sweep read of the same word
+in any later cycle returns the new value.
+
+9. Memory BIST
+==============
+
+9.1 Algorithm
+-------------
+
+BIST runs March C- on all 16 macros in parallel through each macro's own BIST
+port, first a full pass on port A, then a full pass on port B. The march uses
+solid backgrounds (all zeros and all ones) and one operation per cycle.
+
+=======  =====  ==========
+Element  Order  Operations
+=======  =====  ==========
+M0       up     w0
+M1       up     r0, w1
+M2       up     r1, w0
+M3       down   r0, w1
+M4       down   r1, w0
+M5       up     r0
+=======  =====  ==========
+
+One port pass is 10 x 256 = 2,560 cycles. The read and the write of one element
+on one address are issued in consecutive cycles.
+
+9.2 Sequence
+------------
+
+A write of 1 to ``BIST_CONTROL.start`` starts the sequence when BIST is idle.
+The phases, counted at the BIST controller's output registers, are given in the
+following table. The partitions see the same sequence three cycles later.
+
+=========  ======  ====================================================================
+Phase      Cycles  Pins
+=========  ======  ====================================================================
+hold       8       ``ctrl_bist_hold`` = 1, engines stop, write-backs drain
+enable A   2       ``A_BIST_EN`` = 1, all enables low
+march A    2,560   March C- on port A
+disable A  2       enables low, ``A_BIST_EN`` = 1 in the first cycle, 0 in the second
+enable B   2       ``B_BIST_EN`` = 1, all enables low
+march B    2,560   March C- on port B
+disable B  2       enables low, ``B_BIST_EN`` = 1 in the first cycle, 0 in the second
+flush      10      last compares reach ``BIST_STATUS``; hold released in the last cycle
+=========  ======  ====================================================================
+
+The run lasts 5,146 cycles from the cycle in which the start write takes effect
+to the cycle in which ``BIST_STATUS.done`` is set, and ``BIST_CYCLES`` records
+the count. The limit is 16,000 cycles.
+
+``MEN`` and ``BIST_MEN`` of a port are low in at least the cycle before and the
+cycle after every edge of that port's ``BIST_EN``, as the macro datasheet
+requires. An assertion in ``tlc_tap_ram`` checks this rule at every macro.
+
+9.3 Compare and result
+----------------------
+
+Every read is compared in the partition with the expected background on the
+capture register of the port under test. A mismatch sets the macro's fail flag,
+which reaches ``BIST_STATUS.fail[4t+m]`` for macro ``m`` of partition ``t``.
+The fail bits are cleared at the start of a run and are sticky until the next.
+
+BIST overwrites every stored profile. While BIST runs, the engines issue no
+access, write-backs stop, host tap access is refused and the working taps keep
+their values. After BIST the sweep resumes at slot 0 and reloads the working
+taps from the SRAM, so the host must write the profiles again.
+
+10. Resets
+==========
+
+10.1 Core reset ``rst_n``
+-------------------------
+
+``rst_n`` is synchronized in ``u_reset`` by two flops without reset, so the
+core reset asserts and releases on a clock edge. Every register of the top's
+core domain takes this reset, and each partition takes it through one spine
+register. Because no register of the core domain changes between clock edges,
+no macro pin changes inside the macro's setup and hold window. The engine
+control registers that drive ``MEN``, ``WEN``, ``REN`` and ``*_BIST_EN`` clear
+shortly after an edge, so the next macro edge sees no access, and a write that
+was due at that edge is lost rather than corrupted. Stored profiles survive a
+core reset.
+
+A core reset clears the generators, the frame state, the pipeline, the mean,
+the BIST controller and the register file (which returns to its reset values).
+Working taps clear to 0 and the sweep reloads them from profile 0. A register
+port request that was taken by the core before the reset is performed again
+after it, because the request is still raised.
+
+The minimum length of ``rst_n`` is 4 ``clk`` cycles. ``clk`` must run during
+the reset.
+
+10.2 Register-port reset ``cfg_rst_n``
+--------------------------------------
+
+``cfg_rst_n`` is synchronized in the ``cfg_clk`` domain in the same way. It
+clears the ``cfg_clk`` side of the register port: ``reg_ack`` falls and the
+request flag falls. A transfer in progress in the core domain is completed
+there and its acknowledgement is discarded. A new request is taken only after
+the core's acknowledgement flag has fallen. The minimum length is 4 ``cfg_clk``
+cycles.
+
+10.3 Transfers and resets
+-------------------------
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core domain is in reset ``clean_valid`` is 0 and ``reg_ack`` does not rise, and
+a request waits until the core leaves reset. While the register-port domain is
+in reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
+
+11. Test Mode and Scan
+======================
+
+``test_mode`` is static during test. When it is high the clock gates of the
+working taps are forced open, the macro clocks are gated off (so scan shift
+cannot write a macro) and both synchronized resets are held inactive.
+``scan_en`` selects shift.
+
+Each partition has five scan chains of at most 800 flops, stitched in the
+hardened netlist and identical in every instance. They reach the top ports
+``scan_in[5t+c]`` and ``scan_out[5t+c]`` for chain ``c`` of partition ``t``.
+The top adds up to eight chains of its own core-domain flops (ports 20 to 27)
+and one chain of ``cfg_clk`` flops (port 28). Every chain holds flops of one
+clock domain on the rising edge, and no chain ends on a synchronizer's first
+stage. Scan shift runs at 20 MHz on ``clk`` and ``cfg_clk``.
+
+12. Clocks and Modes
+====================
+
+The clocks are given in the following table.
+
+===========  ==========  =====  =====================================
+Clock        func, bist  shift  Drives
+===========  ==========  =====  =====================================
+``clk``      7.5 ns      50 ns  everything but the register port
+``cfg_clk``  20 ns       50 ns  ``cfg_clk`` side of the register port
+===========  ==========  =====  =====================================
+
+The modes are ``func`` (functional), ``shift`` (scan shift) and ``bist``
+(memory BIST at core clock). Setup is timed at slow, 1.08 V, 125 C and hold at
+slow and fast, with 225 ps setup and 50 ps hold uncertainty and 5% OCV.
+
+The only crossings are those of the register port. The request flag and the
+acknowledgement flag each cross through a ``tlc_sync``. The address, write
+data and write bit are held in ``cfg_clk`` registers while the request flag is
+up, and the read data is held in a ``clk`` register while the acknowledgement
+flag is up, so they cross as qualified data.
+
+13. Floorplan
+=============
+
+13.1 Partition
+--------------
+
+The partition is drawn with its pin edge on top.
+
+============  ============================  ============================================
+Item          Value                         Reason
+============  ============================  ============================================
+Outline       about 1,550 x 1,150 um        385,066 um2 of SRAM and about 505,000 um2 of
+                                            cells after scan, tree and repair at 52%
+SRAMs         two columns of two, all MX    pins face the pin edge
+Rear channel  about 120 um between rows     rear engines, read capture at their pins
+Central gap   about 120 um between columns  rear engines to the main region
+Main region   front row to pin edge         trees, working taps, front engines, ports
+Pins          Metal2 and Metal4, top edge,  lanes line up with their receivers' spine
+              3.36 um raster, by lane       wires, on tracks in both orientations
+============  ============================  ============================================
+
+Utilization is (cells + macros) / core on the routed layout.
+
+13.2 Top
+--------
+
+The top is an L. Its bounding box holds the receive front end in the inner
+corner as a hard placement and routing blockage on every layer. The short arm
+runs along the left edge and holds ``u_slice0`` at the corner and ``u_slice1``
+above it, both R270 with pins facing right. The long arm runs along the bottom
+and holds ``u_slice2`` and ``u_slice3``, both R0 with pins facing up. The spines
+run along the notch side of each arm and meet at the junction in the inner
+corner. The control corner lies under ``u_slice0`` and holds the code
+generators, the register port, the BIST controller and the test logic. Raw
+samples enter on the two notch edges near the junction, cleaned samples leave
+at the right end of the long arm, and control, frame, register-port and test
+pins sit on the left edge beside the control corner. Plain channels between
+partitions are at most 40 um.
+
+Each arm sum lies beside the partition nearer the corner, so 2 x 240 bits reach
+the junction instead of 4 x 224.
+
+14. Clock Tree and Power
+========================
+
+The core clock enters at the control corner and runs along both spines to the
+four partition clock pins and the top's register groups. The top's tree allows
+for the insertion delay in each partition's timing view. In the partition, each
+macro's clock pins get their own leaf, and the 64 capture registers of a macro
+form eight leaves of eight under one parent buffer at the macro, with their
+skew bounded in the clock script.
+
+The partition routes Metal1 to Metal5, with Metal5 straps across the SRAM
+supply pins and TopMetal1 straps carrying its supply pins. The top routes to
+TopMetal1, with its grid on TopMetal1 and TopMetal2. TopMetal2 lines wider than
+5 um keep 5 um of spacing where they run side by side for over 50 um. The 3%
+static drop is shared as 1.5% in the partition and 1.5% in the top.
+
+15. Sizes and Margins
+=====================
+
+Sixteen profiles need ``16 x 2 x TAPS`` words of each 256-word macro, so
+``TAPS`` above 8 would overwrite profiles, and ``tlc_slice`` rejects it at
+elaboration. The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
+8 taps) and about 3,100 named registers at 8 taps, so five scan chains of
+about 740 stay under 800.
+
+The SRAM read access at the slow corner is 5.3 to 5.5 ns, up to 5.8 ns with the
+5% derate. With 225 ps uncertainty and the 300 ps macro-path slack, about 1 ns
+is left for the wire and the capture setup, so every ``A_DOUT`` and ``B_DOUT``
+bit is captured by a register at the macro pin with no logic between. The BIST
+compare hangs on the outputs of those capture registers.
+
+The BIST lasts 8 + 2 + 2,560 + 2 + 2 + 2,560 + 2 + 10 = 5,146 cycles.

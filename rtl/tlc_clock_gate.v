@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// tlc_clock_gate.v : latch-based clock gate with test enable
+// ---------------------------------------------------------------------------
+module tlc_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    // kit cell, so that the tree builder sees a clock gate
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

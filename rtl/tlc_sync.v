@@ -1,0 +1,21 @@
+// ---------------------------------------------------------------------------
+// tlc_sync.v : two-stage synchronizer for one level signal
+// ---------------------------------------------------------------------------
+module tlc_sync (
+    input  wire clk,
+    input  wire data_in,
+    output wire data_out
+);
+
+    // synchronizer stages
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        stage1 <= data_in;
+        stage2 <= stage1;
+    end
+
+    assign data_out = stage2;
+
+endmodule
