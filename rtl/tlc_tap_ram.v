@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module tlc_tap_ram (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        test_mode,
 
     // port A, sweep and profile reads
@@ -77,5 +78,35 @@ module tlc_tap_ram (
         .B_BIST_DIN  (bist_din),
         .B_BIST_BM   (32'hffffffff)
     );
+
+    // ========================================================================
+    // BIST_EN rule of the macro
+    // ========================================================================
+
+    // MEN and BIST_MEN of a port are low at the macro edges just before and
+    // just after every change of that port's BIST_EN. The check rests while
+    // any of its inputs is unknown, in reset and in test mode.
+    wire [4:0] rule_a_inputs;
+    wire [4:0] rule_b_inputs;
+    wire       rule_a_known;
+    wire       rule_b_known;
+    wire       rule_a_busy;
+    wire       rule_b_busy;
+
+    assign rule_a_inputs = {rst_n, test_mode, bist_en_a, a_men, bist_men_a};
+    assign rule_b_inputs = {rst_n, test_mode, bist_en_b, b_men, bist_men_b};
+    assign rule_a_known  = ((^rule_a_inputs) === 1'b0) || ((^rule_a_inputs) === 1'b1);
+    assign rule_b_known  = ((^rule_b_inputs) === 1'b0) || ((^rule_b_inputs) === 1'b1);
+    assign rule_a_busy   = a_men | bist_men_a;
+    assign rule_b_busy   = b_men | bist_men_b;
+
+    // rst_n only switches the check off here, it clocks nothing
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge ram_clk) disable iff (!rst_n || test_mode)
+        !(rule_a_known && ($past(rule_a_known) === 1'b1) && (bist_en_a != $past(bist_en_a)) && (rule_a_busy || $past(rule_a_busy))));
+
+    assert property (@(posedge ram_clk) disable iff (!rst_n || test_mode)
+        !(rule_b_known && ($past(rule_b_known) === 1'b1) && (bist_en_b != $past(bist_en_b)) && (rule_b_busy || $past(rule_b_busy))));
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule
