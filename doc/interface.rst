@@ -102,6 +102,11 @@ Address     Name                 Access  Fields                                 
 partition ``t``. ``done`` is set at the end of a run and cleared at the start
 of the next. ``busy`` is high during a run.
 
+With the reset seeds, transmitters 1 and 3 send the code of transmitter 0
+delayed by one and two chips, because seeds 2 and 4 are the states that follow
+seed 1. Their couplings then cannot be told apart, so software must write seeds
+that give unrelated codes before enabling the transmitters.
+
 Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the
 next accepted ``frame_start`` or reload. ``CONTROL`` acts at once.
@@ -132,8 +137,10 @@ or within 32 cycles of the last reload
 Frame during BIST                           generators reload and the partition takes the new profile
                                             number, but no load reads are made
 Register access while ``rst_n`` is low      not performed; ``reg_ack`` stays low until the core leaves
-                                            reset, then the access is performed
-Core reset during an access                 the access is performed again after the reset, on reset values
+                                            reset and 16 cycles have passed, then the access is performed
+Core reset during an access                 if the core had not yet acknowledged, the access is performed
+                                            again after the reset, on reset values; if it had, ``reg_ack``
+                                            can still rise up to 3 ``cfg_clk`` cycles into the reset
 Register access while ``cfg_rst_n`` is low  ``reg_req`` ignored, ``reg_ack`` low
 Register-port reset during an access        ``reg_ack`` falls; the core completes the access and the port
                                             takes no new request until the core's flag has fallen

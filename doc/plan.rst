@@ -308,7 +308,9 @@ the normalized error of sample ``n`` and chip ``n - k`` of ``t``::
     tap  <= clamp(tap + step, -32,736, +32,735)
 
 I and Q taps are updated with ``en_I`` and ``en_Q`` alike. Adaptation runs while
-``CONTROL.adapt`` is 1.
+``CONTROL.adapt`` is 1. Every sweep read that is not suppressed (Section 7.2) is
+then written back, also when the step is 0, so a host-written word outside
+-32,736 to +32,735 is clamped at its first write-back.
 
 6.2 Sweep
 ---------
@@ -339,14 +341,17 @@ Edge  Step                                                                Place
 E4    normalized error register (top error register)                      junction
 E5    spine error register; macro samples the port A read address         spine; macro
 E6    partition error input register; ``A_DOUT`` capture register         partition pins; macro pins
-E7    tap sum ``tap + step``                                              engine
-E8    write register, saturated, drives ``B_DIN``, ``B_ADDR``, ``B_WEN``  engine, at the macro pins
+E7    tap and signed step registered                                      engine
+E8    write register ``clamp(tap + step)``, drives ``B_DIN``, ``B_ADDR``  engine, at the macro pins
 E9    SRAM write                                                          macro
 ====  ==================================================================  ==========================
 
 Read and write of one address are four cycles apart and an address recurs every
 ``2 x TAPS`` cycles (at least 12), so no forwarding is needed. The write-back
-carries the profile of its read.
+carries the profile of its read. A read is written back when ``ctrl_adapt``, as
+it reaches the partition's input register together with that read's error, is 1.
+The step is split from the sum because the error select and shift start at the
+partition's pin edge, far from the rear macros.
 
 With ``E1(n) = R + n + 11`` the pairing is: the sweep read at macro edge
 ``R + n + 15`` is written back at ``R + n + 19`` with the error of frame sample
@@ -499,8 +504,9 @@ taps from the SRAM, so the host must write the profiles again.
 
 ``rst_n`` is synchronized in ``u_reset`` by two flops without reset, so the
 core reset asserts and releases on a clock edge. Every register of the top's
-core domain takes this reset, and each partition takes it through one spine
-register. Because no register of the core domain changes between clock edges,
+core domain takes this reset, except the register that holds read data for the
+register port (the other clock may be reading it). Each partition takes the
+reset through one reset-free spine register whose input is the core reset. Because no register of the core domain changes between clock edges,
 no macro pin changes inside the macro's setup and hold window. The engine
 control registers that drive ``MEN``, ``WEN``, ``REN`` and ``*_BIST_EN`` clear
 shortly after an edge, so the next macro edge sees no access, and a write that
@@ -511,7 +517,9 @@ A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
 Working taps clear to 0 and the sweep reloads them from profile 0. A register
 port request that was taken by the core before the reset is performed again
-after it, because the request is still raised.
+after it, because the request is still raised. The core serves no register
+access in the first 16 cycles after the reset ends, so that an acknowledgement
+still crossing to ``cfg_clk`` cannot make one request be served twice.
 
 The minimum length of ``rst_n`` is 4 ``clk`` cycles. ``clk`` must run during
 the reset.
@@ -530,8 +538,12 @@ cycles.
 -------------------------
 
 No port accepts a transfer while the logic behind it is in reset. While the
-core domain is in reset ``clean_valid`` is 0 and ``reg_ack`` does not rise, and
-a request waits until the core leaves reset. While the register-port domain is
+core domain is in reset ``clean_valid`` is 0 and no register access is
+performed, and a request waits until the core leaves reset. An acknowledgement
+that the core raised before the reset began is still crossing to ``cfg_clk``
+and can raise ``reg_ack`` up to three ``cfg_clk`` cycles into the reset, with
+the data of that access. A second crossing to prevent it would gain nothing,
+because the access was performed before the reset. While the register-port domain is
 in reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
 
 11. Test Mode and Scan
@@ -548,7 +560,8 @@ hardened netlist and identical in every instance. They reach the top ports
 The top adds up to eight chains of its own core-domain flops (ports 20 to 27)
 and one chain of ``cfg_clk`` flops (port 28). Every chain holds flops of one
 clock domain on the rising edge, and no chain ends on a synchronizer's first
-stage. Scan shift runs at 20 MHz on ``clk`` and ``cfg_clk``.
+stage. The synchronizer flops and the partitions' reset spine registers are
+kept out of the chains, so shifting never resets a partition. Scan shift runs at 20 MHz on ``clk`` and ``cfg_clk``.
 
 12. Clocks and Modes
 ====================
