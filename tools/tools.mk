@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# tools.mk : commands and options of the flow's tools
+# -----------------------------------------------------------------------------
+
+THREADS        ?= 8
+
+# Synthesis: SYNTH TOP FILE_LIST SDC OUT_DIR; SYNTH_SUMMARY LOG
+# SYNTH_BLACKBOXES names modules kept as black boxes, SYNTH_EXTRA_LIBS their
+# Liberty.
+SYNTH           = THREADS=$(THREADS) gatesyn --run-record $(4)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4)
+SYNTH_SUMMARY   = grep -h 'FLOW-040' $(1)
+
+# Layout: PNR SCRIPT LOG
+PNR             = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+PNR_LOG_CHECK   = tools/check_log.sh
+
+# Simulation: SIM FILE_LIST TOP SEED
+SIM             = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: EQUIV TOP FILE_LIST NETLIST STAGES WORK_DIR; EQUIV_SUMMARY LOG
+EQUIV           = THREADS=$(THREADS) EQCHECK_WALL=1800 tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+EQUIV_SUMMARY   = grep -h 'Verdict' $(1)
