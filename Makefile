@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# Makefile : anabranch-tlc build flow
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include flow/tlc/tlc.mk
+
+.PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice check-floorplan-slice equiv-slice views-slice clean-slice
+.DELETE_ON_ERROR:
+
+# ===== tlc_slice =====
+SLICE_DIR     := build/tlc_slice
+SLICE_FLOW    := flow/tlc_slice
+SLICE_SDC     := constraints/tlc_slice/func.sdc
+SLICE_SDCS    := $(wildcard constraints/tlc_slice/*.sdc)
+FLOW_LIB      := $(wildcard flow/lib/*.tcl)
+
+# The partition's RTL is the design description's file list where there is
+# one, else every unit but the top's.
+ifneq ($(wildcard designs/tlc_slice.json),)
+SLICE_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tlc_slice.json"))["files"]))')
+else
+SLICE_SOURCES ?= $(filter-out rtl/tlc.v,$(wildcard rtl/*.v))
+endif
+
+SLICE_ENV = BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) SDC=$(SLICE_SDC)
+
+$(SLICE_DIR)/files.txt: FORCE
+	@mkdir -p $(SLICE_DIR)
+	@printf '%s\n' $(SLICE_SOURCES) | cmp -s - $@ || printf '%s\n' $(SLICE_SOURCES) > $@
+
+# Synthesis
+$(SLICE_DIR)/synth.stamp: $(SLICE_DIR)/files.txt FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/files.txt $(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDCS)
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.stamp
+	rm -rf $(SLICE_DIR)/stages
+	$(call SYNTH,tlc_slice,$(SLICE_DIR)/files.txt,$(SLICE_SDC),$(SLICE_DIR)) > $(SLICE_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(SLICE_DIR)/synth.log)
+
+synth-slice: $(SLICE_DIR)/synth.v
+
+# Floorplan: outline, macros, keep-outs, pins, scan flops, power grid
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth.v FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/synth.v $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl floorplan.tcl pdn.tcl)
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	$(SLICE_ENV) NETLIST=$(SLICE_DIR)/synth.v $(call PNR,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_DIR)/floorplan.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/floorplan.log
+
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+
+# Global placement and scan stitching
+$(SLICE_DIR)/global.stamp: $(SLICE_DIR)/floorplan.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/floorplan.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl place.tcl)
+
+$(SLICE_DIR)/global.odb: $(SLICE_DIR)/global.stamp
+	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/place.tcl,$(SLICE_DIR)/global.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/global.log
+
+place-slice: $(SLICE_DIR)/global.odb
+
+# Repair and detailed placement
+$(SLICE_DIR)/placed.stamp: $(SLICE_DIR)/global.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/global.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl detail.tcl)
+
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.stamp
+	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/detail.tcl,$(SLICE_DIR)/placed.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/placed.log
+
+detail-slice: $(SLICE_DIR)/placed.odb
+
+# Clock tree, outside CI for now
+$(SLICE_DIR)/clock.stamp: $(SLICE_DIR)/placed.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl clock.tcl)
+
+$(SLICE_DIR)/clock.odb: $(SLICE_DIR)/clock.stamp
+	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/clock.tcl,$(SLICE_DIR)/clock.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/clock.log
+
+clock-slice: $(SLICE_DIR)/clock.odb
+
+# Floorplan and scan targets, held against the legal placement
+check-floorplan-slice: $(SLICE_DIR)/placed.odb
+	DEF=$(SLICE_DIR)/placed.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+
+# The last netlist of the placement flow against the RTL
+equiv-slice: $(SLICE_DIR)/placed.odb
+	$(call EQUIV,tlc_slice,$(SLICE_DIR)/files.txt,$(SLICE_DIR)/placed.v,$(SLICE_DIR)/stages,$(SLICE_DIR)/equivalence) \
+	    > $(SLICE_DIR)/equivalence.log 2>&1 || { tail -20 $(SLICE_DIR)/equivalence.log; exit 1; }
+	@$(call EQUIV_SUMMARY,$(SLICE_DIR)/equivalence.log)
+
+# Abstract and timing views for the top, one corner a session
+SLICE_VIEWS := $(SLICE_DIR)/views/tlc_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/views/tlc_slice_$(corner).lib)
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/placed.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl views.tcl)
+
+$(SLICE_DIR)/views/tlc_slice_%.lib: $(SLICE_DIR)/views.stamp
+	@mkdir -p $(SLICE_DIR)/views
+	$(SLICE_ENV) CORNERS=$* SDC_NO_DRIVERS=1 $(call PNR,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/views/$*.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/views/$*.log
+
+$(SLICE_DIR)/views/tlc_slice.lef: $(SLICE_DIR)/views/tlc_slice_slow.lib
+
+views-slice: $(SLICE_VIEWS)
+
+clean-slice:
+	rm -rf $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/stages $(SLICE_DIR)/views $(SLICE_DIR)/equivalence

@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# common.tcl : procedures for the partition and top flows
+# -----------------------------------------------------------------------------
+
+# ===== Libraries =====
+proc kit_root {} {
+    expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}
+}
+
+# Both corners are loaded for placement and repair; a timing view is written
+# with one corner alone, so that corners cannot mix.
+proc read_kit {macros {corners {slow fast}}} {
+    set kit [kit_root]/ihp-sg13g2/libs.ref
+    set cell_lib(slow) sg13g2_stdcell_slow_1p08V_125C
+    set cell_lib(typ)  sg13g2_stdcell_typ_1p20V_25C
+    set cell_lib(fast) sg13g2_stdcell_fast_1p32V_m40C
+    set macro_lib(slow) slow_1p08V_125C
+    set macro_lib(typ)  typ_1p20V_25C
+    set macro_lib(fast) fast_1p32V_m55C
+
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cell_lib($corner).lib
+        foreach macro $macros {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_lib($corner).lib
+        }
+    }
+}
+
+# ===== Stages =====
+proc load_netlist {netlist top} {
+    read_verilog $netlist
+    link_design $top
+}
+
+proc load_stage {stage} {
+    read_db $::build_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::build_dir/$stage.odb
+    write_def $::build_dir/$stage.def
+    write_verilog $::build_dir/$stage.v
+}
+
+# Parasitics from the kit's flow settings, estimated from placement
+proc set_wire_values {} {
+    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+    source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# ===== Checks =====
+# An unconstrained endpoint or a missing clock stops the flow.
+proc check_constraints {} {
+    with_output_to_variable findings { check_setup -verbose }
+    if {[string trim $findings] ne ""} {
+        puts $findings
+        error "check_setup reports unconstrained or unclocked logic"
+    }
+}
+
+# Every supply pin of every instance is on a supply net of its kind, and each
+# supply net is one connected grid.
+proc check_supplies {nets} {
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [$iterm getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                if {$loose < 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+                incr loose
+            }
+        }
+    }
+    if {$loose} { error "$loose supply pins are not on a supply net" }
+    foreach net $nets {
+        check_power_grid -net $net
+    }
+}
+
+# ===== Reports =====
+proc utilization {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [expr {$used / $core_area}]
+}
+
+proc report_stage {stage} {
+    set path $::build_dir/$stage
+    report_checks -path_delay max -corner slow -format full_clock_expanded > $path.setup.rpt
+    report_checks -path_delay max -corner slow -group_path_count 10 >> $path.setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 > $path.hold.rpt
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set summary [open $path.summary.rpt w]
+    puts $summary [format "%-16s %s" stage $stage]
+    puts $summary [format "%-16s %.3f" setup_wns_ns $wns]
+    puts $summary [format "%-16s %.3f" setup_tns_ns $tns]
+    puts $summary [format "%-16s %.3f" hold_wns_ns [sta::worst_slack -min]]
+    puts $summary [format "%-16s %.1f" utilization_pct [expr {100.0 * [utilization]}]]
+    close $summary
+    puts [exec cat $path.summary.rpt]
+}
+
+# ===== Pins =====
+# Spreads ports evenly between two x positions on the top edge, on the pin
+# raster, alternating between the layers so that two pins share a raster step.
+proc place_top_pins {ports x_first x_last die_top layers raster length} {
+    set count [llength $ports]
+    if {$count == 0} return
+    set layer_count [llength $layers]
+    set steps [expr {int(ceil(double($count) / $layer_count))}]
+    set first [expr {int(ceil($x_first / $raster))}]
+    set last [expr {int(floor($x_last / $raster))}]
+    if {$last - $first + 1 < $steps} {
+        error "[llength $ports] pins need $steps raster steps between $x_first and $x_last um"
+    }
+    set stride [expr {$steps > 1 ? double($last - $first) / ($steps - 1) : 0}]
+    set offset [expr {$steps > 1 ? 0 : ($last - $first) / 2}]
+    set index 0
+    foreach port $ports {
+        set step [expr {$first + $offset + int(round(($index / $layer_count) * $stride))}]
+        set layer [lindex $layers [expr {$index % $layer_count}]]
+        set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+        place_pin -pin_name $port -layer $layer \
+            -location [list [expr {$step * $raster}] [expr {$die_top - $length / 2.0}]] \
+            -pin_size [list $width $length]
+        incr index
+    }
+}

@@ -1,0 +1,177 @@
+# -----------------------------------------------------------------------------
+# scan.tcl : scan flop swap and stitching by location
+# -----------------------------------------------------------------------------
+
+# Plain flops and their scan twins in the kit
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "no port $name" }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# The kit's scan flops have more pins than the plain ones, so each flop is
+# made again under its own name with the same connections.
+proc scan_swap {enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [port_net $enable]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::scan_twins $master]} continue
+        set name [$inst getName]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        set status [$inst getPlacementStatus]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [$db findMaster [dict get $::scan_twins $master]] $name]
+        dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
+        [$twin findITerm SCE] connect $enable_net
+
+        # Until the chains are stitched, each flop shifts into itself.
+        set output [$twin findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "${name}_scan_q"]
+        }
+        [$twin findITerm SCD] connect [$output getNet]
+        if {$status ne "NONE"} {
+            $twin setOrient $orient
+            $twin setLocation {*}$location
+            $twin setPlacementStatus $status
+        }
+        incr swapped
+    }
+    return $swapped
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+    }
+    return $flops
+}
+
+# Flops are ordered along a serpentine of horizontal bands inside one column
+# per chain, so that each link is short.
+proc scan_order {flops chains band} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band_dbu [expr {int($band * $dbu)}]
+    set placed {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set total [llength $placed]
+    set orders {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set keyed {}
+        foreach item [lrange $placed $first $last] {
+            lassign $item inst x y
+            set row [expr {-$y / $band_dbu}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $inst $row $along]
+        }
+        set keyed [lsort -integer -index 2 $keyed]
+        set keyed [lsort -integer -index 1 $keyed]
+        lappend orders [lmap item $keyed { lindex $item 0 }]
+    }
+    return $orders
+}
+
+# The chain must not end on a synchronizer's first stage, whose output would
+# then reach a port without a second stage.
+proc scan_tail_safe {order avoid} {
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match $avoid [[lindex $order $i] getName]]} break
+    }
+    if {$i < 0} { error "every flop of a chain matches $avoid" }
+    set tail [lindex $order $i]
+    return [concat [lreplace $order $i $i] [list $tail]]
+}
+
+proc scan_stitch {in_pattern out_pattern chains band max_length avoid} {
+    set block [ord::get_db_block]
+    set orders [scan_order [scan_flops] $chains $band]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [scan_tail_safe [lindex $orders $chain] $avoid]
+        if {[llength $order] > $max_length} {
+            error "scan chain $chain holds [llength $order] flops, over $max_length"
+        }
+
+        # Head
+        set previous [port_net [format $in_pattern $chain]]
+        foreach inst $order {
+            set scan_in [$inst findITerm SCD]
+            if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+            $scan_in connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_link_${chain}_[llength $lengths]_[$inst getId]"]
+                [$inst findITerm Q] connect $previous
+            }
+        }
+
+        # Tail: the RTL ties the scan output low until the chain is stitched.
+        set port [$block findBTerm [format $out_pattern $chain]]
+        set old [$port getNet]
+        if {$old ne "NULL"} {
+            $port disconnect
+            set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength [$old getBTerms]] == 0 && [llength $loads] == 0} {
+                foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $old
+            }
+        }
+        $port connect $previous
+        lappend lengths [llength $order]
+    }
+    return $lengths
+}
+
+# Chains traced through the netlist from each scan input
+proc scan_trace {in_pattern out_pattern chains} {
+    set block [ord::get_db_block]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set net [[$block findBTerm [format $in_pattern $chain]] getNet]
+        set out [$block findBTerm [format $out_pattern $chain]]
+        set length 0
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst]; break }
+            }
+            if {$next eq ""} break
+            incr length
+            set net [[$next findITerm Q] getNet]
+        }
+        if {[$out getNet] ne $net} { error "scan chain $chain does not reach [$out getName]" }
+        lappend lengths $length
+    }
+    return $lengths
+}

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# place.tcl : tlc_slice global placement and scan stitching
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/../lib/scan.tcl
+
+load_stage floorplan
+read_sdc $::env(SDC)
+set_wire_values
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# ===== Scan chains =====
+# Stitched by location on the first placement, then placed again around the
+# new links.
+set lengths [scan_stitch {scan_in[%d]} {scan_out[%d]} $scan_chains $scan_band $scan_max_length $sync_first_stage]
+set traced [scan_trace {scan_in[%d]} {scan_out[%d]} $scan_chains]
+if {$traced ne $lengths} { error "scan chains traced as $traced, stitched as $lengths" }
+set chains [open $build_dir/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    puts $chains [format "%-12s %5d" "chain $chain" [lindex $lengths $chain]]
+}
+close $chains
+puts [exec cat $build_dir/scan_chains.rpt]
+
+global_placement -timing_driven -incremental -density $place_density
+
+# Electrical repair
+# Slew, capacitance and fanout are mended on the global placement, as the
+# scan enable and the long placement buffers need.
+estimate_parasitics -placement
+repair_design
+
+# ===== Checks =====
+estimate_parasitics -placement
+check_constraints
+report_stage global
+save_stage global

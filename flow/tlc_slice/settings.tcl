@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : tlc_slice layout settings by stage
+# -----------------------------------------------------------------------------
+
+set block        tlc_slice
+set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ===== Floorplan =====
+# Utilization is (cells + macros) / core on the routed layout. The core is
+# sized for the synthesized cells with their scan twins in place, grown by
+# growth for the clock tree and repair.
+set utilization  0.52
+set growth       0.10
+
+# Die margin around the core in um, on the site and row grid
+set margin_x     12.00
+set margin_y     15.12
+
+# Macro arrangement in um: two columns of two, every macro flipped (MX) so
+# that its pins face the pin edge on top
+set central_gap  120.0
+set rear_channel 120.0
+set macro_orient MX
+
+# Keep-outs in um: a deep one beside each macro's pin edge, where its pins
+# block Metal1 to Metal4, and a thin one along its other edges
+set pin_keepout  10.0
+set side_keepout 2.0
+
+# Pins on the top edge
+set pin_layers   {Metal2 Metal4}
+set pin_raster   3.36
+set pin_length   1.00
+
+# Routing
+set min_layer    Metal1
+set max_layer    Metal5
+set track_x      0.48
+set track_y      0.42
+
+# ===== Power grid =====
+set rail_width   0.44
+set top_width    4.00
+set top_pitch    50.40
+set top_offset   12.60
+set sram_width   2.00
+set sram_pitch   20.00
+set sram_offset  5.00
+
+# ===== Scan =====
+set scan_chains      5
+set scan_max_length  800
+# Height in um of the bands of the serpentine along which flops are linked
+set scan_band        30.0
+# A chain must not end on the first stage of a synchronizer.
+set sync_first_stage {*sync*.stage1*}
+
+# ===== Placement =====
+set place_density 0.60
+
+# ===== Clock tree =====
+set hold_margin   0.10
