@@ -1,0 +1,5 @@
+# ---------------------------------------------------------------------------
+# tlc_bist.sdc : top-level constraints, memory BIST mode at the core clock
+# ---------------------------------------------------------------------------
+set tlc_mode bist
+source [file join [file dirname [info script]] tlc.sdc]

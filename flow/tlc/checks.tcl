@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# checks.tcl : stop conditions common to the stages of the top
+# ---------------------------------------------------------------------------
+
+# Runs a script that reads constraints and counts the warnings of commands
+# or object queries that matched nothing.
+proc count_constraint_warnings {script} {
+    with_output_to_variable text { uplevel 1 $script }
+    puts -nonewline $text
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[regexp {not found|does nothing|matches nothing|is empty} $line]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Stops the run with a message.
+proc stop_flow {message} {
+    puts "FLOW STOP: $message"
+    exit 1
+}
+
+# Untimed endpoints, ports without delays and unclocked registers.
+proc require_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+        -multiple_clock -loops -generated_clocks > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set gaps 0
+    set heading ""
+    foreach line $lines {
+        if {[string match "Warning:*" $line]} {
+            set heading [string trim $line]
+        } elseif {[string trim $line] ne ""} {
+            incr gaps
+            if {$gaps <= 10} { puts "unconstrained: [string trim $line] ($heading)" }
+        }
+    }
+    if {$gaps} {
+        stop_flow "$gaps gap(s) in the constraints, see $report"
+    }
+}
+
+# Every supply pin of every instance sits on a supply net.
+proc require_supplies_connected {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
+                incr open
+                if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} {
+        stop_flow "$open supply pin(s) on no net"
+    }
+}
+
+# Blocks inside the core, on the manufacturing grid, fixed and apart.
+proc require_legal_blocks {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stop_flow "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            stop_flow "$name is off the manufacturing grid"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            stop_flow "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        foreach {other other_box} $blocks {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                stop_flow "$name overlaps $other"
+            }
+        }
+        lappend blocks $name $box
+    }
+}
+
+# TopMetal2 lines wider than 5 um keep 5 um to any line that runs beside
+# them for more than 50 um (the kit's TM2.bR).
+proc require_topmetal2_spacing {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set shapes {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set wide [expr {5 * $dbu}]
+    set run  [expr {50 * $dbu}]
+    set violations 0
+    foreach first $shapes {
+        lassign $first ax0 ay0 ax1 ay1
+        set first_wide [expr {min($ax1 - $ax0, $ay1 - $ay0) > $wide}]
+        foreach second $shapes {
+            lassign $second bx0 by0 bx1 by1
+            if {$first eq $second} continue
+            if {!$first_wide && min($bx1 - $bx0, $by1 - $by0) <= $wide} continue
+            set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            if {$gap_y > 0 && $gap_y < $wide && -$gap_x > $run} { incr violations }
+            if {$gap_x > 0 && $gap_x < $wide && -$gap_y > $run} { incr violations }
+        }
+    }
+    if {$violations} {
+        stop_flow "[expr {$violations / 2}] pair(s) of TopMetal2 lines closer than 5 um"
+    }
+    puts "TopMetal2 spacing: [llength $shapes] lines checked"
+}
+
+# Saves the stage as database and DEF.
+proc save_stage {name} {
+    set build $::env(TLC_BUILD)
+    write_db  $build/$name.odb
+    write_def $build/$name.def
+}

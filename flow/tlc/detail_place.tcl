@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------------------
+# detail_place.tcl : repair and legal placement of the top
+# ---------------------------------------------------------------------------
+set stage_input 3_global
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+if {$constraint_warnings} {
+    stop_flow "$constraint_warnings constraint(s) matched nothing"
+}
+
+estimate_parasitics -placement
+repair_design
+global_connect
+require_supplies_connected
+
+adopt_into_regions $region_adopt_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+require_legal_blocks
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+save_stage 4_detail

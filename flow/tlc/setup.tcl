@@ -1,0 +1,35 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : libraries, design and constraints of the top
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set build   $::env(TLC_BUILD)
+
+# timing views
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(TLC_SLICE_LIB)
+
+# layout views and netlist, or the previous stage
+if {$stage_input eq ""} {
+    read_lef $kit/lef/sg13g2_tech.lef
+    read_lef $kit/lef/sg13g2_stdcell.lef
+    read_lef $::env(TLC_SLICE_LEF)
+    read_verilog $::env(TLC_NETLIST)
+    link_design tlc
+} else {
+    read_db $build/$stage_input.odb
+}
+
+# constraints
+set constraint_warnings [count_constraint_warnings {read_sdc $::env(TLC_SDC)}]
+
+# wire models from the technology LEF
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal5
+
+# routing layers need tracks, which the floorplan makes
+if {$stage_input ne ""} {
+    set_routing_layers -signal $routing_layer_min-$routing_layer_max
+}

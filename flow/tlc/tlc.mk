@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# tlc.mk : make rules of the top level
+# -----------------------------------------------------------------------------
+
+.PHONY: synth-top floorplan-top grid-top place-top detail-top clock-top eco-top image-top check-floorplan-top clean-top
+
+TLC_DIR       := build/tlc
+TLC_FLOW      := flow/tlc
+TLC_SDC       := constraints/tlc/tlc_func.sdc
+TLC_SDCS      := $(wildcard constraints/tlc/*.sdc constraints/tlc/*.tcl)
+
+# Partition views from the partition flow
+TLC_SLICE_LEF ?= build/tlc_slice/views/tlc_slice.lef
+TLC_SLICE_LIB ?= build/tlc_slice/views/tlc_slice_slow.lib
+
+# Every RTL file: synthesis keeps tlc_slice as a black box, so the modules
+# below it drop out and tlc_slice.v only gives the partition's ports.
+TLC_SOURCES   ?= $(wildcard rtl/*.v)
+TLC_NETLIST   ?= $(TLC_DIR)/synth.v
+
+TLC_ENV = TLC_BUILD=$(TLC_DIR) TLC_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
+          TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB)
+TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl)
+
+$(TLC_DIR)/files.txt: FORCE
+	@mkdir -p $(TLC_DIR)
+	@printf '%s\n' $(TLC_SOURCES) | cmp -s - $@ || printf '%s\n' $(TLC_SOURCES) > $@
+
+# Synthesis, with the partition as a black box
+$(TLC_DIR)/synth.stamp: $(TLC_DIR)/files.txt FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/files.txt $(TLC_SOURCES) tools/synth.tcl $(TLC_SDCS)
+
+$(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
+	SYNTH_BLACKBOXES=tlc_slice $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/synth.log; exit 1; }
+
+synth-top: $(TLC_DIR)/synth.v
+
+# Floorplan: outline from the partitions, notch, pins and regions
+$(TLC_DIR)/1_floorplan.odb: $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/floorplan.tcl
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/floorplan.tcl,$(TLC_DIR)/1_floorplan.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/1_floorplan.log
+
+floorplan-top: $(TLC_DIR)/1_floorplan.odb
+
+# Power grid on TopMetal1 and TopMetal2
+$(TLC_DIR)/2_grid.odb: $(TLC_DIR)/1_floorplan.odb $(TLC_FLOW)/grid.tcl
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/grid.tcl,$(TLC_DIR)/2_grid.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/2_grid.log
+
+grid-top: $(TLC_DIR)/2_grid.odb
+
+# Port buffers and global placement
+$(TLC_DIR)/3_global.odb: $(TLC_DIR)/2_grid.odb $(TLC_FLOW)/global_place.tcl
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/global_place.tcl,$(TLC_DIR)/3_global.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/3_global.log
+
+place-top: $(TLC_DIR)/3_global.odb
+
+# Repair and detailed placement
+$(TLC_DIR)/4_detail.odb: $(TLC_DIR)/3_global.odb $(TLC_FLOW)/detail_place.tcl
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/detail_place.tcl,$(TLC_DIR)/4_detail.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/4_detail.log
+
+detail-top: $(TLC_DIR)/4_detail.odb
+
+# Layout picture of the placed top
+$(TLC_DIR)/tlc_placed.png: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/image.tcl
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/4_detail.def TLC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(TLC_FLOW)/image.tcl > $(TLC_DIR)/image.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/image.log; exit 1; }
+
+image-top: $(TLC_DIR)/tlc_placed.png
+
+# Floorplan targets, held against the placed top
+check-floorplan-top: $(TLC_DIR)/4_detail.odb
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/4_detail.def \
+	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
+
+clean-top:
+	rm -f $(TLC_DIR)/*.odb $(TLC_DIR)/*.def $(TLC_DIR)/*.log $(TLC_DIR)/*.rpt $(TLC_DIR)/*.png
+
+# Clock trees and repair after them
+$(TLC_DIR)/5_clock.odb: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/clock.tcl
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/clock.tcl,$(TLC_DIR)/5_clock.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/5_clock.log
+
+clock-top: $(TLC_DIR)/5_clock.odb
+
+# Repair round on the clocked stage
+eco-top: $(TLC_DIR)/5_clock.odb $(TLC_FLOW)/eco.tcl
+	$(TLC_ENV) TLC_ECO_FROM=5_clock $(call PNR,$(TLC_FLOW)/eco.tcl,$(TLC_DIR)/5_clock_eco.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/5_clock_eco.log
