@@ -14,8 +14,9 @@ SYNTH_SUMMARY   = grep -h 'FLOW-040' $(1)
 PNR             = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 PNR_LOG_CHECK   = tools/check_log.sh
 
-# Simulation: SIM FILE_LIST TOP SEED
-SIM             = poppy sim -f $(1) --top $(2) --seed $(3)
+# Simulation, four-state: $(SIM) $(SIM_FLAGS) -f FILE_LIST --top TOP [plusargs]
+SIM             = poppy sim
+SIM_FLAGS       = --timescale 1ns/1ps --build-threads 4
 
 # Equivalence: EQUIV TOP FILE_LIST NETLIST STAGES WORK_DIR; EQUIV_SUMMARY LOG
 EQUIV           = THREADS=$(THREADS) EQCHECK_WALL=1800 tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
