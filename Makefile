@@ -4,8 +4,9 @@
 
 include tools/tools.mk
 -include flow/tlc/tlc.mk
+include tests/sim/sim.mk
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice check-floorplan-slice equiv-slice views-slice clean-slice
+.PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice check-floorplan-slice equiv-slice views-slice clean-slice
 .DELETE_ON_ERROR:
 
 # ===== tlc_slice =====
@@ -77,13 +78,35 @@ detail-slice: $(SLICE_DIR)/placed.odb
 # Clock tree, outside CI for now
 $(SLICE_DIR)/clock.stamp: $(SLICE_DIR)/placed.odb FORCE
 	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) \
-	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl clock.tcl)
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl checks.tcl clock.tcl)
 
 $(SLICE_DIR)/clock.odb: $(SLICE_DIR)/clock.stamp
 	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/clock.tcl,$(SLICE_DIR)/clock.log)
 	$(PNR_LOG_CHECK) $(SLICE_DIR)/clock.log
 
 clock-slice: $(SLICE_DIR)/clock.odb
+
+# Global route, repair on its wires and antenna diodes
+$(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/clock.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/clock.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl groute.tcl)
+
+$(SLICE_DIR)/groute.odb: $(SLICE_DIR)/groute.stamp
+	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/groute.tcl,$(SLICE_DIR)/groute.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/groute.log
+
+groute-slice: $(SLICE_DIR)/groute.odb
+
+# Detailed route, fill, final netlist and extracted parasitics
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/groute.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/groute.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl checks.tcl route.tcl)
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
+	$(SLICE_ENV) $(call PNR,$(SLICE_FLOW)/route.tcl,$(SLICE_DIR)/route.log)
+	$(PNR_LOG_CHECK) $(SLICE_DIR)/route.log
+
+route-slice: $(SLICE_DIR)/route.odb
 
 # Floorplan and scan targets, held against the legal placement
 check-floorplan-slice: $(SLICE_DIR)/placed.odb
@@ -114,3 +137,8 @@ views-slice: $(SLICE_VIEWS)
 
 clean-slice:
 	rm -rf $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/stages $(SLICE_DIR)/views $(SLICE_DIR)/equivalence
+
+# ===== continuous integration =====
+.PHONY: ci
+ci:
+	bash tests/ci.sh

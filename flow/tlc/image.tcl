@@ -8,7 +8,8 @@ read_lef $::env(TLC_SLICE_LEF)
 read_def $::env(TLC_DEF)
 
 # cells, blocks and blockages; the grid would cover them
-save_image -resolution 1.5 \
+set resolution [expr {[info exists ::env(TLC_IMAGE_RES)] ? $::env(TLC_IMAGE_RES) : 1.5}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Pins false} \

@@ -91,3 +91,12 @@ clock-top: $(TLC_DIR)/5_clock.odb
 eco-top: $(TLC_DIR)/5_clock.odb $(TLC_FLOW)/eco.tcl
 	$(TLC_ENV) TLC_ECO_FROM=5_clock $(call PNR,$(TLC_FLOW)/eco.tcl,$(TLC_DIR)/5_clock_eco.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/5_clock_eco.log
+
+# Small picture of the placed top for the documents (generated, committed)
+doc/images/tlc_placed.png: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/image.tcl
+	@mkdir -p doc/images
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/4_detail.def TLC_IMAGE=$@ TLC_IMAGE_RES=6 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(TLC_FLOW)/image.tcl > $(TLC_DIR)/image_doc.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/image_doc.log; exit 1; }
+
+doc-image-top: doc/images/tlc_placed.png

@@ -1,0 +1,72 @@
+# tlc: the top level's sign-off configuration
+include = "signoff/tlc.limits.toml"
+design = "designs/tlc.json"
+
+[files]
+synth = "build/tlc/synth.v"
+def   = "build/tlc/4_detail.def"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tlc_slice"
+lef = "build/tlc_slice/views/tlc_slice.lef"
+gds = "build/tlc_slice/final.gds"
+lib = { slow = "build/tlc_slice/views/tlc_slice_slow.lib", typical = "build/tlc_slice/views/tlc_slice_typ.lib", fast = "build/tlc_slice/views/tlc_slice_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tlc/tlc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlc/tlc_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tlc/tlc_bist.sdc"]
+
+# Ports the specification gives no budget: test ports, and every port in
+# shift mode, get 40% of their clock's period (constraints/tlc/tlc.sdc)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Crossings of the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "bist"]
+reason = "outside reset pins, each synchronized by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.core_ack"]
+reason = "request and acknowledgement flags of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_file.core_rdata"]
+reason = "held stable while the flag that qualifies them is up"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Activity for power: the sustained window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,0 +1,43 @@
+# tlc_slice: the partition's sign-off configuration
+include = "signoff/tlc_slice.limits.toml"
+design = "designs/tlc_slice.json"
+
+[files]
+synth = "build/tlc_slice/synth.v"
+def   = "build/tlc_slice/placed.def"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tlc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlc_slice/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tlc_slice/bist.sdc"]
+
+# Port budgets: both sides register every port at its pin, so each side
+# gets a share of the period (constraints/tlc_slice/README.rst)
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
