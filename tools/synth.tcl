@@ -50,8 +50,15 @@ read_rtl -top $top {*}$boxes {*}$files
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# A late derate above the layout's leaves synthesis room for what layout
+# loses on long wires; the level's make rules set it where needed.
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+    set_timing_derate -late $::env(SYNTH_LATE_DERATE)
+}
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+
 # Build
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 # Results
 report_results > $out_dir/synth_results.rpt
