@@ -15,6 +15,12 @@ require_supplies_connected
 
 adopt_into_regions $region_adopt_margin
 detailed_placement
+
+# setup repair; the scan ports' long wires to the far partitions bind first
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+adopt_into_regions $region_adopt_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 require_legal_blocks

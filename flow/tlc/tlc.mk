@@ -31,7 +31,7 @@ $(TLC_DIR)/synth.stamp: $(TLC_DIR)/files.txt FORCE
 	@flow/lib/stamp.sh $@ $(TLC_DIR)/files.txt $(TLC_SOURCES) tools/synth.tcl $(TLC_SDCS)
 
 $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
-	SYNTH_BLACKBOXES=tlc_slice $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
+	SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/synth.log; exit 1; }
 
 synth-top: $(TLC_DIR)/synth.v
