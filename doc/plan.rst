@@ -596,8 +596,9 @@ The partition is drawn with its pin edge on top.
 ============  ============================  ============================================
 Item          Value                         Reason
 ============  ============================  ============================================
-Outline       about 1,550 x 1,150 um        385,066 um2 of SRAM and about 505,000 um2 of
-                                            cells after scan, tree and repair at 52%
+Outline       1,549.92 x 1,013.04 um        385,067 um2 of SRAM and 306,206 um2 of cells
+                                            at first synthesis, plus 51,137 um2 for scan
+                                            flops and 10% for tree and repair, at 52%
 SRAMs         two columns of two, all MX    pins face the pin edge
 Rear channel  about 120 um between rows     rear engines, read capture at their pins
 Central gap   about 120 um between columns  rear engines to the main region
@@ -648,7 +649,12 @@ static drop is shared as 1.5% in the partition and 1.5% in the top.
 
 Sixteen profiles need ``16 x 2 x TAPS`` words of each 256-word macro, so
 ``TAPS`` above 8 would overwrite profiles, and ``tlc_slice`` rejects it at
-elaboration. The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
+elaboration. The first synthesis gave 17,190 cells per partition at 8 taps,
+the nearest of 6 to 8 to the estimate of 19,000, so ``TAPS`` is 8 and the
+planned partition size is corrected to about 17,200 cells. The top came to
+about 17,700 cells against an estimate of 12,000, because every partition port
+is registered on both sides (2,100 spine registers) and the junction holds
+962 registers; its planned size is corrected to about 18,000 cells. The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
 8 taps) and about 3,100 named registers at 8 taps, so five scan chains of
 about 740 stay under 800.
 
