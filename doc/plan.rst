@@ -515,6 +515,8 @@ core reset.
 
 A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
+``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the third edge after
+``rst_n`` falls until the first sample after the reset reaches them.
 Working taps clear to 0 and the sweep reloads them from profile 0. A register
 port request that was taken by the core before the reset is performed again
 after it, because the request is still raised. The core serves no register
@@ -551,7 +553,10 @@ in reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
 
 ``test_mode`` is static during test. When it is high the clock gates of the
 working taps are forced open, the macro clocks are gated off (so scan shift
-cannot write a macro) and both synchronized resets are held inactive.
+cannot write a macro) and both synchronized resets are held inactive. Raised
+for a few cycles during a BIST march, it stops the macro clocks, so the writes
+of those cycles are lost and every macro reports a fail; the testbench uses
+this to check the fail path of every macro.
 ``scan_en`` selects shift.
 
 Each partition has five scan chains of at most 800 flops, stitched in the
