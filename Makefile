@@ -142,3 +142,16 @@ clean-slice:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# ===== pictures for the documents (generated, committed) =====
+KIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+doc/images/tlc_slice_placed.png: build/tlc_slice/placed.odb flow/lib/image.tcl
+	@mkdir -p doc/images
+	IMAGE_LEFS="$(KIT_LEFS)" IMAGE_DEF=build/tlc_slice/placed.def IMAGE_PNG=$@ IMAGE_RES=3 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/lib/image.tcl > build/tlc_slice/image_doc.log 2>&1 \
+	    || { tail -20 build/tlc_slice/image_doc.log; exit 1; }
+
+doc-images: doc/images/tlc_slice_placed.png doc/images/tlc_placed.png
