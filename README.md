@@ -41,6 +41,16 @@ run that gave it; runs are listed in [runs/runs.rst](runs/runs.rst).
 | Static IR drop | 1.5% per level | open | |
 | Timing with parasitics, both levels flat | no violation | open | |
 
+## Layout
+
+The partition `tlc_slice` after detailed placement (run P1): the four tap
+memories in two columns of two, all MX with their pins toward the pin edge at
+the top, with the rear channel between the rows and the central gap between
+the columns. The top level after detailed placement (run T2) is the picture
+above.
+
+![Placed partition tlc_slice](doc/images/tlc_slice_placed.png)
+
 ## Use
 
 The test command is `make ci` (which `.ci/run` calls). It runs the model's
