@@ -17,6 +17,9 @@ PNR_LOG_CHECK   = tools/check_log.sh
 # Simulation, four-state: $(SIM) $(SIM_FLAGS) -f FILE_LIST --top TOP [plusargs]
 SIM             = poppy sim
 SIM_FLAGS       = --timescale 1ns/1ps --build-threads 4
+# Netlists with the kit's cell models run as zero-delay logic, without the
+# models' path delays and timing checks, on at most four threads.
+SIM_NETLIST_FLAGS = -nospecify --threads 4
 
 # Equivalence: EQUIV TOP FILE_LIST NETLIST STAGES WORK_DIR; EQUIV_SUMMARY LOG
 EQUIV           = THREADS=$(THREADS) EQCHECK_WALL=1800 tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
