@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/tlc/tlc.mk
 include tests/sim/sim.mk
 include tests/scan/scan.mk
+include tests/flat/flat.mk
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice check-floorplan-slice equiv-slice views-slice clean-slice
 .DELETE_ON_ERROR:

@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# flat.mk : flat timing of both levels in every mode at slow and fast
+# -----------------------------------------------------------------------------
+FLAT_DIR        := build/flat
+FLAT_TOP_DIR    ?= build/signoff/tlc
+FLAT_SLICE_DIR  ?= build/signoff/tlc_slice
+FLAT_RUNS       := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: flat-timing
+
+# The report stays for reading when the run fails; the pass file marks success.
+$(FLAT_DIR)/%.pass: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
+	    $(call PNR,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$*.log)
+	@grep -h "flat timing\|FLAT" $(FLAT_DIR)/$*.log
+	@touch $@
+
+# every mode and corner is run, and the target fails if any of them failed
+flat-timing:
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory $(FLAT_DIR)/$$run.pass || status=1; done; exit $$status
