@@ -68,6 +68,7 @@
       "+test=delay_max",
       "+test=saturation",
       "+test=valid_gaps",
+      "+test=normalization",
       "+test=bist",
       "+test=host",
       "+test=resets"

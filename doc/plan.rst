@@ -515,7 +515,7 @@ core reset.
 
 A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
-``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the third edge after
+``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the second edge after
 ``rst_n`` falls until the first sample after the reset reaches them.
 Working taps clear to 0 and the sweep reloads them from profile 0. A register
 port request that was taken by the core before the reset is performed again

@@ -270,7 +270,9 @@ def synthesize(case):
         raw.append((raw_i, raw_q))
 
     frame_at = {}
-    for cycle, profile in case.frames + case.spurious_frames:
+    for cycle, profile in case.frames:
+        frame_at[cycle] = profile
+    for cycle, profile, _ in case.spurious_frames:
         frame_at[cycle] = profile
     return valid, raw, frame_at
 
@@ -278,6 +280,42 @@ def synthesize(case):
 # ---------------------------------------------------------------------------
 # Model run
 # ---------------------------------------------------------------------------
+
+# write-back sums beyond the saturation limits, as the RTL tells them apart
+LIMIT_BANDS = ("below -32768", "-32768 to -32737", "32736 to 32767", "above 32767")
+
+
+class RecordingCanceller(model.Canceller):
+    # The model reports every write-back as I and then Q, so the calls
+    # alternate between the two components.
+
+    def __init__(self):
+        super().__init__()
+        self.limit_hits = {}
+        self.component = 0
+        self.largest_mean = 0
+
+    def note_quiet_clamp(self, edge, transmitter, lane, slot, old, new, step, sign, sample_valid):
+        super().note_quiet_clamp(edge, transmitter, lane, slot, old, new, step, sign, sample_valid)
+        total = old + step
+        band = None
+        if total < -32768:
+            band = LIMIT_BANDS[0]
+        elif total < model.STORED_MIN:
+            band = LIMIT_BANDS[1]
+        elif total > 32767:
+            band = LIMIT_BANDS[3]
+        elif total > model.STORED_MAX:
+            band = LIMIT_BANDS[2]
+        if band is not None:
+            key = (transmitter, lane, "IQ"[self.component], band)
+            self.limit_hits[key] = self.limit_hits.get(key, 0) + 1
+        self.component ^= 1
+
+    def clock_sample_pipeline(self, raw_valid, raw_i, raw_q):
+        super().clock_sample_pipeline(raw_valid, raw_i, raw_q)
+        self.largest_mean = max([self.largest_mean] + self.mean)
+
 
 def run_operations(canceller, operations):
     resolved = []
@@ -298,7 +336,7 @@ def run_operations(canceller, operations):
 
 def run_case(case):
     valid, raw, frame_at = synthesize(case)
-    canceller = model.Canceller()
+    canceller = RecordingCanceller()
     config = run_operations(canceller, case.config)
 
     stimulus = []
@@ -306,6 +344,7 @@ def run_case(case):
     clean_power = [0] * 8
     raw_power = [0] * 8
     window = max(1, case.cycles // 8)
+    refusals = []
     frozen_from = {}
     frozen_to = {}
     for first, last in case.frozen:
@@ -326,19 +365,24 @@ def run_case(case):
         frame = cycle in frame_at
         profile = frame_at.get(cycle, 0)
         stimulus.append((int(frame), profile, valid[cycle], raw_i, raw_q))
+        refused = len(canceller.ignored_frames)
         canceller.step(frame, profile, valid[cycle], raw_i, raw_q)
+        if len(canceller.ignored_frames) > refused:
+            refusals.append((cycle, profile, "pending" if canceller.pending_reload is not None else "spacing"))
 
     # The checks below were seen to fail once each, in a copy, with frames
     # of the profiles case one cycle closer, with inactive chips given a sign,
-    # and with a word of 0x7FFF written to profile 0 in the saturation case.
+    # with a word of 0x7FFF written to profile 0 in the saturation case, with
+    # a refused start marked with the other reason, with the saturation case
+    # cut to 1,500 cycles and with two far taps on receiver 0 of the
+    # normalization case.
 
     # every frame must be taken or refused as the case intends
     accepted = [(edge - 1, profile) for edge, profile in canceller.accepted_frames]
     if accepted != sorted(case.frames):
         raise SystemExit("%s: accepted frames %s differ from %s" % (case.name, accepted, sorted(case.frames)))
-    ignored = [(edge - 1, profile) for edge, profile in canceller.ignored_frames]
-    if ignored != sorted(case.spurious_frames):
-        raise SystemExit("%s: ignored frames %s differ from %s" % (case.name, ignored, sorted(case.spurious_frames)))
+    if refusals != sorted(case.spurious_frames):
+        raise SystemExit("%s: refused frames %s differ from %s" % (case.name, refusals, sorted(case.spurious_frames)))
 
     # stored taps settle within the idle tail, and stay put after it
     settled = [[list(lane) for lane in partition] for partition in canceller.stored]
@@ -480,15 +524,19 @@ def profiles_case():
         case.write_taps(profile, words[profile], read_back=4)
     case.write(model.ADDR_CONTROL, 0x11)
 
+    # refused starts: one cycle and five cycles after an accepted one, while
+    # its reload is pending, and 20 cycles after, within 32 of the reload
     spacing = 20 + 21
     order = [3, 9] * 8 + [9, 3, 3] + [9, 3] * 6
     cycle = 20
     for number, profile in enumerate(order):
         case.frames.append((cycle, profile))
+        if number == 3:
+            case.spurious_frames.append((cycle + 1, 3, "pending"))
         if number == 5:
-            case.spurious_frames.append((cycle + 5, 9))
+            case.spurious_frames.append((cycle + 5, 9, "pending"))
         if number == 11:
-            case.spurious_frames.append((cycle + 20, 3))
+            case.spurious_frames.append((cycle + 20, 3, "spacing"))
         cycle += spacing
     case.frames.append((cycle + 30, 9))
     case.cycles = cycle + 30 + 900
@@ -529,57 +577,53 @@ def delay_max_case():
 
 
 def saturation_case():
-    case = Case("saturation", "host taps of 0x7FFF and 0x8000 and leakage near full scale, "
-                "with taps driven against the saturation limits", 0x5EED0005)
+    case = Case("saturation", "host taps of 0x7FFF and 0x8000 and leakage beyond the working range on every "
+                "path, with the taps of every lane driven against both saturation limits", 0x5EED0005)
     case.bist()
     case.set_code(30, 0xF, 0, distinct_seeds(case.sequence))
     profile = 5
 
-    coupling = sparse_coupling(case.sequence, 10, 60)
-    near_full = (
-        # transmitter, receiver, tap, I, Q
-        (0, 0, 0, 500, -490),
-        (1, 0, 0, -480, 470),
-        (2, 0, 0, 470, -300),
-        (3, 0, 0, -330, 450),
-        (0, 1, 0, 600, -600),
-        (1, 1, 2, 400, 380),
-        (2, 1, 1, -390, -420),
-        (3, 1, 3, 300, -310),
-    )
-    for transmitter, receiver, tap, value_i, value_q in near_full:
-        for other in range(TAPS):
-            coupling[transmitter][receiver][other] = (0, 0)
-        coupling[transmitter][receiver][tap] = (value_i, value_q)
+    # Every path has one tap beyond +-511, and its stored tap starts at the
+    # host limit of the same sign. Receiver 2m takes the upper limit in I and
+    # receiver 2m+1 the lower, so every lane meets both limits in I and in Q.
+    coupling = sparse_coupling(case.sequence, 10, 40)
+    extremes = {}
+    for transmitter in range(TRANSMITTERS):
+        for receiver in range(RECEIVERS):
+            tap = case.sequence.below(TAPS)
+            sign_i = 1 if receiver % 2 == 0 else -1
+            sign_q = sign_i if transmitter % 2 else -sign_i
+            coupling[transmitter][receiver][tap] = (sign_i * case.sequence.between(600, 640),
+                                                    sign_q * case.sequence.between(600, 640))
+            lane = receiver // 2
+            slot = (receiver % 2) * TAPS + tap
+            extremes[(transmitter, lane, slot)] = model.join_word(32767 if sign_i > 0 else -32768,
+                                                                  32767 if sign_q > 0 else -32768)
     case.profiles[profile] = coupling
 
     words = tap_words(coupling)
-    extremes = {
-        (0, 0, 0): 0x80007FFF,
-        (1, 0, 0): 0x7FFF8000,
-        (2, 0, 0): 0x7FFF7FFF,
-        (3, 0, 0): 0x80008000,
-        (0, 0, 8): 0x80007FFF,
-        (1, 0, 10): 0x7FFF7FFF,
-        (2, 0, 9): 0x80008000,
-    }
     words.update(extremes)
     case.write_taps(profile, words)
-    for (partition, lane, slot), word in sorted(extremes.items()):
+    for (partition, lane, slot), word in sorted(extremes.items())[::5]:
         case.write(model.ADDR_TAP_ADDR, tap_address(partition, lane, profile, slot))
         case.read(model.ADDR_TAP_DATA, word)
-    case.write(model.ADDR_CONTROL, 1)
+    case.write(model.ADDR_CONTROL, 0x11)
 
-    case.cycles = 2600
-    case.frames = [(cycle, profile) for cycle in (12, 700, 1500)]
+    case.cycles = 4000
+    case.frames = [(12, profile), (2000, profile)]
 
-    def clamped(canceller):
-        tap_i, tap_q = model.split_word(canceller.stored[0][0][(profile << 4) | 8])
-        near = tap_i > model.STORED_MAX - 64 and tap_q < model.STORED_MIN + 64
-        if canceller.saturated_write_backs < 100 or not near:
-            raise SystemExit("saturation: %d saturated write-backs, receiver 1 tap 0 of transmitter 0 at %d, %d"
-                             % (canceller.saturated_write_backs, tap_i, tap_q))
-    case.checks.append(clamped)
+    # every lane's I and Q sums cross each limit, by less than 32 and by more
+    def limits_met(canceller):
+        missing = []
+        for transmitter in range(TRANSMITTERS):
+            for lane in range(LANES):
+                for component in ("I", "Q"):
+                    for band in LIMIT_BANDS:
+                        if canceller.limit_hits.get((transmitter, lane, component, band), 0) == 0:
+                            missing.append((transmitter, lane, component, band))
+        if missing:
+            raise SystemExit("saturation: no write-back sum in %d bands, first %s" % (len(missing), missing[:4]))
+    case.checks.append(limits_met)
 
     # tap access while adapting is refused
     refused = tap_address(1, 0, profile, 0)
@@ -591,8 +635,52 @@ def saturation_case():
     case.read(model.ADDR_STATUS, 0, case.post)
 
     case.stop_adaptation()
-    case.read_taps(profile, [(t, 0, s) for t in range(TRANSMITTERS) for s in range(SLOTS)])
+    places = [(t, 0, s) for t in range(TRANSMITTERS) for s in range(SLOTS)]
+    places += sorted(place for place in extremes if place[1] != 0)
+    case.read_taps(profile, places)
     case.read(model.ADDR_STATUS, 0, case.post)
+    return case
+
+
+def normalization_case():
+    case = Case("normalization", "constant codes from zero seeds and taps far from the leakage, so that the "
+                "error magnitude mean passes 4,096 to 32,768 and every normalization shift is used", 0x5EED0007)
+    case.bist()
+    case.set_code(20, 0xF, 0, [[0, 0, 0, 0] for _ in range(TRANSMITTERS)])
+    profile = 7
+
+    # Every chip is 1 and sends -1, so the replica is minus the sum of the
+    # working taps. Taps of +32,704 (working +511) against a leakage of the
+    # opposite sign give an error of up to 2,047 + 511 per tap, and the
+    # number of such taps per receiver sets the level that the mean reaches.
+    far_taps = (32, 16, 8, 4, 2, 0, 24, 12)
+    coupling = [[[(0, 0)] * TAPS for _ in range(RECEIVERS)] for _ in range(TRANSMITTERS)]
+    words = {}
+    for receiver, count in enumerate(far_taps):
+        for number in range(count):
+            transmitter, tap = number % TRANSMITTERS, number // TRANSMITTERS
+            lane = receiver // 2
+            slot = (receiver % 2) * TAPS + tap
+            words[(transmitter, lane, slot)] = model.join_word(32704, 32704)
+        for transmitter in range(TRANSMITTERS):
+            for tap in range(TAPS):
+                coupling[transmitter][receiver][tap] = (-case.sequence.between(60, 90),
+                                                        -case.sequence.between(60, 90))
+    case.profiles[profile] = coupling
+    case.write_taps(profile, words, read_back=2)
+    case.write(model.ADDR_CONTROL, 0x21)
+
+    case.cycles = 1400
+    case.frames = [(12, profile), (700, profile)]
+    case.gaps = [(300, 40)]
+
+    def shifts_used(canceller):
+        if canceller.largest_mean < 32768:
+            raise SystemExit("normalization: the mean reaches only %d" % canceller.largest_mean)
+    case.checks.append(shifts_used)
+
+    case.stop_adaptation()
+    case.read_taps(profile, sorted(words)[::3])
     return case
 
 
@@ -634,7 +722,8 @@ def valid_gaps_case():
     return case
 
 
-CASES = (workload_case, profiles_case, delay_min_case, delay_max_case, saturation_case, valid_gaps_case)
+CASES = (workload_case, profiles_case, delay_min_case, delay_max_case, saturation_case, valid_gaps_case,
+         normalization_case)
 
 
 def main():

@@ -283,8 +283,8 @@ module tlc_tb;
     // Reset and crossing monitors
     // =======================================================================
     // rst_seen[k] is rst_n as taken by the clock edge k edges back. With the
-    // two-stage synchronizer the core is in reset after edge e when rst_n was
-    // low at edge e-2, and clean_valid stays 0 for four more cycles.
+    // two-stage synchronizer the core is in reset from the second edge after
+    // rst_n falls, and the cleaned outputs stay 0 for four more cycles.
     logic [7:0] rst_seen     = 8'd0;
     logic [3:0] cfg_rst_seen = 4'd0;
     bit         ack_before   = 1'b0;
@@ -296,10 +296,19 @@ module tlc_tb;
     always @(posedge cfg_clk)
         cfg_rst_seen <= {cfg_rst_seen[2:0], cfg_rst_n};
 
+    // cfg_clk edges, counted between them; three span eight clk cycles
+    longint     cfg_cycle    = 0;
+
+    always @(negedge cfg_clk)
+        cfg_cycle++;
+
     task automatic check_reset_outputs();
-        if (monitors_on && rst_seen[5:2] != 4'hF && clean_valid !== 1'b0)
+        if (monitors_on && rst_seen[4:1] != 4'hF && clean_valid !== 1'b0)
             fail($sformatf("clean_valid is %b in cycle %0d, within the core reset or the four cycles after it",
                            clean_valid, clk_cycle));
+        if (monitors_on && rst_seen[4:1] != 4'hF && (clean_i !== 96'd0 || clean_q !== 96'd0))
+            fail($sformatf("clean_i %h, clean_q %h in cycle %0d, within the core reset or the four cycles after it",
+                           clean_i, clean_q, clk_cycle));
     endtask
 
     always @(posedge cfg_clk) begin
@@ -593,6 +602,33 @@ module tlc_tb;
     // =======================================================================
     // Run bist
     // =======================================================================
+    // Cycles after the start write, inside element M2 of each march for any
+    // crossing delay of that write
+    localparam int TEST_MODE_IN_MARCH_A = 1000;
+    localparam int TEST_MODE_IN_MARCH_B = 3600;
+    localparam int TEST_MODE_CYCLES     = 4;
+
+    // Test mode stops the macro clocks, so the writes of those cycles are
+    // lost and the following element's reads fail in every macro.
+    task automatic bist_with_test_mode(input int offset, input string what);
+        logic [31:0] value;
+        longint      start_raise;
+
+        reg_wr(REG_BIST_CONTROL, 32'd1);
+        start_raise = reg_raise_cycle;
+        wait_until_cycle(start_raise + offset);
+        test_mode = 1'b1;
+        wait_cycles(TEST_MODE_CYCLES);
+        test_mode = 1'b0;
+        do
+            reg_rd(REG_BIST_STATUS, value);
+        while (!value[16] && clk_cycle - start_raise < BIST_LIMIT + 2000);
+        if (value !== 32'h0001_FFFF)
+            fail($sformatf("BIST_STATUS 0x%08h after test mode during %s, expected done and every macro failed",
+                           value, what));
+        reg_expect(REG_BIST_CYCLES, BIST_LENGTH, $sformatf("BIST_CYCLES after test mode during %s", what));
+    endtask
+
     task automatic run_bist();
         logic [31:0] value;
         logic [31:0] cycles;
@@ -602,7 +638,7 @@ module tlc_tb;
         longint      last_busy_raise;
         longint      done_ack;
 
-        watchdog_cycles = clk_cycle + 30000;
+        watchdog_cycles = clk_cycle + 50000;
         reset_all();
 
         // stored profile 1, one word in every macro
@@ -675,6 +711,17 @@ module tlc_tb;
         reg_expect(REG_CONTROL, 32'd0, "CONTROL after BIST");
         reg_expect(REG_STATUS, 32'd0, "STATUS after BIST");
 
+        // fail path of every macro, on each port, then a clean run
+        bist_with_test_mode(TEST_MODE_IN_MARCH_A, "march A");
+        bist_with_test_mode(TEST_MODE_IN_MARCH_B, "march B");
+        reg_wr(REG_BIST_CONTROL, 32'd1);
+        start_raise = reg_raise_cycle;
+        do
+            reg_rd(REG_BIST_STATUS, value);
+        while (!value[16] && clk_cycle - start_raise < BIST_LIMIT + 2000);
+        if (value !== 32'h0001_0000)
+            fail($sformatf("BIST_STATUS 0x%08h after a run that follows failing runs, expected done and no fail", value));
+
         // every tap is now zero, so the output is the input
         wait_cycles(4 * TAPS + 40);
         passthrough_count = 0;
@@ -745,7 +792,7 @@ module tlc_tb;
         int          value_i;
         int          value_q;
 
-        watchdog_cycles = clk_cycle + 40000;
+        watchdog_cycles = clk_cycle + 50000;
         reset_all();
 
         // reset values, then read/write of every RW register
@@ -913,12 +960,150 @@ module tlc_tb;
         $display("INFO tap writes during profile loads took longer by%s cycles", held_list);
         if (held_max < 4)
             fail($sformatf("no tap write was held by a profile load (at most %0d cycles longer)", held_max));
+        check_sweep_clash();
         reg_expect(REG_STATUS, 32'd0, "STATUS after the host run");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Tap write against the sweep read of the same word
+    // -----------------------------------------------------------------------
+    // A write to the word that the sweep reads on port A in the cycle of the
+    // access is held one cycle. If a profile load starts in that next cycle,
+    // the write then waits for the whole load, while a write to any other
+    // word goes ahead of it. Each trial raises the write a fixed number of
+    // cfg_clk edges after a frame, so the sweep and both clocks stand in the
+    // same phase when it arrives, and a second frame is started at a chosen
+    // offset. The bench does not know the arrival cycle and finds the offset
+    // from the frames that hold a write.
+    localparam int CLASH_PROFILE = 10;
+    localparam int CLASH_RAISE   = 18;
+    localparam int CLASH_FIRST   = 36;
+    localparam int CLASH_LAST    = 60;
+    localparam int CLASH_HELD    = 4;
+
+    task automatic clash_trial(input int partition, input int lane, input int slot, input int offset,
+                               output longint latency);
+        longint aligned;
+        longint first_frame;
+
+        reg_wr(REG_TAP_ADDR, tap_address(partition, lane, CLASH_PROFILE, slot));
+        wait_until_cycle(last_frame_cycle + 40);
+        do
+            @(posedge cfg_clk);
+        while (cfg_cycle % 3 != 0);
+        aligned = cfg_cycle;
+        start_frame(CLASH_PROFILE);
+        first_frame = last_frame_cycle;
+        fork
+            begin
+                while (cfg_cycle < aligned + CLASH_RAISE - 1)
+                    @(posedge cfg_clk);
+                reg_wr(REG_TAP_DATA, next_random());
+            end
+            begin
+                wait_until_cycle(first_frame + offset - 1);
+                start_frame(CLASH_PROFILE);
+            end
+        join
+        latency = reg_ack_cycle - reg_raise_cycle;
+    endtask
+
+    task automatic check_sweep_clash();
+        longint latency [0:1][int];
+        longint slot_latency [0:15];
+        longint value;
+        longint base;
+        int     first_held [0:1];
+        int     last_held [0:1];
+        int     held_count;
+        int     clash_offset;
+        int     clash_slot;
+        int     clash_count;
+
+        reg_wr(REG_CONTROL, 32'd0);
+
+        // Frame offsets that hold writes to slots 0 and 1 of lane 0. The
+        // last one is where the load starts in the cycle of the access; at
+        // most one of the two words is read by the sweep then and is held
+        // by a frame one cycle later as well.
+        base = 64'h7FFF_FFFF;
+        for (int word = 0; word < 2; word++)
+            for (int offset = CLASH_FIRST; offset <= CLASH_LAST; offset++) begin
+                clash_trial(0, 0, word, offset, value);
+                latency[word][offset] = value;
+                if (value < base)
+                    base = value;
+            end
+        for (int word = 0; word < 2; word++) begin
+            first_held[word] = -1;
+            last_held[word]  = -1;
+            held_count       = 0;
+            for (int offset = CLASH_FIRST; offset <= CLASH_LAST; offset++)
+                if (latency[word][offset] >= base + CLASH_HELD) begin
+                    if (first_held[word] < 0)
+                        first_held[word] = offset;
+                    last_held[word] = offset;
+                    held_count++;
+                end
+            $display("INFO tap write to slot %0d held by frames at offsets %0d to %0d of %0d to %0d, base latency %0d cycles",
+                     word, first_held[word], last_held[word], CLASH_FIRST, CLASH_LAST, base);
+            if (first_held[word] <= CLASH_FIRST || last_held[word] >= CLASH_LAST ||
+                held_count != last_held[word] - first_held[word] + 1) begin
+                fail($sformatf("frames at offsets %0d to %0d hold a tap write to slot %0d at %0d offsets, not as one run inside the scan",
+                               CLASH_FIRST, CLASH_LAST, word, held_count));
+                return;
+            end
+        end
+        if (last_held[0] - last_held[1] > 1 || last_held[1] - last_held[0] > 1) begin
+            fail($sformatf("the last frames that hold tap writes to slots 0 and 1 are %0d and %0d, more than one cycle apart",
+                           last_held[0], last_held[1]));
+            return;
+        end
+
+        // with the load starting one cycle after the arrival, only the word
+        // that the sweep reads then is held
+        clash_offset = (last_held[0] < last_held[1] ? last_held[0] : last_held[1]) + 1;
+        clash_slot   = -1;
+        clash_count  = 0;
+        for (int slot = 0; slot < 16; slot++) begin
+            clash_trial(0, 0, slot, clash_offset, slot_latency[slot]);
+            if (slot_latency[slot] < base)
+                base = slot_latency[slot];
+        end
+        for (int slot = 0; slot < 16; slot++)
+            if (slot_latency[slot] >= base + CLASH_HELD) begin
+                clash_slot = slot;
+                clash_count++;
+            end
+        $display("INFO a frame at offset %0d holds the tap write to slot %0d only", clash_offset, clash_slot);
+        if (clash_count != 1) begin
+            fail($sformatf("a frame at offset %0d holds tap writes to %0d slots, expected exactly the one the sweep reads",
+                           clash_offset, clash_count));
+            return;
+        end
+
+        // the same in every lane of every partition
+        for (int partition = 0; partition < 4; partition++)
+            for (int lane = 0; lane < 4; lane++) begin
+                if (partition == 0 && lane == 0)
+                    continue;
+                clash_trial(partition, lane, clash_slot, clash_offset, value);
+                if (value < base + CLASH_HELD)
+                    fail($sformatf("partition %0d lane %0d: a tap write to the word the sweep reads was not held (%0d cycles, base %0d)",
+                                   partition, lane, value, base));
+                clash_trial(partition, lane, (clash_slot + 1) % 16, clash_offset, value);
+                if (value >= base + CLASH_HELD)
+                    fail($sformatf("partition %0d lane %0d: a tap write to slot %0d was held (%0d cycles, base %0d)",
+                                   partition, lane, (clash_slot + 1) % 16, value, base));
+            end
     endtask
 
     // =======================================================================
     // Run resets
     // =======================================================================
+    // register-port reset cycles tried at every phase of cfg_clk against clk
+    localparam int EARLY_CYCLES = 4;
+
     task automatic run_resets();
         logic [31:0] value;
         logic [31:0] stored [0:7];
@@ -929,6 +1114,8 @@ module tlc_tb;
         int          index;
         int          seen;
         int          landed;
+        int          trials;
+        int          k;
 
         watchdog_cycles = clk_cycle + 30000;
         reset_all();
@@ -1040,14 +1227,21 @@ module tlc_tb;
 
         // register-port reset in each cycle of one write in turn; a write
         // whose acknowledgement was seen must have landed, any other may be
-        // lost but never replaced by another value
+        // lost but never replaced by another value. The requester's fields
+        // return to 0 with the reset. The first cycles are tried at each of
+        // the three phases of cfg_clk against clk.
         last_seed = 32'd2;
         seen      = 0;
         landed    = 0;
-        for (int k = 0; k < 20; k++) begin
+        trials    = 0;
+        for (int step = 0; step < 20 + 2 * EARLY_CYCLES; step++) begin
+            k     = step < 3 * EARLY_CYCLES ? step / 3 : step - 2 * EARLY_CYCLES;
             seed  = (next_random() & 32'h1FFF_FFFF) | 32'h100;
             acked = 1'b0;
-            @(posedge cfg_clk);
+            trials++;
+            do
+                @(posedge cfg_clk);
+            while (step < 3 * EARLY_CYCLES && cfg_cycle % 3 != step % 3);
             #1;
             reg_write = 1'b1;
             reg_addr  = REG_SEED_BASE + 12'd5;
@@ -1063,6 +1257,9 @@ module tlc_tb;
             end
             cfg_rst_n = 1'b0;
             reg_req   = 1'b0;
+            reg_write = 1'b0;
+            reg_addr  = 12'd0;
+            reg_wdata = 32'd0;
             repeat (4) @(posedge cfg_clk);
             #1;
             cfg_rst_n = 1'b1;
@@ -1076,18 +1273,24 @@ module tlc_tb;
             if (acked)
                 seen++;
         end
-        $display("INFO register-port reset loop: %0d of 20 writes acknowledged before the reset, %0d landed", seen, landed);
+        $display("INFO register-port reset loop: %0d of %0d writes acknowledged before the reset, %0d landed",
+                 seen, trials, landed);
 
         // the same for a tap write, which the core completes in the partition
         // after the register-port side has been reset
-        tap_wr(1, 2, 6, 4, 32'h0);
-        last_seed = 32'h0;
+        tap_wr(1, 2, 6, 4, 32'h0F0F_0F0F);
+        last_seed = 32'h0F0F_0F0F;
         seen      = 0;
         landed    = 0;
-        for (int k = 0; k < 14; k++) begin
+        trials    = 0;
+        for (int step = 0; step < 14 + 2 * EARLY_CYCLES; step++) begin
+            k     = step < 3 * EARLY_CYCLES ? step / 3 : step - 2 * EARLY_CYCLES;
             seed  = next_random() | 32'h1;
             acked = 1'b0;
-            @(posedge cfg_clk);
+            trials++;
+            do
+                @(posedge cfg_clk);
+            while (step < 3 * EARLY_CYCLES && cfg_cycle % 3 != step % 3);
             #1;
             reg_write = 1'b1;
             reg_addr  = REG_TAP_DATA;
@@ -1103,6 +1306,9 @@ module tlc_tb;
             end
             cfg_rst_n = 1'b0;
             reg_req   = 1'b0;
+            reg_write = 1'b0;
+            reg_addr  = 12'd0;
+            reg_wdata = 32'd0;
             repeat (4) @(posedge cfg_clk);
             #1;
             cfg_rst_n = 1'b1;
@@ -1116,7 +1322,8 @@ module tlc_tb;
             if (acked)
                 seen++;
         end
-        $display("INFO register-port reset loop: %0d of 14 tap writes acknowledged before the reset, %0d landed", seen, landed);
+        $display("INFO register-port reset loop: %0d of %0d tap writes acknowledged before the reset, %0d landed",
+                 seen, trials, landed);
         reg_expect(REG_ID, ID_VALUE, "ID after the register-port reset loops");
         reg_expect(REG_STATUS, 32'd0, "STATUS after the register-port reset loops");
     endtask

@@ -97,6 +97,28 @@ class CodeGeneratorTest(unittest.TestCase):
         self.assertEqual(len(four_ones), 70)
         self.assertEqual(list(model.MAJORITY_TABLE), four_ones[:64])
 
+    # fails with function 0 typed as 0x0E instead of 0x0F
+    def test_zero_seeds(self):
+        # Every register stays at zero, so the selector keeps function 0 and
+        # the index {A[22], B[28], C[30]} stays 0: chip T_0[0] = 1, sent as -1.
+        self.assertEqual(model.chip_sequence((0, 0, 0, 0), 100), [1] * 100)
+
+    # fails with the pending reload left out of the acceptance rule
+    def test_frame_acceptance(self):
+        # With CODE_DELAY 20 the frame captured at edge 1 reloads at edge 10.
+        # A start at edge 2 meets the pending reload, one at edge 41 is 31
+        # edges after it, and one at edge 42 is taken.
+        canceller = configured()
+        canceller.step(frame_start=1, frame_profile=3)
+        canceller.step(frame_start=1, frame_profile=5)
+        for _ in range(38):
+            canceller.step()
+        canceller.step(frame_start=1, frame_profile=6)
+        canceller.step(frame_start=1, frame_profile=7)
+        self.assertEqual(canceller.accepted_frames, [(1, 3), (42, 7)])
+        self.assertEqual(canceller.ignored_frames, [(2, 5), (41, 6)])
+        self.assertEqual(canceller.reloads, [(10, 3)])
+
     # fails with the reload at F + CODE_DELAY - 10
     def test_chip_zero_after_reload(self):
         canceller = configured()
