@@ -34,8 +34,9 @@ step model_tests python3 tests/model/test_model.py
 step cases_current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # specification, design description and testbench at both levels
-step signoff_slice_bench signoff run signoff/tlc_slice.toml --only lock,design,bench --out build/ci/signoff_slice
-step signoff_top_bench signoff run signoff/tlc.toml --only lock,design,bench --out build/ci/signoff_top
+# mutants are drawn at the top, whose RTL holds every module
+step signoff_slice_bench signoff run signoff/tlc_slice.toml --only lock,design,bench,coverage --out build/ci/signoff_slice
+step signoff_top_bench signoff run signoff/tlc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # partition through placement, its floorplan and scan targets, and equivalence
 step slice_place make place-slice detail-slice

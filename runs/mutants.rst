@@ -1,0 +1,70 @@
+..
+   ===========================================================================
+   mutants.rst : mutant runs of the testbench
+   ===========================================================================
+
+=========================
+Runs M1 and M2: Mutants
+=========================
+
+1. First run
+============
+
+Run M1 (commit 48abd26) drew 30 mutants over all modules and 20 in control
+logic. The bench caught 25 of 30, one short of the bar of 26, and 14 of 20.
+The survivors showed five gaps in the bench:
+
+::
+
+    0    u_sample_out.clean_i is never reset
+    7    u_frame.pending_next: 'accept & ~delay_min' stuck at 0
+    26   u_slice2.u_lane2.u_engine.write_data: lower clamp detection stuck at 0
+    97   u_slice1.u_lane3.u_engine.host_go: host_clash stuck at 0
+    101  u_slice0.u_ports.bist_ren_q stuck at 0
+    107  u_slice0.u_lane3.u_engine.bist_men_b_q stuck at 0
+
+A mutant sits in one instance, so a check must reach every partition and
+lane. The bench never saw a BIST fail, never met a frame start in the cycle
+after an accepted one, reached the lower tap clamp in only some lanes, and
+did not judge the cleaned outputs during a core reset.
+
+2. Fix
+======
+
+The specification now states the outputs during a core reset and the effect
+of ``test_mode`` during a BIST march, and the bench checks both: two BIST runs
+stop the macro clocks for four cycles in march A and in march B and expect
+all 16 fail bits. The ``profiles`` case adds a frame start one cycle after an
+accepted one, the ``saturation`` case drives both clamps in every lane, a
+trial in the ``host`` run finds the sweep phase and checks the one-cycle hold
+of a clashing host write in all 16 lanes, and the port-reset loops clear the
+request fields. A new ``normalization`` case reaches every shift of the
+normalization. No RTL was changed.
+
+3. Second run
+=============
+
+Run M2 (commit 7edec5a) passed both bars. The figures are given in the
+following table.
+
+=============  ========  ==========================
+Figure         M1        M2
+=============  ========  ==========================
+All modules    25 of 30  28 of 30
+Control logic  14 of 20  18 of 20
+Coverage       passed    100% of lines and branches
+=============  ========  ==========================
+
+The four survivors change no output under legal inputs:
+
+- 13, ``A_BIST_REN`` stuck at 1: a BIST write then also reads, but the compare
+  uses the engine's own read register, and the next operation is a read.
+- 28, ``c_load_odd`` not reset: the stale enable opens a gate for one cycle on
+  taps that are themselves held in reset.
+- 110, ``a_sweep`` not reset: the sweep starts one cycle early after a reset,
+  while every chip is inactive until the first reload.
+- 108, ``march_next`` stuck at 1: the BIST enables also rise in the enable and
+  disable cycles, writing 0 to address 0 and reading address 255, which leave
+  the results unchanged. It breaks the macro's enable-edge rule, which the
+  assertion in ``tlc_tap_ram`` checks; assertions are not part of the
+  mutated RTL.
