@@ -10,8 +10,8 @@ THREADS        ?= 8
 SYNTH           = THREADS=$(THREADS) gatesyn --run-record $(4)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4)
 SYNTH_SUMMARY   = grep -h 'FLOW-040' $(1)
 
-# Layout: PNR SCRIPT LOG
-PNR             = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+# Layout: PNR SCRIPT LOG; the hooks give laypnr's own options to the scripts
+PNR             = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 PNR_LOG_CHECK   = tools/check_log.sh
 
 # Simulation, four-state: $(SIM) $(SIM_FLAGS) -f FILE_LIST --top TOP [plusargs]
