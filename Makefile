@@ -8,10 +8,13 @@ include tests/sim/sim.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice check-floorplan-slice equiv-slice views-slice clean-slice
+.PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice gds-slice check-floorplan-slice equiv-slice views-slice clean-slice \
+        check-utilization-slice check-macro-slack-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice
 .DELETE_ON_ERROR:
 
 # ===== tlc_slice =====
+SLICE_TOP     := tlc_slice
+SLICE_MACROS  := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLICE_DIR     := build/tlc_slice
 SLICE_FLOW    := flow/tlc_slice
 SLICE_SDC     := constraints/tlc_slice/func.sdc
@@ -79,7 +82,7 @@ detail-slice: $(SLICE_DIR)/placed.odb
 
 # Clock tree, outside CI for now
 $(SLICE_DIR)/clock.stamp: $(SLICE_DIR)/placed.odb FORCE
-	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) \
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) tools/pnr_hooks.tcl \
 	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl checks.tcl clock.tcl)
 
 $(SLICE_DIR)/clock.odb: $(SLICE_DIR)/clock.stamp
@@ -110,10 +113,52 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
 
 route-slice: $(SLICE_DIR)/route.odb
 
+# GDS: the routed DEF with the kit's cell and SRAM layouts
+$(SLICE_DIR)/$(SLICE_TOP).gds: $(SLICE_DIR)/route.odb $(SLICE_FLOW)/gds.py
+	klayout -zz -r $(SLICE_FLOW)/gds.py -rd layout_def=$(SLICE_DIR)/route.def -rd layout_gds=$@ \
+	    -rd macros="$(SLICE_MACROS)" > $(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
+
+gds-slice: $(SLICE_DIR)/$(SLICE_TOP).gds
+
 # Floorplan and scan targets, held against the legal placement
 check-floorplan-slice: $(SLICE_DIR)/placed.odb
 	DEF=$(SLICE_DIR)/placed.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
 	    openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+
+# Layout picture of the routed partition for the documents
+doc/images/tlc_slice.png: $(SLICE_DIR)/route.odb $(SLICE_FLOW)/image.tcl
+	@mkdir -p doc/images
+	DEF=$(SLICE_DIR)/route.def RESOLUTION=3.0 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(SLICE_FLOW)/image.tcl > $(SLICE_DIR)/image.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/image.log; exit 1; }
+
+image-slice: doc/images/tlc_slice.png
+
+# Targets of the routed partition that sign-off does not measure
+SLICE_IR_SHARE := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc_slice.limits.toml)
+SLICE_REPORT   := build/signoff/tlc_slice/report.json
+
+check-utilization-slice: $(SLICE_DIR)/route.odb
+	DEF=$(SLICE_DIR)/route.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -no_init -no_splash -exit tests/layout/check_utilization.tcl
+
+check-macro-slack-slice: $(SLICE_DIR)/route.odb
+	DEF=$(SLICE_DIR)/route.def SPEF=$(SLICE_DIR)/route.spef SDC=$(SLICE_SDC) MARGIN=0.300 \
+	    SETTINGS=$(SLICE_FLOW)/settings.tcl openroad -no_init -no_splash -exit tests/layout/check_macro_slack.tcl
+
+check-scan-routed-slice: $(SLICE_DIR)/route.odb
+	DEF=$(SLICE_DIR)/route.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+
+check-ir-slice:
+	tclsh tests/layout/check_ir_share.tcl $(SLICE_REPORT) $(SLICE_DIR)/route.def $(SLICE_IR_SHARE)
+
+check-routed-slice: check-utilization-slice check-macro-slack-slice check-scan-routed-slice
+
+# Whole sign-off of the partition, then its own checks
+signoff-slice: gds-slice views-slice
+	signoff run signoff/tlc_slice.toml
+	$(MAKE) check-routed-slice check-ir-slice
 
 # The last netlist of the placement flow against the RTL
 equiv-slice: $(SLICE_DIR)/placed.odb
@@ -124,8 +169,8 @@ equiv-slice: $(SLICE_DIR)/placed.odb
 # Abstract and timing views for the top, one corner a session
 SLICE_VIEWS := $(SLICE_DIR)/views/tlc_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/views/tlc_slice_$(corner).lib)
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/placed.odb FORCE
-	@flow/lib/stamp.sh $@ $(SLICE_DIR)/placed.odb $(FLOW_LIB) $(SLICE_SDCS) \
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/route.odb FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef $(FLOW_LIB) $(SLICE_SDCS) \
 	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl views.tcl)
 
 $(SLICE_DIR)/views/tlc_slice_%.lib: $(SLICE_DIR)/views.stamp
@@ -138,7 +183,8 @@ $(SLICE_DIR)/views/tlc_slice.lef: $(SLICE_DIR)/views/tlc_slice_slow.lib
 views-slice: $(SLICE_VIEWS)
 
 clean-slice:
-	rm -rf $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/stages $(SLICE_DIR)/views $(SLICE_DIR)/equivalence
+	rm -rf $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/*.spef $(SLICE_DIR)/*.sdc \
+	    $(SLICE_DIR)/*.gds $(SLICE_DIR)/stages $(SLICE_DIR)/views $(SLICE_DIR)/equivalence
 
 # ===== continuous integration =====
 .PHONY: ci

@@ -27,6 +27,24 @@ T1   2026-12-25  a272bd0  detailed placement    -0.44     -0.74     +0.12      -
 T2   2026-12-25  24e9687  detailed placement    +0.24     0         +0.10      --         --   17,691 top cells, setup repaired
 B1   2026-12-25  48abd26  sign-off bench        --        --        --         --         --   9 of 9 runs pass, 30 s
 E1   2026-12-25  81f0b6a  own simulation tests  --        --        --         --         --   BIST fault, 5-cycle latency, four-state
+C1   2026-12-25  --       partition clock tree  +1.217    0         +0.100     --         --   macro leaf split, subtree check failed
+C2   2026-12-25  --       partition clock tree  +1.247    0         +0.100     --         --   subtree root rebuffered, check failed
+C3   2026-12-25  --       partition clock tree  +1.341    0         +0.100     --         --   52.5% utilization
+R1   2026-12-25  --       global route          +1.342    0         +0.099     0          --   52.7% utilization, over 52%
+R2   2026-12-25  --       partition routed      +1.181    0         +0.077     0          0    51.7% utilization, 21,898 cells
+G1   2026-12-25  --       partition sign-off    +1.355    0         +0.082     0          0    51.7%, 408,002 um2 of cells
+R3   2026-12-25  --       partition routed      +1.239    0         +0.083     0          0    51.7%, ports buffered
+Q1   2026-12-25  --       partition sign-off    +1.261    0         +0.081     --         --   slack, electrical and clocks only
+G2   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, 408,095 um2 of cells
+G3   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
+G4   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
+M1   2026-12-25  48abd26  mutants               --        --        --         --         --   25 of 30, 14 of 20 caught
+M2   2026-12-25  7edec5a  mutants               --        --        --         --         --   28 of 30, 18 of 20 caught; coverage 100%
+T3   2026-12-25  wip      top global route      +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
+T4   2026-12-25  wip      top global route      +0.84     0         +0.05      98,987     --   stopped on overflow, gates in regions
+T5   2026-12-25  wip      top routed            -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
+T6   2026-12-25  wip      top sign-off          -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
+T7   2026-12-25  wip      top sign-off          -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -34,9 +52,31 @@ clock stage makes. DRC is counted only after routing. P0 ran on an engine RTL
 that was not committed. Overflow is the global placer's final density
 overflow (GP), not a routing overflow.
 
+From C1 on, hold is the worse of the slow and the fast corner. The R runs
+give the router's own extraction, the G and Q runs sign-off's, with maximum
+RC at the slow corner and minimum RC at the fast one. DRC counts the router's
+violations in the R runs and the kit's deck markers in the G runs. Overflow
+of the R and G runs counts global-route edges over their real capacity. C1
+to R3 ran on flow files that were not committed yet.
+
+T3 and T4 give slack after the clock tree on estimated wires and the
+congestion of the last global-route report. T5 gives the flow's own
+extraction at nominal RC and the router's violations, and T6 on sign-off's,
+as for the G runs. The top's runs from T3 on used flow files that were not
+committed yet.
+
 2. Records
 ==========
 
 - ``first_synthesis.rst``: S1, the cell count and the ``TAPS`` decision.
+- ``mutants.rst``: M1 and M2, the surviving mutants and the tests added.
 - ``placement.rst``: P0, P1 and T0 to T2, the long paths found at placement
   and their fixes.
+- ``clock_route.rst``: C1 to C3 and R1 to R3, the macro clock subtrees, the
+  partition's utilization, the scan trace through delay cells and the port
+  buffers.
+- ``signoff_slice.rst``: G1 to G4 and Q1, the partition's sign-off and its
+  own checks.
+- ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
+  corner of the L, the reset tree and the repair after routing.
+- ``signoff_top.rst``: T8 and on, the top's whole sign-off and its own checks.

@@ -4,7 +4,8 @@ design = "designs/tlc_slice.json"
 
 [files]
 synth = "build/tlc_slice/synth.v"
-def   = "build/tlc_slice/placed.def"
+def   = "build/tlc_slice/route.def"
+gds   = "build/tlc_slice/tlc_slice.gds"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",

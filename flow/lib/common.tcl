@@ -144,3 +144,88 @@ proc place_top_pins {ports x_first x_last die_top layers raster length} {
         incr index
     }
 }
+
+# ===== Clock and test networks =====
+# Nets from the clock ports through buffers, inverters and clock gates
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend pending [$port getNet] }
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] in {GATE SCE}} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+            }
+        }
+    }
+    return [dict values $seen]
+}
+
+proc net_fanout {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# The fanout limit holds on clock nets too.
+proc check_clock_fanout {limit} {
+    set over {}
+    set nets [clock_network_nets]
+    foreach net $nets {
+        if {[net_fanout $net] > $limit} { lappend over "[$net getName] ([net_fanout $net])" }
+    }
+    if {[llength $over]} {
+        error "[llength $over] clock nets drive more than $limit pins: [lrange $over 0 9]"
+    }
+    puts "clock network: [llength $nets] nets, none over a fanout of $limit"
+}
+
+# A scan enable reaches every scan flop through a tree of buffers within the
+# fanout limit.
+proc check_scan_enable {port limit} {
+    set block [ord::get_db_block]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} { incr flops }
+    }
+    set pending [list [[$block findBTerm $port] getNet]]
+    set reached 0
+    set buffers 0
+    set widest 0
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set widest [expr {max($widest, [net_fanout $net])}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+                incr reached
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                incr buffers
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
+            }
+        }
+    }
+    puts "$port: $reached of $flops scan flops behind $buffers buffers, largest fanout $widest"
+    if {$reached != $flops} { error "$port reaches $reached of $flops scan flops" }
+    if {$widest > $limit} { error "$port drives a net with $widest pins, over $limit" }
+}

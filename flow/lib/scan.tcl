@@ -23,8 +23,9 @@ proc port_net {name} {
 }
 
 # The kit's scan flops have more pins than the plain ones, so each flop is
-# made again under its own name with the same connections.
-proc scan_swap {enable} {
+# made again under its own name with the same connections. Flops whose names
+# match a pattern in keep stay plain.
+proc scan_swap {enable {keep {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable_net [port_net $enable]
@@ -33,9 +34,11 @@ proc scan_swap {enable} {
         set master [[$inst getMaster] getName]
         if {![dict exists $::scan_twins $master]} continue
         set name [$inst getName]
+        if {[lsearch -exact [lmap pattern $keep { string match $pattern $name }] 1] >= 0} continue
         set location [$inst getLocation]
         set orient [$inst getOrient]
         set status [$inst getPlacementStatus]
+        set group [$inst getGroup]
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -46,6 +49,7 @@ proc scan_swap {enable} {
         set twin [odb::dbInst_create $block [$db findMaster [dict get $::scan_twins $master]] $name]
         dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
         [$twin findITerm SCE] connect $enable_net
+        if {$group ne "NULL" && $group ne ""} { $group addInst $twin }
 
         # Until the chains are stitched, each flop shifts into itself.
         set output [$twin findITerm Q]
@@ -171,6 +175,137 @@ proc scan_trace {in_pattern out_pattern chains} {
             set net [[$next findITerm Q] getNet]
         }
         if {[$out getNet] ne $net} { error "scan chain $chain does not reach [$out getName]" }
+        lappend lengths $length
+    }
+    return $lengths
+}
+
+# ===== Chains on given flops =====
+# The top stitches each clock domain apart onto its own chain numbers, so
+# the flops and the chain numbers are given.
+proc scan_stitch_chains {flops in_pattern out_pattern chains band max_length avoid} {
+    set block [ord::get_db_block]
+    set orders [scan_order $flops [llength $chains] $band]
+    set lengths {}
+    foreach chain $chains order $orders {
+        set order [scan_tail_safe $order $avoid]
+        if {[llength $order] > $max_length} {
+            error "scan chain $chain holds [llength $order] flops, over $max_length"
+        }
+
+        # Head
+        set previous [port_net [format $in_pattern $chain]]
+        foreach inst $order {
+            set scan_in [$inst findITerm SCD]
+            if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+            $scan_in connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_link_${chain}_[$inst getId]"]
+                [$inst findITerm Q] connect $previous
+            }
+        }
+
+        # Tail: the RTL ties the scan output low, and synthesis and repair
+        # may leave buffers between the tie and the port. The buffer at the
+        # port then takes the chain in place of the tie.
+        set port [$block findBTerm [format $out_pattern $chain]]
+        set driver [scan_net_driver [$port getNet]]
+        if {$driver ne "" && [scan_tied_buffer $driver]} {
+            set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+            $input disconnect
+            $input connect $previous
+        } else {
+            if {[$port getNet] ne "NULL"} { $port disconnect }
+            $port connect $previous
+        }
+        lappend lengths [llength $order]
+    }
+
+    scan_remove_idle_ties
+    return $lengths
+}
+
+# A buffer whose input comes from a tie cell through buffers alone
+proc scan_tied_buffer {inst} {
+    while {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set inst [scan_net_driver [$input getNet]]
+        if {$inst eq ""} { return 0 }
+    }
+    regexp {^sg13g2_tie} [[$inst getMaster] getName]
+}
+
+# Ties, and buffers behind them, that now drive nothing go, with their nets.
+proc scan_remove_idle_ties {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]]} continue
+            set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![scan_tied_buffer $inst]} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            set removed 1
+        }
+    }
+}
+
+proc scan_net_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Nets reached from a net through buffers and delay cells, which repair may
+# put into a link.
+proc scan_buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+# Chains traced from each scan input to its output, through buffers
+proc scan_trace_chains {in_pattern out_pattern chains} {
+    set block [ord::get_db_block]
+    set lengths {}
+    foreach chain $chains {
+        set net [[$block findBTerm [format $in_pattern $chain]] getNet]
+        set out [$block findBTerm [format $out_pattern $chain]]
+        set length 0
+        set seen {}
+        while {1} {
+            set next ""
+            foreach reached [scan_buffered_nets $net] {
+                foreach iterm [$reached getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst]; break }
+                }
+                if {$next ne ""} break
+            }
+            if {$next eq ""} break
+            if {[dict exists $seen [$next getId]]} { error "scan chain $chain loops at [$next getName]" }
+            dict set seen [$next getId] 1
+            incr length
+            set net [[$next findITerm Q] getNet]
+        }
+        if {[lsearch -exact [scan_buffered_nets $net] [$out getNet]] < 0} {
+            error "scan chain $chain does not reach [$out getName]"
+        }
         lappend lengths $length
     }
     return $lengths

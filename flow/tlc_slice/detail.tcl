@@ -8,6 +8,11 @@ load_stage global
 read_sdc $::env(SDC)
 set_wire_values
 
+# Port buffers
+# Every port that switches meets a buffer, so that the top sees one known
+# pin and drive. Ports under case analysis (test_mode, scan_en) are skipped.
+buffer_ports -inputs -outputs
+
 # Repair
 # The scan enable gets its buffer tree here, with the other high fanout nets.
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
 # sized for the synthesized cells with their scan twins in place, grown by
 # growth for the clock tree and repair.
 set utilization  0.52
-set growth       0.10
+set growth       0.15
 
 # Die margin around the core in um, on the site and row grid
 set margin_x     12.00
@@ -59,4 +59,34 @@ set sync_first_stage {*sync*.stage1*}
 set place_density 0.60
 
 # ===== Clock tree =====
+# Skew of the whole tree in ns, which the tree builder would otherwise spend
+# on timing
+set clock_skew      0.15
+set clock_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root      sg13g2_buf_16
+set clock_leaf_size 8
+
+# Macro subtree: a root at the macro's clock pins feeds the macro's clock
+# gate and one parent buffer, which feeds eight leaves of eight capture
+# registers. Skew in ns allowed among the capture registers of one macro.
+set macro_root_cell   sg13g2_buf_8
+set macro_parent_cell sg13g2_buf_16
+set macro_leaf_cell   sg13g2_buf_4
+set macro_leaves      8
+set macro_skew        0.05
+
+# Hold into IHP's SRAMs needs margin beyond the registers' own.
 set hold_margin   0.10
+
+# ===== Routing =====
+# Share of global-route capacity held back on each layer. Metal2 carries the
+# pin access of every cell and Metal3 the most crossings, so those two keep
+# the most room for the detailed router.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Worst setup slack in ns at global route below which no detailed route is
+# made
+set route_setup_floor -0.05
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+# Plain fill alone: the kit's decap cells break rule M1.b.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

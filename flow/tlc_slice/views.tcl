@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # One corner a session, and the SDC without drivers, so that the view holds
 # that corner's clock-to-output and no clock port driver.
 set corner $::env(CORNERS)
-load_stage placed
+load_stage route
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/route.spef
 
 set views $build_dir/views
 file mkdir $views

@@ -93,7 +93,8 @@ foreach port [$block getBTerms] {
 if {$pin_count == 0} { fail "no partition pins" }
 
 # ===== Scan chains =====
-# A link may pass through buffers and inverters that repair put in.
+# A link may pass through buffers, inverters and hold delay cells that
+# repair put in.
 proc scan_loads {net} {
     set loads {}
     set pending [list $net]
@@ -106,7 +107,7 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend loads [list flop $inst]
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
                 }
@@ -159,9 +160,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step > $odb::dbWireDecoder_VWIRE} continue
+        set layer [$decoder getLayer]
         if {[$layer getRoutingLevel] > $top_level} { fail "[$net getName] is routed on [$layer getName]"; break }
     }
 }

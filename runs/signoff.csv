@@ -1,0 +1,18 @@
+name,figure,value
+tlc_slice,bench_bist_cycles,5146
+tlc_slice,bench_latency_cycles,4
+tlc_slice,bench_throughput_pct,100
+tlc_slice,bench_window_end_ns,122865
+tlc_slice,bench_window_start_ns,48322.5
+tlc_slice,cell_area_um2,408095
+tlc_slice,core_area_um2,1.53428e+06
+tlc_slice,die_area_um2,1.60528e+06
+tlc_slice,excepted_endpoints,0
+tlc_slice,exceptions,6
+tlc_slice,hold_slack_ns,0.080702
+tlc_slice,period_ns,7.5
+tlc_slice,power_mw,43.3664
+tlc_slice,setup_slack_ns,1.26109
+tlc_slice,synth_cells,17186
+tlc_slice,timed_endpoints,33553
+tlc_slice,wire_length_um,1.35881e+06
