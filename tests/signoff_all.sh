@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_all.sh : both levels to GDS, sign-off and the project's own checks
+# ---------------------------------------------------------------------------
+# Each step runs even when an earlier one failed; the last line counts them.
+# The partition comes first, since the top's levels check reads its report.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+    local name=$1
+    shift
+    local log="build/signoff_all/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "   FAIL ($((SECONDS - start)) s)"
+    fi
+    grep -h "^SIGNOFF \|FLAT \|TEST PASS\|SCAN \|passed, .* failed" "$log" | tail -3 | sed 's/^/   | /'
+}
+
+mkdir -p build/signoff_all
+
+# partition: layout, views, sign-off and its own checks
+step slice_layout make gds-slice views-slice
+step slice_signoff signoff run signoff/tlc_slice.toml
+step slice_checks make check-routed-slice check-ir-slice
+
+# top: layout on the partition's views, sign-off and its own checks
+step top_layout make gds-top
+step top_signoff signoff run signoff/tlc.toml
+step top_checks make check-routed-top
+
+# both levels
+step flat_timing make flat-timing
+step scan_slice make scan-sim-slice
+step scan_top make scan-sim-top
+step own_simulation make sim-tests
+
+echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
