@@ -38,6 +38,7 @@ Q1   2026-12-25  --       partition sign-off    +1.261    0         +0.081     -
 G2   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, 408,095 um2 of cells
 G3   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
 G4   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
+G5   2026-12-25  0349fd8  partition sign-off    +1.261    0         +0.081     0          0    51.7%, SIGNOFF PASS
 M1   2026-12-25  48abd26  mutants               --        --        --         --         --   25 of 30, 14 of 20 caught
 M2   2026-12-25  7edec5a  mutants               --        --        --         --         --   28 of 30, 18 of 20 caught; coverage 100%
 T3   2026-12-25  wip      top global route      +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
@@ -45,6 +46,11 @@ T4   2026-12-25  wip      top global route      +0.84     0         +0.05      9
 T5   2026-12-25  wip      top routed            -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
 T6   2026-12-25  wip      top sign-off          -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
 T7   2026-12-25  wip      top sign-off          -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
+T8   2026-12-25  wip      top sign-off          -0.005    -0.005    --         --         --   stopped in the extra DRC rules
+T9   2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    44.2%, 545,008 um2 of cells, no decks
+T10  2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
+T11  2026-12-25  wip      top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
+T12  2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -60,9 +66,9 @@ of the R and G runs counts global-route edges over their real capacity. C1
 to R3 ran on flow files that were not committed yet.
 
 T3 and T4 give slack after the clock tree on estimated wires and the
-congestion of the last global-route report. T5 gives the flow's own
-extraction at nominal RC and the router's violations, and T6 on sign-off's,
-as for the G runs. The top's runs from T3 on used flow files that were not
+congestion of the last global-route report. T5 and T11 give the flow's own
+extraction at nominal RC and the router's violations, and T6 to T10 and T12
+sign-off's, as for the G runs. The top's runs from T3 on used flow files that were not
 committed yet.
 
 2. Records
@@ -79,4 +85,4 @@ committed yet.
   own checks.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
-- ``signoff_top.rst``: T8 and on, the top's whole sign-off and its own checks.
+- ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.

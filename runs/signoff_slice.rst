@@ -3,9 +3,9 @@
    signoff_slice.rst : sign-off runs of the routed partition
    ===========================================================================
 
-===================================
-Runs G1 to G4: Partition Sign-off
-===================================
+=================================
+Runs G1 to G5: Partition Sign-off
+=================================
 
 1. Runs
 =======
@@ -168,3 +168,49 @@ and long lines cut.
 The kit's density rules were not run, since the partition carries no metal
 fill. The SRAMs are black boxes to DRC and LVS. The IR drop is static and fed
 over every TopMetal1 pin shape, so the top's own share is judged at the top.
+
+6. Run G5: signed off
+=====================
+
+Run G5 (commit 0349fd8) judged the same layout after the design description was
+corrected to give rst_n as an asynchronous reset ("sync": false),
+which is how the RTL uses it. Every check passed, with the figures of G4.
+It took 12 minutes on 8 cores. Its console report, one line a check:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 38 s
+    PASS  antenna      1 of 1 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 48 s
+    PASS  macros       7 of 7 items passed, 56 s
+    PASS  coverage     3 of 3 items passed, 57 s
+    PASS  crossings    4 of 4 items passed, 63 s
+    PASS  parasitics   3 of 3 items passed, 98 s
+    PASS  corners      15 of 15 items passed, 100 s
+    PASS  bench        13 of 13 items passed, 100 s
+    PASS  rtl          6 of 6 items passed, 104 s
+    PASS  electrical   28 of 28 items passed, 106 s
+    PASS  slack        63 of 63 items passed, 109 s
+    PASS  clocks       15 of 15 items passed, 171 s
+    PASS  exceptions   3 of 3 items passed, 171 s
+    PASS  constrained  26 of 26 items passed, 171 s
+    PASS  sdc          29 of 29 items passed, 172 s
+    PASS  routing      6 of 6 items passed, 209 s
+    PASS  power        3 of 3 items passed, 250 s
+    PASS  gatesim      20 of 20 items passed, 263 s
+    PASS  ir           2 of 2 items passed, 282 s
+    PASS  lvs          10 of 10 items passed, 329 s
+    PASS  mutants      2 of 2 items passed, 354 s
+    PASS  drc          3 of 3 items passed, 740 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tlc_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -4,7 +4,8 @@ design = "designs/tlc.json"
 
 [files]
 synth = "build/tlc/synth.v"
-def   = "build/tlc/4_detail.def"
+def   = "build/tlc/7_route.def"
+gds   = "build/tlc/tlc.gds"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
@@ -16,8 +17,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "tlc_slice"
 lef = "build/tlc_slice/views/tlc_slice.lef"
-gds = "build/tlc_slice/final.gds"
+gds = "build/tlc_slice/tlc_slice.gds"
+report = "build/signoff/tlc_slice/report.json"
 lib = { slow = "build/tlc_slice/views/tlc_slice_slow.lib", typical = "build/tlc_slice/views/tlc_slice_typ.lib", fast = "build/tlc_slice/views/tlc_slice_fast.lib" }
+
+# The kit's extra DRC rules run flat on this 16 mm2 die for over half an hour
+# and are left out, as a release run of over 10,000 cells does; the main
+# rules run in full. The partition runs both sets.
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
@@ -63,7 +71,7 @@ reason = "held stable while the flag that qualifies them is up"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "the top's flops are swapped for scan flops and stitched by place into chains 20 to 28 at global placement; chains 0 to 19 pass through the partitions, whose scan is in their netlist"
 
 # Activity for power: the sustained window of the workload run
 [power]

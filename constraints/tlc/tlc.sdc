@@ -109,8 +109,10 @@ foreach chain [lsort -integer [dict keys $scan_chain_clock]] {
 
 # The resets have no clock of their own. Each is given its domain's clock at
 # zero delay so that its path has a start, and set_max_delay sets the bound.
-set_input_delay {*}$core_reference 0.0 [get_ports rst_n]
-set_input_delay {*}$port_reference 0.0 [get_ports cfg_rst_n]
+# The delay counts from the clock's edge, not from the registers' mean
+# arrival, so that the bound holds the wire from the pin and not the tree.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
 
 # rst_n is asynchronous to the board and passes a two-stage synchronizer
 # (tlc_sync) in u_reset, so its path is bounded by one core period.

@@ -126,6 +126,42 @@ proc require_topmetal2_spacing {} {
     puts "TopMetal2 spacing: [llength $shapes] lines checked"
 }
 
+# Latency and skew of the trees, with the partitions' own insertion delay,
+# and the worst paths into and out of the partitions at each corner.
+proc report_clock_latencies {report} {
+    set partition_inputs  [get_pins -quiet -filter "direction == input" u_slice*/*]
+    set partition_outputs [get_pins -quiet -filter "direction == output" u_slice*/*]
+    with_output_to_variable text {
+        report_clock_latency -include_internal_latency -digits 3
+        report_clock_skew -setup -include_internal_latency -digits 3
+        report_clock_skew -hold -include_internal_latency -digits 3
+        foreach corner {slow fast} {
+            report_checks -path_delay max -corner $corner -to $partition_inputs -format end -group_path_count 3
+            report_checks -path_delay min -corner $corner -to $partition_inputs -format end -group_path_count 3
+            report_checks -path_delay max -corner $corner -from $partition_outputs -format end -group_path_count 3
+            report_checks -path_delay min -corner $corner -from $partition_outputs -format end -group_path_count 3
+        }
+    }
+    set file [open $report w]
+    puts $file $text
+    close $file
+    puts $text
+}
+
+# buffer_ports leaves the old net of a port under the port's name, which a
+# netlist then reads as a second driver of the port. Such nets are renamed.
+proc rename_port_shadow_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach port [$block getBTerms] {
+        set net [$block findNet [$port getName]]
+        if {$net eq "NULL" || $net eq [$port getNet]} continue
+        $net rename "[regsub -all {[^A-Za-z0-9]} [$port getName] _]_inner"
+        incr renamed
+    }
+    puts "nets renamed off port names: $renamed"
+}
+
 # Saves the stage as database and DEF.
 proc save_stage {name} {
     set build $::env(TLC_BUILD)

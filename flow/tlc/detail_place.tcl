@@ -4,10 +4,28 @@
 set stage_input 3_global
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 if {$constraint_warnings} {
     stop_flow "$constraint_warnings constraint(s) matched nothing"
 }
 
+# ===========================================================================
+# Trees for the widest nets
+# ===========================================================================
+# Repair strings the widest nets, the core reset among them, into long
+# chains of buffers, which missed recovery by a nanosecond once extracted.
+# Each gets a tree of buffers by place instead. The scan enable keeps the
+# tree of buffers and inverter pairs that repair builds.
+foreach net [wide_nets $tree_threshold] {
+    rebuild_tree $net $tree_leaf_cell $tree_upper_cell $tree_fanout
+}
+global_connect
+adopt_into_regions $region_adopt_margin
+detailed_placement
+
+# ===========================================================================
+# Repair
+# ===========================================================================
 estimate_parasitics -placement
 repair_design
 global_connect

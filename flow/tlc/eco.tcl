@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] regions.tcl]
 if {$constraint_warnings} {
     stop_flow "$constraint_warnings constraint(s) matched nothing"
 }
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(TLC_SDC)
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Cells that are there now keep their places; only new and resized ones move.
 set block [ord::get_db_block]

@@ -165,7 +165,9 @@ foreach row [$block getRows] {
         odb::dbRow_create $block {*}$keep
     }
 }
-create_blockage -region $notch
+# Cells keep a small halo from the notch, whose obstruction covers the cut
+# layers too, so that vias on their pins keep their spacing to it.
+create_blockage -region [list [expr {$notch_x - $notch_halo}] [expr {$notch_y - $notch_halo}] $die_width $die_height]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} continue
     odb::dbObstruction_create $block $layer {*}[lmap value $notch { dbu $value }]
@@ -333,7 +335,10 @@ foreach {region patterns boxes} $regions {
     }
     set group [odb::dbGroup_create $fence $region]
     foreach inst [dict get $members $region] { $group addInst $inst }
-    puts [format "region %-10s %5d cells" $region [llength [dict get $members $region]]]
+}
+
+foreach region [$block getRegions] {
+    puts [format "region %-10s %5d cells" [$region getName] [llength [[lindex [$region getGroups] 0] getInsts]]]
 }
 
 puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), channel %.2f um" \

@@ -1,35 +1,98 @@
 # ---------------------------------------------------------------------------
-# global_place.tcl : port buffers and global placement of the top
+# global_place.tcl : scan, port buffers and global placement of the top
 # ---------------------------------------------------------------------------
 set stage_input 2_grid
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. .. constraints tlc scan_chains.tcl]
 if {$constraint_warnings} {
     stop_flow "$constraint_warnings constraint(s) matched nothing"
 }
-require_constrained $build/constraints.rpt
 require_legal_blocks
 
-# port buffers
+# ===========================================================================
+# Scan flops
+# ===========================================================================
+# Synchronizers and the partitions' reset registers stay plain, so that
+# shifting never resets a partition.
+set swapped [scan_swap scan_en $scan_kept]
+puts "scan flops: $swapped"
+global_connect
+
+# gates join the regions of the registers they feed
+adopt_gates_into_regions $region_fill
+
+# ===========================================================================
+# First placement and stitching
+# ===========================================================================
+global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+
+set block [ord::get_db_block]
+proc domain_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -cells -rise_clock [get_clocks $clock]] {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+    }
+    return $flops
+}
+set core_flops [domain_flops clk]
+set port_flops [domain_flops cfg_clk]
+set stitched [expr {[llength $core_flops] + [llength $port_flops]}]
+if {$stitched != $swapped} {
+    stop_flow "$swapped scan flops, but $stitched are clocked on the rising edge of clk or cfg_clk"
+}
+
+set core_lengths [scan_stitch_chains $core_flops {scan_in[%d]} {scan_out[%d]} $scan_core_chains \
+    $scan_band $scan_max_length $sync_first_stage]
+set port_lengths [scan_stitch_chains $port_flops {scan_in[%d]} {scan_out[%d]} $scan_port_chains \
+    $scan_band $scan_max_length $sync_first_stage]
+set chains  [concat $scan_core_chains $scan_port_chains]
+set lengths [concat $core_lengths $port_lengths]
+set traced  [scan_trace_chains {scan_in[%d]} {scan_out[%d]} $chains]
+if {$traced ne $lengths} {
+    stop_flow "scan chains traced as {$traced}, stitched as {$lengths}"
+}
+set report [open $build/scan_chains.rpt w]
+foreach chain $chains length $lengths {
+    puts $report [format "chain %-3d %-8s %5d" $chain [dict get $scan_chain_clock $chain] $length]
+}
+close $report
+puts [exec cat $build/scan_chains.rpt]
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
 buffer_ports -inputs -outputs
+# buffer_ports leaves out inputs under case analysis, whose nets still reach
+# more than one pin
 set held_inputs {}
 foreach port [get_ports -quiet {test_mode scan_en}] {
     set net [get_nets -of_objects $port]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1} {
         lappend held_inputs [get_name $port]
     }
 }
-# buffer_ports leaves out inputs under case analysis
 foreach port $held_inputs {
     insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_input -net_name ${port}_buffered
 }
+rename_port_shadow_nets
 global_connect
 require_supplies_connected
 
-# placement
-global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+# ===========================================================================
+# Placement around the links
+# ===========================================================================
+global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
 
 save_stage 3_global
+
+# The constraints are checked as the SDC holds scan_en, after the stage is
+# saved, so that the check cannot change the placement.
+set_case_analysis 0 [get_ports scan_en]
+require_constrained $build/constraints.rpt

@@ -47,3 +47,72 @@ proc adopt_into_regions {margin} {
     }
     puts "cells that joined a region: $adopted"
 }
+
+# Synthesis leaves the gates without their module's name, so each one joins
+# the region of the nearest register that its output reaches. Otherwise the
+# placer spreads the register file's read multiplexer and the junction's
+# logic along the spines, and their wires crowd the corner of the L. A
+# region takes gates up to fill, a share of its area; the rest stay free.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+proc region_area {region} {
+    set area 0.0
+    foreach box [$region getBoundaries] {
+        set area [expr {$area + double([$box dx]) * [$box dy]}]
+    }
+    return $area
+}
+
+proc adopt_gates_into_regions {fill} {
+    set block [ord::get_db_block]
+    set room {}
+    set frontier {}
+    foreach region [$block getRegions] {
+        set used 0.0
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            set used [expr {$used + [cell_area $inst]}]
+            if {[is_register $inst]} { lappend frontier $inst }
+        }
+        dict set room [$region getName] [expr {$fill * [region_area $region] - $used}]
+    }
+
+    # breadth first from every register at once, against the signal
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set group [$inst getGroup]
+            set region [[$group getRegion] getName]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach source [[$iterm getNet] getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    if {[[$driver getMaster] isBlock] || [is_register $driver]} continue
+                    if {[$driver getGroup] ne "NULL"} continue
+                    set area [cell_area $driver]
+                    if {[dict get $room $region] < $area} continue
+                    dict set room $region [expr {[dict get $room $region] - $area}]
+                    $group addInst $driver
+                    lappend next $driver
+                }
+            }
+        }
+        set frontier $next
+    }
+
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set used 0.0
+        foreach inst [$group getInsts] { set used [expr {$used + [cell_area $inst]}] }
+        puts [format "region %-10s %5d cells, %4.1f%% full" [$region getName] [llength [$group getInsts]] \
+            [expr {100.0 * $used / [region_area $region]}]]
+    }
+}

@@ -6,17 +6,18 @@
 # Floorplan
 # ===========================================================================
 set core_margin       10.0  ;# die edge to core, all sides
-set spine_width      450.0  ;# from a partition's pin edge to the notch
+set spine_width      600.0  ;# from a partition's pin edge to the notch
 set channel_limit     40.0  ;# widest plain channel between partitions of one arm
 set control_height   210.0  ;# control strip under u_slice0
 set pin_raster         3.36 ;# partition pin raster, 7 vertical and 8 horizontal tracks
 
 # placement regions
 set spine_band       120.0  ;# depth of each partition's spine registers
-set raw_depth         60.0  ;# raw input registers along the notch edges
+set raw_depth         80.0  ;# raw input registers along the notch edges
 set raw_length       150.0
 set arm_length       250.0  ;# arm sums beside u_slice0 and u_slice2
 set output_length    150.0  ;# output register at the long arm's end
+set region_fill        0.60 ;# share of a region that gates may fill
 
 # ===========================================================================
 # Tracks and routing layers
@@ -33,6 +34,7 @@ set pin_layers_on_horizontal_edges {Metal2 Metal4}
 set pin_length         1.0
 set pin_tracks         2    ;# tracks between neighbouring pins of one layer
 set notch_pin_inset    0.5  ;# notch pins keep the layer's spacing to its blockage
+set notch_halo         2.0  ;# cells keep this distance to the notch
 
 # ===========================================================================
 # Power grid
@@ -41,10 +43,27 @@ set rail_width         0.44 ;# Metal1 rails of the rows
 set topmetal2_spacing  5.0  ;# TM2.bR, lines wider than 5 um
 
 # ===========================================================================
+# Scan
+# ===========================================================================
+set scan_core_chains {20 21 22 23 24 25 26 27}  ;# clk flops of the top
+set scan_port_chains {28}                       ;# cfg_clk flops
+set scan_max_length  800
+set scan_band        30.0  ;# serpentine band height along a chain
+# Synchronizers and the partitions' reset registers stay out of the chains.
+set scan_kept        {*sync.stage* u_spine*.slice_rst_n*}
+set sync_first_stage {*sync.stage1*}
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 set placement_density  0.60
 set region_adopt_margin 10.0 ;# new cells this close to a region join it
+
+# buffer trees of the widest nets, the core reset among them
+set tree_threshold     64   ;# sinks beyond which a net gets its own tree
+set tree_fanout         8   ;# the kit's fanout limit
+set tree_leaf_cell     sg13g2_buf_4
+set tree_upper_cell    sg13g2_buf_16
 
 # ===========================================================================
 # Clock tree
@@ -56,3 +75,23 @@ set clock_leaf_diameter   60.0
 set clock_buffer_distance 200.0
 set clock_max_skew         0.15
 set hold_margin            0.05
+# Setup margin after the tree, for what routing and the slow corner's
+# maximum RC add
+set setup_margin           0.30
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+# Share of global-route capacity held back on each layer. Metal2 carries the
+# cells' pin access and Metal3 the most crossings.
+set route_adjustments        {Metal2 0.50 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
+set detail_layer_min         Metal1
+set antenna_cell             sg13g2_antennanp
+set antenna_margin           10   ;# percent below the antenna ratios
+set antenna_rounds           4    ;# the last adds diodes at the pins left
+set routed_repair_rounds     3
+set routed_setup_margin      0.45 ;# ns, for the slow corner's maximum RC
+set routed_hold_margin       0.03 ;# ns
+set routed_electrical_margin 20   ;# percent of the slew and capacitance limits
+# Plain fill alone: the kit's decap cells break rule M1.b.
+set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

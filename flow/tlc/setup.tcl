@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] checks.tcl]
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set build   $::env(TLC_BUILD)
 
-# timing views
-read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(TLC_SLICE_LIB)
+# timing views, slow for setup and both corners for hold
+define_corners slow fast
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(TLC_SLICE_LIB)
+read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(TLC_SLICE_FAST_LIB)
 
 # layout views and netlist, or the previous stage
 if {$stage_input eq ""} {
@@ -23,7 +26,14 @@ if {$stage_input eq ""} {
 }
 
 # constraints
-set constraint_warnings [count_constraint_warnings {read_sdc $::env(TLC_SDC)}]
+# The SDC holds scan_en by case analysis in each mode. The flow leaves it
+# free, so that shift paths get hold repair and scan_en gets a buffer tree.
+proc read_constraints {} {
+    set warnings [count_constraint_warnings {read_sdc $::env(TLC_SDC)}]
+    unset_case_analysis [get_ports scan_en]
+    return $warnings
+}
+set constraint_warnings [read_constraints]
 
 # wire models from the technology LEF
 set_wire_rc -signal -layer Metal3

@@ -12,6 +12,7 @@ TLC_SDCS      := $(wildcard constraints/tlc/*.sdc constraints/tlc/*.tcl)
 # Partition views from the partition flow
 TLC_SLICE_LEF ?= build/tlc_slice/views/tlc_slice.lef
 TLC_SLICE_LIB ?= build/tlc_slice/views/tlc_slice_slow.lib
+TLC_SLICE_FAST_LIB ?= build/tlc_slice/views/tlc_slice_fast.lib
 
 # Every RTL file: synthesis keeps tlc_slice as a black box, so the modules
 # below it drop out and tlc_slice.v only gives the partition's ports.
@@ -19,8 +20,9 @@ TLC_SOURCES   ?= $(wildcard rtl/*.v)
 TLC_NETLIST   ?= $(TLC_DIR)/synth.v
 
 TLC_ENV = TLC_BUILD=$(TLC_DIR) TLC_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
-          TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB)
-TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl)
+          TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB) TLC_SLICE_FAST_LIB=$(TLC_SLICE_FAST_LIB)
+TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl trees.tcl diodes.tcl) \
+              $(wildcard flow/lib/*.tcl)
 
 $(TLC_DIR)/files.txt: FORCE
 	@mkdir -p $(TLC_DIR)
@@ -37,28 +39,28 @@ $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
 synth-top: $(TLC_DIR)/synth.v
 
 # Floorplan: outline from the partitions, notch, pins and regions
-$(TLC_DIR)/1_floorplan.odb: $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/floorplan.tcl
+$(TLC_DIR)/1_floorplan.odb: $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SLICE_FAST_LIB) $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/floorplan.tcl
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/floorplan.tcl,$(TLC_DIR)/1_floorplan.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/1_floorplan.log
 
 floorplan-top: $(TLC_DIR)/1_floorplan.odb
 
 # Power grid on TopMetal1 and TopMetal2
-$(TLC_DIR)/2_grid.odb: $(TLC_DIR)/1_floorplan.odb $(TLC_FLOW)/grid.tcl
+$(TLC_DIR)/2_grid.odb: $(TLC_DIR)/1_floorplan.odb $(TLC_FLOW)/grid.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/grid.tcl,$(TLC_DIR)/2_grid.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/2_grid.log
 
 grid-top: $(TLC_DIR)/2_grid.odb
 
 # Port buffers and global placement
-$(TLC_DIR)/3_global.odb: $(TLC_DIR)/2_grid.odb $(TLC_FLOW)/global_place.tcl
+$(TLC_DIR)/3_global.odb: $(TLC_DIR)/2_grid.odb $(TLC_FLOW)/global_place.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/global_place.tcl,$(TLC_DIR)/3_global.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/3_global.log
 
 place-top: $(TLC_DIR)/3_global.odb
 
 # Repair and detailed placement
-$(TLC_DIR)/4_detail.odb: $(TLC_DIR)/3_global.odb $(TLC_FLOW)/detail_place.tcl
+$(TLC_DIR)/4_detail.odb: $(TLC_DIR)/3_global.odb $(TLC_FLOW)/detail_place.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/detail_place.tcl,$(TLC_DIR)/4_detail.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/4_detail.log
 
@@ -81,7 +83,7 @@ clean-top:
 	rm -f $(TLC_DIR)/*.odb $(TLC_DIR)/*.def $(TLC_DIR)/*.log $(TLC_DIR)/*.rpt $(TLC_DIR)/*.png
 
 # Clock trees and repair after them
-$(TLC_DIR)/5_clock.odb: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/clock.tcl
+$(TLC_DIR)/5_clock.odb: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/clock.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/clock.tcl,$(TLC_DIR)/5_clock.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/5_clock.log
 
@@ -100,3 +102,72 @@ doc/images/tlc_placed.png: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/image.tcl
 	    || { tail -20 $(TLC_DIR)/image_doc.log; exit 1; }
 
 doc-image-top: doc/images/tlc_placed.png
+
+# Global route, repair on its wires and antenna diodes
+$(TLC_DIR)/6_groute.odb: $(TLC_DIR)/5_clock.odb $(TLC_FLOW)/groute.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/groute.tcl,$(TLC_DIR)/6_groute.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/6_groute.log
+
+groute-top: $(TLC_DIR)/6_groute.odb
+
+# Detailed route and fill
+$(TLC_DIR)/7_route.odb: $(TLC_DIR)/6_groute.odb $(TLC_FLOW)/route.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/route.tcl,$(TLC_DIR)/7_route.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/7_route.log
+
+route-top: $(TLC_DIR)/7_route.odb
+
+# GDS: the routed top with the kit's cells and the partition's layout, once
+# the partition flow has written it
+TLC_SLICE_GDS ?= $(wildcard build/tlc_slice/tlc_slice.gds)
+
+$(TLC_DIR)/tlc.gds: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(TLC_DIR)/7_route.def -rd layout_gds=$@ \
+	    -rd partition_lef=$(TLC_SLICE_LEF) -rd partition_gds="$(TLC_SLICE_GDS)" > $(TLC_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/gds.log; exit 1; }
+	@tail -1 $(TLC_DIR)/gds.log
+
+gds-top: $(TLC_DIR)/tlc.gds
+
+# ===== Checks of the routed top that sign-off does not make =====
+TLC_REPORT       := build/signoff/tlc/report.json
+TLC_SLICE_REPORT := build/signoff/tlc_slice/report.json
+TLC_IR_LEVEL     := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc.limits.toml)
+TLC_IR_TOTAL     := 3.0
+
+.PHONY: gds-top groute-top route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top
+
+# TopMetal2 lines wider than 5 um keep 5 um where they run side by side
+check-topmetal2-top: $(TLC_DIR)/tlc.gds
+	klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$<
+
+# Plain channels and the rest of the floorplan, on the routed layout
+check-channels-top: $(TLC_DIR)/7_route.odb
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/7_route.def \
+	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
+
+# Static drop of both levels per rail, from their sign-off reports
+check-ir-split-top:
+	tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_REPORT) $(TLC_DIR)/7_route.def $(TLC_SLICE_REPORT) \
+	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
+
+check-routed-top: check-topmetal2-top check-channels-top check-ir-split-top
+
+# Each check must fail on a bad input.
+check-negative-top:
+	@mkdir -p $(TLC_DIR)/negative
+	klayout -zz -r tests/floorplan_top/bad_topmetal2.py -rd layout_gds=$(TLC_DIR)/negative/topmetal2.gds
+	! klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$(TLC_DIR)/negative/topmetal2.gds
+	python3 tests/floorplan_top/bad_ir_report.py $(TLC_DIR)/7_route.def $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/negative/partition_ir.json
+	! tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/7_route.def \
+	    $(TLC_DIR)/negative/partition_ir.json $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
+	@echo "negative cases: every check failed as it must"
+
+# Small picture of the routed top for the documents (generated, committed)
+doc/images/tlc_routed.png: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/image.tcl
+	@mkdir -p doc/images
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/7_route.def TLC_IMAGE=$@ TLC_IMAGE_RES=6 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(TLC_FLOW)/image.tcl > $(TLC_DIR)/image_routed.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/image_routed.log; exit 1; }
+
+doc-image-routed-top: doc/images/tlc_routed.png

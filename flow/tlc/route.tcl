@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# route.tcl : detailed route, repair on extracted wires and fill of the top
+# ---------------------------------------------------------------------------
+set stage_input 6_groute
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set ::clock_tree_built 1
+if {[read_constraints]} {
+    stop_flow "constraints matched nothing"
+}
+set_propagated_clock [all_clocks]
+set rules [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+proc route_in_detail {} {
+    global build detail_layer_min routing_layer_max
+    detailed_route -output_drc $build/7_route.drc.rpt \
+        -bottom_routing_layer $detail_layer_min -top_routing_layer $routing_layer_max -verbose 1
+}
+
+# Each round of repair reroutes the long nets that it bridges, which can
+# break the rule elsewhere, so repair and route repeat until nothing is left.
+# Gates that the repair leaves unprotected get a diode of their own.
+proc repair_antennas_routed {} {
+    global antenna_rounds antenna_cell antenna_margin build region_adopt_margin
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+        with_output_to_variable found { check_antennas -report_file $build/7_route.antenna.rpt }
+        puts -nonewline $found
+        if {[regexp {Found 0 net violations} $found]} return
+        if {$round < $antenna_rounds} {
+            repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        } else {
+            add_diodes_at_violations $antenna_cell $build/7_route.antenna.rpt
+            global_connect
+            adopt_into_regions $region_adopt_margin
+            detailed_placement
+        }
+        route_in_detail
+    }
+}
+
+proc read_extraction {name} {
+    global build rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/$name.spef
+    read_spef $build/$name.spef
+}
+
+# ===========================================================================
+# Detailed route and antennas
+# ===========================================================================
+route_in_detail
+repair_antennas_routed
+
+# ===========================================================================
+# Repair on extracted wires
+# ===========================================================================
+# The estimates before routing miss long nets by up to a nanosecond either
+# way, so slew, capacitance, setup and hold are repaired again on the
+# extracted wires, and the changed nets are routed again. Sign-off times the
+# slow corner with 12% more capacitance than this extraction, hence the
+# margins.
+for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+    read_extraction 7_route_$round
+    set setup [sta::worst_slack -max]
+    set hold  [sta::worst_slack -min]
+    puts [format "extracted round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+    if {$round > 1 && $setup >= $routed_setup_margin && $hold >= $routed_hold_margin} break
+    global_route -start_incremental
+    repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
+    repair_timing -setup -setup_margin $routed_setup_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
+    add_partition_diodes $antenna_cell
+    global_connect
+    adopt_into_regions $region_adopt_margin
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail
+    repair_antennas_routed
+}
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+filler_placement $fill_cells
+global_connect
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+check_placement -verbose
+require_legal_blocks
+require_supplies_connected
+require_topmetal2_spacing
+check_antennas -report_file $build/7_route.antenna.rpt
+check_clock_fanout $clock_leaf_size
+check_scan_enable scan_en $clock_leaf_size
+
+rename_port_shadow_nets
+
+# The database is saved before extraction, which drops the router's patches.
+save_stage 7_route
+write_verilog -remove_cells $fill_cells $build/7_route.v
+
+# ===========================================================================
+# Timing on extracted wires
+# ===========================================================================
+read_extraction 7_route
+report_clock_latencies $build/7_route.latency.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
