@@ -601,9 +601,9 @@ The partition is drawn with its pin edge on top.
 ============  ============================  ============================================
 Item          Value                         Reason
 ============  ============================  ============================================
-Outline       1,549.92 x 1,013.04 um        385,067 um2 of SRAM and 306,206 um2 of cells
+Outline       1,549.92 x 1,035.72 um        385,067 um2 of SRAM and 306,206 um2 of cells
                                             at first synthesis, plus 51,137 um2 for scan
-                                            flops and 10% for tree and repair, at 52%
+                                            flops and 15% for tree and repair, at 52%
 SRAMs         two columns of two, all MX    pins face the pin edge
 Rear channel  about 120 um between rows     rear engines, read capture at their pins
 Central gap   about 120 um between columns  rear engines to the main region
@@ -632,6 +632,13 @@ partitions are at most 40 um.
 
 Each arm sum lies beside the partition nearer the corner, so 2 x 240 bits reach
 the junction instead of 4 x 224.
+
+The spine is 600 um wide. Global routing overflowed at the corner of the L
+with 450 um, and the width was set from its congestion map. The die is then
+4,768.32 x 3,345.30 um, the plain channels are 12.48 um, and the front end's
+notch takes about a third of the bounding box. With 10% for tree and repair,
+the routed partition came to 52.7% against the 52% target, so the outline
+allows 15%, which gives 51.7%.
 
 14. Clock Tree and Power
 ========================
@@ -670,3 +677,10 @@ bit is captured by a register at the macro pin with no logic between. The BIST
 compare hangs on the outputs of those capture registers.
 
 The BIST lasts 8 + 2 + 2,560 + 2 + 2 + 2,560 + 2 + 10 = 5,146 cycles.
+
+16. RTL Freeze
+==============
+
+The RTL is frozen. Routing and sign-off of both levels asked for no RTL
+change. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit.

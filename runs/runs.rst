@@ -41,16 +41,16 @@ G4   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0
 G5   2026-12-25  0349fd8  partition sign-off    +1.261    0         +0.081     0          0    51.7%, SIGNOFF PASS
 M1   2026-12-25  48abd26  mutants               --        --        --         --         --   25 of 30, 14 of 20 caught
 M2   2026-12-25  7edec5a  mutants               --        --        --         --         --   28 of 30, 18 of 20 caught; coverage 100%
-T3   2026-12-25  wip      top global route      +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
-T4   2026-12-25  wip      top global route      +0.84     0         +0.05      98,987     --   stopped on overflow, gates in regions
-T5   2026-12-25  wip      top routed            -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
-T6   2026-12-25  wip      top sign-off          -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
-T7   2026-12-25  wip      top sign-off          -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
-T8   2026-12-25  wip      top sign-off          -0.005    -0.005    --         --         --   stopped in the extra DRC rules
-T9   2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    44.2%, 545,008 um2 of cells, no decks
-T10  2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
-T11  2026-12-25  wip      top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
-T12  2026-12-25  wip      top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
+T3   2026-12-25  --       top global route      +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
+T4   2026-12-25  --       top global route      +0.84     0         +0.05      98,987     --   stopped on overflow, gates in regions
+T5   2026-12-25  --       top routed            -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
+T6   2026-12-25  --       top sign-off          -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
+T7   2026-12-25  --       top sign-off          -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
+T8   2026-12-25  --       top sign-off          -0.005    -0.005    --         --         --   stopped in the extra DRC rules
+T9   2026-12-25  --       top sign-off          +0.051    0         +0.045     --         0    44.2%, 545,008 um2 of cells, no decks
+T10  2026-12-25  --       top sign-off          +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
+T11  2026-12-25  --       top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
+T12  2026-12-25  ad6cf04  top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -63,7 +63,8 @@ give the router's own extraction, the G and Q runs sign-off's, with maximum
 RC at the slow corner and minimum RC at the fast one. DRC counts the router's
 violations in the R runs and the kit's deck markers in the G runs. Overflow
 of the R and G runs counts global-route edges over their real capacity. C1
-to R3 ran on flow files that were not committed yet.
+to R3 and T3 to T11 ran on flow files that were not committed yet; T12's
+layout is the one that commit ad6cf04 rebuilds.
 
 T3 and T4 give slack after the clock tree on estimated wires and the
 congestion of the last global-route report. T5 and T11 give the flow's own
