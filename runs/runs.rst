@@ -51,6 +51,7 @@ T9   2026-12-25  --       top sign-off          +0.051    0         +0.045     -
 T10  2026-12-25  --       top sign-off          +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
 T11  2026-12-25  --       top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
 T12  2026-12-25  ad6cf04  top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
+T13  2026-12-25  036d6d1  top sign-off          +0.051    0         +0.045     --         0    44.2%, SIGNOFF PASS
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the

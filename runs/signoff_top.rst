@@ -4,7 +4,7 @@
    ===========================================================================
 
 ===================================
-Runs T8 to T12: Sign-off of the Top
+Runs T8 to T13: Sign-off of the Top
 ===================================
 
 1. Layout
@@ -147,3 +147,51 @@ own is made; sign-off's clock slew at typical is 64 ps.
 The extra DRC rules of the kit were not run on the whole top. The drop
 check feeds each rail over all of its TopMetal2 pin shapes, because the
 chip's bumps are not known at this level.
+
+5. Run T13: Signed Off
+======================
+
+Run T13 (commit 036d6d1) judged T12's layout after the pending row for the
+levels check was removed (the partition had passed in run G5) and the
+figures were recorded. The kit's extra DRC rules were left out by the
+configuration, as a release run of this size does; the main rules ran in
+full. Every check passed, in 13 minutes on 8 cores:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 15 s
+    PASS  bench        14 of 14 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  crossings    7 of 7 items passed, 92 s
+    PASS  antenna      1 of 1 items passed, 133 s
+    PASS  rtl          6 of 6 items passed, 139 s
+    PASS  placement    3 of 3 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 190 s
+    PASS  electrical   28 of 28 items passed, 191 s
+    PASS  slack        66 of 66 items passed, 193 s
+    PASS  grid         7 of 7 items passed, 197 s
+    PASS  corners      15 of 15 items passed, 197 s
+    PASS  power        4 of 4 items passed, 226 s
+    PASS  macros       7 of 7 items passed, 239 s
+    PASS  gatesim      20 of 20 items passed, 310 s
+    PASS  exceptions   3 of 3 items passed, 350 s
+    PASS  clocks       24 of 24 items passed, 351 s
+    PASS  constrained  26 of 26 items passed, 352 s
+    PASS  sdc          30 of 30 items passed, 359 s
+    PASS  routing      6 of 6 items passed, 359 s
+    PASS  ir           2 of 2 items passed, 398 s
+    PASS  drc          3 of 3 items passed, 660 s
+    PASS  lvs          10 of 10 items passed, 682 s
+    PASS  mutants      2 of 2 items passed, 763 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tlc: 31 passed; not applicable: frozen, rebuilt, faults
+

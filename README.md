@@ -16,40 +16,71 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, testbench and the
-flow through detailed placement of both levels are in place. Clock trees,
-routing, GDS and whole sign-off runs are open.
+Both levels end their whole sign-off runs with SIGNOFF PASS: the partition
+`tlc_slice` in run G5 and the top `tlc` in run T13. The design is **not yet
+signed off**, because one of the project's own checks fails: flat timing of
+both levels misses setup by 18 ps (listed in `signoff/pending`). The RTL is
+frozen (see below).
 
 The targets against measured figures are given below. Each figure names the
-run that gave it; runs are listed in [runs/runs.rst](runs/runs.rst).
+run that gave it; runs, their commits and records are in
+[runs/runs.rst](runs/runs.rst). Sign-off figures are at the slow corner with
+maximum RC for setup and the fast corner with minimum RC for hold, with 5%
+OCV and the specification's uncertainty, in every mode.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per receiver per cycle | 100% (`bench_throughput_pct`) | B1 |
-| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | B1 |
-| Error-to-tap-write latency | at most 5 cycles | 5 cycles in every partition | own test, E1 |
-| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | B1 |
-| BIST pass/fail per macro | register | a planted fault sets exactly its macro's bit | own test, E1 |
+| Throughput | 1 sample per receiver per cycle | 100% (`bench_throughput_pct`) | G5, T12 |
+| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | G5, T12 |
+| Error-to-tap-write latency | at most 5 cycles | 5 cycles in every partition (own test) | E1 |
+| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | G5, T12 |
+| BIST pass/fail per macro | register | a planted fault sets exactly its macro's bit (own test) | E1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | G5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | T13 |
+| Partition setup / hold | no violation | +1.261 ns / +0.081 ns | G5 |
+| Top setup / hold (top alone, partitions by their views) | no violation | +0.051 ns / +0.045 ns | T13 |
+| Flat timing, both levels, every mode, slow and fast | no violation | setup -0.018 ns (func, bist, slow); hold +0.009 ns | T12, open |
+| Macro-path setup slack | 300 ps in func | +1.341 ns (own check on the routed partition) | R3 |
+| Partition utilization | 52% | 51.70% on the routed layout | G5 |
+| Static IR drop | 3%, shared 1.5% per level | partition 0.041%; top 0.188% (VDD), 0.121% (VSS); sums 0.220%, 0.162% | G5, T12 |
+| Plain channels between partitions | at most 40 um | 12.48 um | T12 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 131 lines, none over 5 um wide | T12 |
+| Scan chains | at most 800 flops, identical in every instance | partition 5 x 704 to 705; top 8 x 615 to 616 and 79 on cfg_clk; every chain shifted in simulation | T12 |
+| Memory paths free of test logic | no test logic | capture registers at the macro pins, BIST compare behind them | G5 |
 | Partition size | about 19,000 cells | 17,190 cells (TAPS = 8) | S1 |
 | Top size | about 12,000 cells | 17,691 cells | T1 |
-| Setup at placement, partition | WNS at least -0.375 ns | +1.300 ns (detailed placement) | P1 |
-| Setup at placement, top | WNS at least -0.375 ns | +0.24 ns (detailed placement) | T2 |
-| Partition utilization | 52% | 50.8% at placement; routed layout not yet measured | P1 |
-| Scan chains | at most 800 flops, identical in every instance | 5 chains of 704 to 705 in the partition | P1 |
-| Plain channels between partitions | at most 40 um | 12.4 um | T2 |
-| Macro-path setup slack | 300 ps in func | open (needs the routed layout) | |
-| Static IR drop | 1.5% per level | open | |
-| Timing with parasitics, both levels flat | no violation | open | |
+| DRC, LVS | clean | partition: 0 markers, LVS pass; top: 0 markers in the main rules, LVS pass | G5, T12 |
+| Power on the workload | (reported) | 254.6 mW at typical, 173.5 mW of it in the partitions | T12 |
+
+What is open:
+
+- flat timing: setup misses by 18 ps from `u_reg_file.host_write` to
+  `u_reg_file.core_rdata[31]` at the slow corner, where the top's own
+  sign-off gives +0.051 ns;
+- the kit's extra DRC rules were not run on the top (16 mm2, over half an
+  hour flat), nor the density rules on either level; the partition ran the
+  extra rules;
+- the static drop is fed over every top supply pin, not from real bumps;
+- the locked limits give planned sizes twice the requirements' estimates
+  (listed in `signoff/pending`).
+
+The RTL is frozen at commit ad6cf04; the runs above asked for no RTL change,
+and the RTL files are those of commits e9f916e and c317a8f. From then on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.
 
 ## Layout
 
-The partition `tlc_slice` after detailed placement (run P1): the four tap
-memories in two columns of two, all MX with their pins toward the pin edge at
-the top, with the rear channel between the rows and the central gap between
-the columns. The top level after detailed placement (run T2) is the picture
-above.
+The partition `tlc_slice` after detailed placement (run P1) and routed (run
+R3): the four tap memories in two columns of two, all MX with their pins
+toward the pin edge at the top, with the rear channel between the rows and
+the central gap between the columns. The top level after detailed placement
+(run T2) is the picture above; routed (run T12) it is shown last.
 
 ![Placed partition tlc_slice](doc/images/tlc_slice_placed.png)
+
+![Routed partition tlc_slice](doc/images/tlc_slice.png)
+
+![Routed top tlc](doc/images/tlc_routed.png)
 
 ## Use
 
@@ -60,8 +91,13 @@ floorplan check and equivalence proof, takes the top through placement on the
 partition's views, and runs the early sign-off of both levels. It closes with
 a line `N passed, N failed`.
 
-Other targets: `make sim-tests` (own simulation tests), `make detail-slice`,
-`make views-slice`, `make detail-top`, `make clock-slice`.
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on the
+partition and then the top, and the project's own checks (routed-layout
+checks, flat timing, scan shift through every chain, own simulations). It
+runs outside CI and takes about an hour and a half. `make handoff` collects
+the hand-off views (GDS, LEF, Liberty, netlists, SPEF and constraints) in
+`build/handoff/`; [doc/integration.rst](doc/integration.rst) describes them
+with the BIST and scan map.
 
 Needed tools: the sign-off command `signoff` (only its SIGNOFF PASS signs the
 design off), Python 3, OpenROAD, KLayout, Verilator, and the synthesis,
