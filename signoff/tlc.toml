@@ -4,7 +4,7 @@ design = "designs/tlc.json"
 
 [files]
 synth = "build/tlc/synth.v"
-def   = "build/tlc/7_route.def"
+def   = "build/tlc/8_eco.def"
 gds   = "build/tlc/tlc.gds"
 
 [platform]

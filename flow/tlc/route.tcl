@@ -12,41 +12,8 @@ if {[read_constraints]} {
     stop_flow "constraints matched nothing"
 }
 set_propagated_clock [all_clocks]
-set rules [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
-proc route_in_detail {} {
-    global build detail_layer_min routing_layer_max
-    detailed_route -output_drc $build/7_route.drc.rpt \
-        -bottom_routing_layer $detail_layer_min -top_routing_layer $routing_layer_max -verbose 1
-}
-
-# Each round of repair reroutes the long nets that it bridges, which can
-# break the rule elsewhere, so repair and route repeat until nothing is left.
-# Gates that the repair leaves unprotected get a diode of their own.
-proc repair_antennas_routed {} {
-    global antenna_rounds antenna_cell antenna_margin build region_adopt_margin
-    for {set round 1} {$round <= $antenna_rounds} {incr round} {
-        with_output_to_variable found { check_antennas -report_file $build/7_route.antenna.rpt }
-        puts -nonewline $found
-        if {[regexp {Found 0 net violations} $found]} return
-        if {$round < $antenna_rounds} {
-            repair_antennas $antenna_cell -ratio_margin $antenna_margin
-        } else {
-            add_diodes_at_violations $antenna_cell $build/7_route.antenna.rpt
-            global_connect
-            adopt_into_regions $region_adopt_margin
-            detailed_placement
-        }
-        route_in_detail
-    }
-}
-
-proc read_extraction {name} {
-    global build rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $build/$name.spef
-    read_spef $build/$name.spef
-}
+source [file join [file dirname [info script]] route_steps.tcl]
 
 # ===========================================================================
 # Detailed route and antennas

@@ -95,3 +95,12 @@ set routed_hold_margin       0.03 ;# ns
 set routed_electrical_margin 20   ;# percent of the slew and capacitance limits
 # Plain fill alone: the kit's decap cells break rule M1.b.
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ===========================================================================
+# ECO on the routed database
+# ===========================================================================
+# Weak drivers with slow edges on paths within this slack are upsized.
+set eco_slack_limit          0.50 ;# ns, on the flow's extraction
+set eco_slew_limit           0.60 ;# ns, output slew of a driver to upsize
+set eco_path_count           400
+set eco_upsize               {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}

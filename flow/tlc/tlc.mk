@@ -111,18 +111,28 @@ $(TLC_DIR)/6_groute.odb: $(TLC_DIR)/5_clock.odb $(TLC_FLOW)/groute.tcl $(TLC_SCR
 groute-top: $(TLC_DIR)/6_groute.odb
 
 # Detailed route and fill
-$(TLC_DIR)/7_route.odb: $(TLC_DIR)/6_groute.odb $(TLC_FLOW)/route.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/7_route.odb: $(TLC_DIR)/6_groute.odb $(TLC_FLOW)/route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/route.tcl,$(TLC_DIR)/7_route.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/7_route.log
 
 route-top: $(TLC_DIR)/7_route.odb
 
+# ECO on the routed database: weak drivers on near-critical paths upsized
+$(TLC_DIR)/8_eco.odb: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/eco_route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/eco_route.tcl,$(TLC_DIR)/8_eco.log)
+	$(PNR_LOG_CHECK) $(TLC_DIR)/8_eco.log
+
+eco-route-top: $(TLC_DIR)/8_eco.odb
+
+# the last stage, which the GDS, the checks and sign-off take
+TLC_FINAL := 8_eco
+
 # GDS: the routed top with the kit's cells and the partition's layout, once
 # the partition flow has written it
 TLC_SLICE_GDS ?= $(wildcard build/tlc_slice/tlc_slice.gds)
 
-$(TLC_DIR)/tlc.gds: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
-	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(TLC_DIR)/7_route.def -rd layout_gds=$@ \
+$(TLC_DIR)/tlc.gds: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(TLC_DIR)/$(TLC_FINAL).def -rd layout_gds=$@ \
 	    -rd partition_lef=$(TLC_SLICE_LEF) -rd partition_gds="$(TLC_SLICE_GDS)" > $(TLC_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/gds.log; exit 1; }
 	@tail -1 $(TLC_DIR)/gds.log
@@ -135,20 +145,20 @@ TLC_SLICE_REPORT := build/signoff/tlc_slice/report.json
 TLC_IR_LEVEL     := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc.limits.toml)
 TLC_IR_TOTAL     := 3.0
 
-.PHONY: gds-top groute-top route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top
+.PHONY: gds-top groute-top route-top eco-route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top
 
 # TopMetal2 lines wider than 5 um keep 5 um where they run side by side
 check-topmetal2-top: $(TLC_DIR)/tlc.gds
 	klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$<
 
 # Plain channels and the rest of the floorplan, on the routed layout
-check-channels-top: $(TLC_DIR)/7_route.odb
-	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/7_route.def \
+check-channels-top: $(TLC_DIR)/$(TLC_FINAL).odb
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/$(TLC_FINAL).def \
 	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
 
 # Static drop of both levels per rail, from their sign-off reports
 check-ir-split-top:
-	tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_REPORT) $(TLC_DIR)/7_route.def $(TLC_SLICE_REPORT) \
+	tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_REPORT) $(TLC_DIR)/$(TLC_FINAL).def $(TLC_SLICE_REPORT) \
 	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
 
 check-routed-top: check-topmetal2-top check-channels-top check-ir-split-top
@@ -158,15 +168,15 @@ check-negative-top:
 	@mkdir -p $(TLC_DIR)/negative
 	klayout -zz -r tests/floorplan_top/bad_topmetal2.py -rd layout_gds=$(TLC_DIR)/negative/topmetal2.gds
 	! klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$(TLC_DIR)/negative/topmetal2.gds
-	python3 tests/floorplan_top/bad_ir_report.py $(TLC_DIR)/7_route.def $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/negative/partition_ir.json
-	! tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/7_route.def \
+	python3 tests/floorplan_top/bad_ir_report.py $(TLC_DIR)/$(TLC_FINAL).def $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/negative/partition_ir.json
+	! tclsh tests/floorplan_top/check_ir_split.tcl $(TLC_DIR)/negative/top_ir.json $(TLC_DIR)/$(TLC_FINAL).def \
 	    $(TLC_DIR)/negative/partition_ir.json $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
 	@echo "negative cases: every check failed as it must"
 
 # Small picture of the routed top for the documents (generated, committed)
-doc/images/tlc_routed.png: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/image.tcl
+doc/images/tlc_routed.png: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/image.tcl
 	@mkdir -p doc/images
-	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/7_route.def TLC_IMAGE=$@ TLC_IMAGE_RES=6 QT_QPA_PLATFORM=offscreen \
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(TLC_DIR)/$(TLC_FINAL).def TLC_IMAGE=$@ TLC_IMAGE_RES=6 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(TLC_FLOW)/image.tcl > $(TLC_DIR)/image_routed.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/image_routed.log; exit 1; }
 
