@@ -52,6 +52,8 @@ T10  2026-12-25  --       top sign-off          +0.051    0         +0.045     -
 T11  2026-12-25  --       top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
 T12  2026-12-25  ad6cf04  top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
 T13  2026-12-25  036d6d1  top sign-off          +0.051    0         +0.045     --         0    44.2%, SIGNOFF PASS
+T14  2026-12-25  fbdac10  top ECO, sign-off     +0.507    0         +0.045     --         0    2 drivers upsized, record moved
+T15  2026-12-25  fbdac10  top sign-off          +0.507    0         +0.045     --         0    44.2%, after the ECO, SIGNOFF PASS
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -85,6 +87,7 @@ committed yet.
   buffers.
 - ``signoff_slice.rst``: G1 to G4 and Q1, the partition's sign-off and its
   own checks.
+- ``eco_top.rst``: T14 and T15, the ECO for flat timing.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.

@@ -4,19 +4,19 @@ tlc,bench_latency_cycles,4
 tlc,bench_throughput_pct,100
 tlc,bench_window_end_ns,122865
 tlc,bench_window_start_ns,48322.5
-tlc,cell_area_um2,545008
+tlc,cell_area_um2,545022
 tlc,core_area_um2,1.57763e+07
 tlc,die_area_um2,1.59515e+07
 tlc,excepted_endpoints,3444
 tlc,exceptions,10
-tlc,hold_slack_ns,0.045048
+tlc,hold_slack_ns,0.045046
 tlc,max_delays_ns,77.5
 tlc,period_ns,7.5
 tlc,power_mw,254.573
-tlc,setup_slack_ns,0.050627
+tlc,setup_slack_ns,0.507321
 tlc,synth_cells,17687
 tlc,timed_endpoints,43895
-tlc,wire_length_um,5.92736e+06
+tlc,wire_length_um,5.9274e+06
 tlc_slice,bench_bist_cycles,5146
 tlc_slice,bench_latency_cycles,4
 tlc_slice,bench_throughput_pct,100

@@ -17,10 +17,13 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Both levels end their whole sign-off runs with SIGNOFF PASS: the partition
-`tlc_slice` in run G5 and the top `tlc` in run T13. The design is **not yet
-signed off**, because one of the project's own checks fails: flat timing of
-both levels misses setup by 18 ps (listed in `signoff/pending`). The RTL is
-frozen (see below).
+`tlc_slice` in run G5 and the top `tlc` in run T15, on the layout of the
+top's ECO stage. The project's own checks (flat timing of both levels in
+every mode at slow and fast, scan shift through every chain, the routed
+layout checks, the IR split and the own simulations) pass on the same
+layouts. These runs were made stage by stage in one build folder; a single
+`make signoff` from a clean checkout was not completed in this session
+(see runs/runs.rst). The RTL is frozen (see below).
 
 The targets against measured figures are given below. Each figure names the
 run that gave it; runs, their commits and records are in
@@ -30,37 +33,36 @@ OCV and the specification's uncertainty, in every mode.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per receiver per cycle | 100% (`bench_throughput_pct`) | G5, T12 |
-| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | G5, T12 |
+| Throughput | 1 sample per receiver per cycle | 100% (`bench_throughput_pct`) | G5, T15 |
+| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | G5, T15 |
 | Error-to-tap-write latency | at most 5 cycles | 5 cycles in every partition (own test) | E1 |
-| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | G5, T12 |
+| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | G5, T15 |
 | BIST pass/fail per macro | register | a planted fault sets exactly its macro's bit (own test) | E1 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | G5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | T13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T15 |
 | Partition setup / hold | no violation | +1.261 ns / +0.081 ns | G5 |
-| Top setup / hold (top alone, partitions by their views) | no violation | +0.051 ns / +0.045 ns | T13 |
-| Flat timing, both levels, every mode, slow and fast | no violation | setup -0.018 ns (func, bist, slow); hold +0.009 ns | T12, open |
+| Top setup / hold (top alone, partitions by their views) | no violation | +0.507 ns / +0.045 ns | T15 |
+| Flat timing, both levels, every mode, slow and fast | no violation | setup +0.370 ns (func, bist, slow); hold +0.009 ns (fast) | T15 |
 | Macro-path setup slack | 300 ps in func | +1.341 ns (own check on the routed partition) | R3 |
 | Partition utilization | 52% | 51.70% on the routed layout | G5 |
-| Static IR drop | 3%, shared 1.5% per level | partition 0.041%; top 0.188% (VDD), 0.121% (VSS); sums 0.220%, 0.162% | G5, T12 |
-| Plain channels between partitions | at most 40 um | 12.48 um | T12 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 131 lines, none over 5 um wide | T12 |
-| Scan chains | at most 800 flops, identical in every instance | partition 5 x 704 to 705; top 8 x 615 to 616 and 79 on cfg_clk; every chain shifted in simulation | T12 |
+| Static IR drop | 3%, shared 1.5% per level | partition 0.041%; top 0.188% (VDD), 0.121% (VSS); sums 0.220%, 0.162% | G5, T15 |
+| Plain channels between partitions | at most 40 um | 12.48 um | T15 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 131 lines, none over 5 um wide | T15 |
+| Scan chains | at most 800 flops, identical in every instance | partition 5 x 704 to 705; top 8 x 615 to 616 and 79 on cfg_clk; every chain shifted in simulation | T15 |
 | Memory paths free of test logic | no test logic | capture registers at the macro pins, BIST compare behind them | G5 |
 | Partition size | about 19,000 cells | 17,190 cells (TAPS = 8) | S1 |
 | Top size | about 12,000 cells | 17,691 cells | T1 |
-| DRC, LVS | clean | partition: 0 markers, LVS pass; top: 0 markers in the main rules, LVS pass | G5, T12 |
-| Power on the workload | (reported) | 254.6 mW at typical, 173.5 mW of it in the partitions | T12 |
+| DRC, LVS | clean | partition: 0 markers, LVS pass; top: 0 markers in the main rules, LVS pass | G5, T15 |
+| Power on the workload | (reported) | 254.6 mW at typical, 173.5 mW of it in the partitions | T15 |
 
 What is open:
 
-- flat timing: setup misses by 18 ps from `u_reg_file.host_write` to
-  `u_reg_file.core_rdata[31]` at the slow corner, where the top's own
-  sign-off gives +0.051 ns;
+- a single `make signoff` from a clean checkout has not been completed;
 - the kit's extra DRC rules were not run on the top (16 mm2, over half an
   hour flat), nor the density rules on either level; the partition ran the
   extra rules;
 - the static drop is fed over every top supply pin, not from real bumps;
+- flat hold at the fast corner has 9 ps of margin;
 - the locked limits give planned sizes twice the requirements' estimates
   (listed in `signoff/pending`).
 
