@@ -54,6 +54,7 @@ T12  2026-12-25  ad6cf04  top sign-off          +0.051    0         +0.045     -
 T13  2026-12-25  036d6d1  top sign-off          +0.051    0         +0.045     --         0    44.2%, SIGNOFF PASS
 T14  2026-12-25  fbdac10  top ECO, sign-off     +0.507    0         +0.045     --         0    2 drivers upsized, record moved
 T15  2026-12-25  fbdac10  top sign-off          +0.507    0         +0.045     --         0    44.2%, after the ECO, SIGNOFF PASS
+F1   2026-12-25  655413a  make signoff, clean     +0.507    0         +0.045     --         0    both levels SIGNOFF PASS, own checks pass
 ===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -87,6 +88,7 @@ committed yet.
   buffers.
 - ``signoff_slice.rst``: G1 to G4 and Q1, the partition's sign-off and its
   own checks.
+- ``signoff_clean.rst``: F1, one ``make signoff`` from a clean checkout.
 - ``eco_top.rst``: T14 and T15, the ECO for flat timing.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.

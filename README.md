@@ -16,14 +16,13 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels end their whole sign-off runs with SIGNOFF PASS: the partition
-`tlc_slice` in run G5 and the top `tlc` in run T15, on the layout of the
-top's ECO stage. The project's own checks (flat timing of both levels in
-every mode at slow and fast, scan shift through every chain, the routed
-layout checks, the IR split and the own simulations) pass on the same
-layouts. These runs were made stage by stage in one build folder; a single
-`make signoff` from a clean checkout was not completed in this session
-(see runs/runs.rst). The RTL is frozen (see below).
+The design is **signed off**. One `make signoff` from a clean checkout of
+commit 655413a (run F1, 27 minutes) rebuilt both levels to GDS, gave SIGNOFF
+PASS for the partition `tlc_slice` and the top `tlc`, and passed every own
+check: flat timing of both levels in every mode at slow and fast, scan shift
+through every chain, the routed-layout checks, the IR split and the own
+simulations. Its figures equal those of runs G5 and T15. The RTL is frozen
+(see below).
 
 The targets against measured figures are given below. Each figure names the
 run that gave it; runs, their commits and records are in
@@ -55,9 +54,8 @@ OCV and the specification's uncertainty, in every mode.
 | DRC, LVS | clean | partition: 0 markers, LVS pass; top: 0 markers in the main rules, LVS pass | G5, T15 |
 | Power on the workload | (reported) | 254.6 mW at typical, 173.5 mW of it in the partitions | T15 |
 
-What is open:
+Not checked, or listed:
 
-- a single `make signoff` from a clean checkout has not been completed;
 - the kit's extra DRC rules were not run on the top (16 mm2, over half an
   hour flat), nor the density rules on either level; the partition ran the
   extra rules;
