@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at the specification's 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1610000
