@@ -25,7 +25,7 @@ step() {
         failed_steps="$failed_steps $name"
         echo "   FAIL ($((SECONDS - start)) s)"
     fi
-    grep -h "^SIGNOFF \|FLAT \|TEST PASS\|SCAN \|passed, .* failed" "$log" | tail -3 | sed 's/^/   | /'
+    grep -h "^SIGNOFF \|FLAT \|CLOCK \|TEST PASS\|SCAN \|passed, .* failed" "$log" | tail -3 | sed 's/^/   | /'
 }
 
 mkdir -p build/signoff_all
@@ -42,6 +42,9 @@ step top_checks make check-routed-top
 
 # both levels
 step flat_timing make flat-timing
+step clock_slew make clock-slew
+step clock_slew_negative make clock-slew-negative
+step clock_tree make clock-tree
 step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests

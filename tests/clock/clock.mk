@@ -1,0 +1,91 @@
+# -----------------------------------------------------------------------------
+# clock.mk : clock slew and clock tree figures of the final layouts
+# -----------------------------------------------------------------------------
+CLOCK_DIR        := build/clock
+CLOCK_TOP_DIR    ?= build/signoff/tlc
+CLOCK_SLICE_DIR  ?= build/signoff/tlc_slice
+CLOCK_MODES      := func shift bist
+CLOCK_SLEW_RUNS  := $(foreach level,tlc_slice tlc,$(foreach mode,$(CLOCK_MODES),\
+                        $(foreach corner,slow typ fast,$(level)_$(mode)_$(corner))))
+
+# Run names are LEVEL_MODE_CORNER or LEVEL_CORNER, and LEVEL holds an underscore.
+clock_level      = $(if $(filter tlc_slice_%,$(1)),tlc_slice,tlc)
+clock_rest       = $(subst _, ,$(patsubst $(call clock_level,$(1))_%,%,$(1)))
+clock_sdc        = $(if $(filter tlc_slice,$(1)),constraints/tlc_slice/$(2).sdc,constraints/tlc/tlc_$(2).sdc)
+
+.PHONY: clock-slew clock-slew-negative clock-tree
+
+# Slew
+# The report stays for reading when the run fails; the pass file marks success.
+$(CLOCK_DIR)/slew_%.pass: FORCE
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $@
+	CLOCK_LEVEL=$(call clock_level,$*) CLOCK_MODE=$(word 1,$(call clock_rest,$*)) \
+	    CLOCK_CORNER=$(word 2,$(call clock_rest,$*)) \
+	    CLOCK_SDC=$(call clock_sdc,$(call clock_level,$*),$(word 1,$(call clock_rest,$*))) \
+	    CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$(CLOCK_SLICE_DIR) \
+	    CLOCK_REPORT=$(CLOCK_DIR)/slew_$*.rpt \
+	    $(call PNR,tests/clock/clock_slew.tcl,$(CLOCK_DIR)/slew_$*.log)
+	@grep -h "^clock slew\|^CLOCK" $(CLOCK_DIR)/slew_$*.log
+	@grep -q "^CLOCK PASS" $(CLOCK_DIR)/slew_$*.log
+	@touch $@
+
+# every level, mode and corner is run, and the target fails if any of them failed
+clock-slew:
+	@status=0; for run in $(CLOCK_SLEW_RUNS); do \
+	    $(MAKE) --no-print-directory $(CLOCK_DIR)/slew_$$run.pass || status=1; done; exit $$status
+
+# Bad inputs
+# The partition is run with its constraints copied and the clock limit
+# tightened to 0.05 ns, with the limit removed, and with its SPEF missing.
+# Each session must fail for that reason, so a pass or any other failure
+# fails the target.
+CLOCK_NEGATIVE_DIR := $(CLOCK_DIR)/negative
+CLOCK_NEGATIVE      = tight:$(1)/tight/func.sdc:$(CLOCK_SLICE_DIR) none:$(1)/none/func.sdc:$(CLOCK_SLICE_DIR) \
+                      missing:constraints/tlc_slice/func.sdc:$(1)/missing
+
+clock-slew-negative:
+	@rm -rf $(CLOCK_NEGATIVE_DIR)
+	@mkdir -p $(CLOCK_NEGATIVE_DIR)/tight $(CLOCK_NEGATIVE_DIR)/none $(CLOCK_NEGATIVE_DIR)/missing/layout
+	cp constraints/tlc_slice/func.sdc constraints/tlc_slice/clock.sdc constraints/tlc_slice/ports.sdc \
+	    $(CLOCK_NEGATIVE_DIR)/tight
+	cp $(CLOCK_NEGATIVE_DIR)/tight/*.sdc $(CLOCK_NEGATIVE_DIR)/none
+	sed -i 's/\(set_max_transition -clock_path\) [0-9.]*/\1 0.05/' $(CLOCK_NEGATIVE_DIR)/tight/clock.sdc
+	sed -i '/set_max_transition -clock_path/d' $(CLOCK_NEGATIVE_DIR)/none/clock.sdc
+	grep -q "clock_path 0.05" $(CLOCK_NEGATIVE_DIR)/tight/clock.sdc
+	! grep -q "clock_path" $(CLOCK_NEGATIVE_DIR)/none/clock.sdc
+	ln -s $(abspath $(CLOCK_SLICE_DIR))/layout/final.v $(CLOCK_NEGATIVE_DIR)/missing/layout/final.v
+	@for case in $(call CLOCK_NEGATIVE,$(CLOCK_NEGATIVE_DIR)); do \
+	    name=$${case%%:*}; sdc=$${case#*:}; sdc=$${sdc%%:*}; slice=$${case##*:}; \
+	    if ( CLOCK_LEVEL=tlc_slice CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$$sdc \
+	        CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$$slice \
+	        CLOCK_REPORT=$(CLOCK_NEGATIVE_DIR)/$$name.rpt \
+	        $(call PNR,tests/clock/clock_slew.tcl,$(CLOCK_NEGATIVE_DIR)/$$name.log) ) > /dev/null; then \
+	        echo "clock slew negative $$name: the check passed"; exit 1; fi; \
+	    grep -h "^clock slew\|^CLOCK" $(CLOCK_NEGATIVE_DIR)/$$name.log | sed "s/^/$$name: /"; \
+	done
+	grep -q "^CLOCK FAIL: [0-9]* clock pins over 0.05 ns" $(CLOCK_NEGATIVE_DIR)/tight.log
+	grep -q "^CLOCK FAIL: no set_max_transition -clock_path" $(CLOCK_NEGATIVE_DIR)/none.log
+	grep -q "^CLOCK FAIL: missing .*/parasitics/slow_1p08V_125C.spef" $(CLOCK_NEGATIVE_DIR)/missing.log
+	@echo "clock slew negative: every bad input failed the check"
+
+# Tree figures, in func mode only
+$(CLOCK_DIR)/tree_%.pass: FORCE
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $@
+	CLOCK_LEVEL=$(call clock_level,$*) CLOCK_CORNER=$(word 1,$(call clock_rest,$*)) \
+	    CLOCK_SDC=$(call clock_sdc,$(call clock_level,$*),func) \
+	    CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$(CLOCK_SLICE_DIR) \
+	    CLOCK_REPORT=$(CLOCK_DIR)/tree_$*.rpt \
+	    $(call PNR,tests/clock/clock_tree.tcl,$(CLOCK_DIR)/tree_$*.log)
+	@grep -h "^clock tree\|^CLOCK" $(CLOCK_DIR)/tree_$*.log
+	@grep -q "^CLOCK PASS" $(CLOCK_DIR)/tree_$*.log
+	@touch $@
+
+# One report per corner, the partition's tables ahead of the top's
+clock-tree:
+	@status=0; for corner in slow fast; do \
+	    $(MAKE) --no-print-directory $(CLOCK_DIR)/tree_tlc_slice_$$corner.pass \
+	        $(CLOCK_DIR)/tree_tlc_$$corner.pass || { status=1; continue; }; \
+	    { cat $(CLOCK_DIR)/tree_tlc_slice_$$corner.rpt; echo; cat $(CLOCK_DIR)/tree_tlc_$$corner.rpt; } \
+	        > $(CLOCK_DIR)/tree_$$corner.rpt; done; exit $$status
