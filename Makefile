@@ -211,20 +211,4 @@ signoff:
 	bash tests/signoff_all.sh
 
 # ===== hand-off views =====
-# GDS, abstract, timing views, netlists, parasitics and constraints of both
-# levels, collected from the routed layouts and the sign-off runs.
-HANDOFF_DIR := build/handoff
-handoff: gds-slice views-slice gds-top
-	@mkdir -p $(HANDOFF_DIR)
-	cp build/tlc_slice/tlc_slice.gds build/tlc/tlc.gds $(HANDOFF_DIR)/
-	cp build/tlc_slice/views/tlc_slice.lef build/tlc_slice/views/tlc_slice_*.lib $(HANDOFF_DIR)/
-	cp build/signoff/tlc_slice/layout/final.v $(HANDOFF_DIR)/tlc_slice.v
-	cp build/signoff/tlc/layout/final.v $(HANDOFF_DIR)/tlc.v
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    cp build/signoff/tlc_slice/parasitics/$$corner.spef $(HANDOFF_DIR)/tlc_slice_$$corner.spef; \
-	    cp build/signoff/tlc/parasitics/$$corner.spef $(HANDOFF_DIR)/tlc_$$corner.spef; \
-	done
-	rm -rf $(HANDOFF_DIR)/constraints
-	mkdir -p $(HANDOFF_DIR)/constraints
-	cp -r constraints/tlc constraints/tlc_slice $(HANDOFF_DIR)/constraints/
-	@ls $(HANDOFF_DIR)
+include flow/handoff/handoff.mk

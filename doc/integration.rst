@@ -10,21 +10,162 @@ anabranch-tlc: Integration Notes
 1. Hand-off Views
 =================
 
-The block is delivered as the views listed in the following table. Each is
-built by ``make`` from a clean checkout; none of them is committed. ``make
-handoff`` collects them, with the final netlists and the parasitics that the
-sign-off runs extracted, in ``build/handoff/``.
+1.1 Views
+---------
 
-============================  =============================================  ====================
-View                          File                                           Made by
-============================  =============================================  ====================
-Partition abstract            ``build/tlc_slice/views/tlc_slice.lef``        ``make views-slice``
-Partition timing, per corner  ``build/tlc_slice/views/tlc_slice_*.lib``      ``make views-slice``
-Partition layout              ``build/tlc_slice/tlc_slice.gds``              ``make gds-slice``
-Top layout                    ``build/tlc/tlc.gds``                          ``make gds-top``
-Constraints by mode           ``constraints/tlc/tlc_{func,shift,bist}.sdc``  committed
-Partition port budgets        ``constraints/tlc_slice/README.rst``           committed
-============================  =============================================  ====================
+The block is handed to chip integration as the top, ``tlc``, with four
+instances of the hardened partition ``tlc_slice`` inside. ``make handoff``
+builds the views from the routed layouts and the sign-off runs as it finds
+them, checks them and collects them in ``build/handoff/``, one folder a level.
+It reruns no placement or routing, and it stops if an input is missing or
+older than the layout it is made from, or if a sign-off netlist is not that of
+the routed database. The views are listed in the following table.
+
+=================  =========  ===========================================  ===============  =================
+View               Level      File                                         Corners          Modes
+=================  =========  ===========================================  ===============  =================
+Layout (GDS)       tlc        ``tlc/tlc.gds``                              \-               \-
+Abstract (LEF)     tlc        ``tlc/tlc.lef``                              \-               \-
+Timing (Liberty)   tlc        ``tlc/tlc_<corner>.lib``                     slow, typ, fast  func
+Netlist            tlc        ``tlc/tlc.v``                                \-               \-
+Parasitics (SPEF)  tlc        ``tlc/tlc_<corner>.spef``                    slow, fast       \-
+Constraints (SDC)  tlc        ``tlc/tlc_<mode>_<corner>.sdc``              slow, fast       func, shift, bist
+Layout (GDS)       tlc_slice  ``tlc_slice/tlc_slice.gds``                  \-               \-
+Abstract (LEF)     tlc_slice  ``tlc_slice/tlc_slice.lef``                  \-               \-
+Timing (Liberty)   tlc_slice  ``tlc_slice/tlc_slice_<corner>.lib``         slow, typ, fast  func
+Netlist            tlc_slice  ``tlc_slice/tlc_slice.v``                    \-               \-
+Parasitics (SPEF)  tlc_slice  ``tlc_slice/tlc_slice_<corner>.spef``        slow, fast       \-
+Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_<mode>_<corner>.sdc``  slow, fast       func, shift, bist
+Flat timing        both       ``timing/``                                  slow, fast       func, shift, bist
+Scan chains        both       ``scan_chains.rst``                          \-               \-
+=================  =========  ===========================================  ===============  =================
+
+``MANIFEST.txt`` gives every file with its level, kind, corner and mode and
+the commit that it was built from, with ``-dirty`` appended where the work tree
+had changes. The corners are those of the following table.
+
+======  ==========================  =====================
+Corner  Cells                       SRAM
+======  ==========================  =====================
+slow    ``slow_1p08V_125C``         ``slow_1p08V_125C``
+typ     ``typ_1p20V_25C``           ``typ_1p20V_25C``
+fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
+======  ==========================  =====================
+
+The top's timing views are written from the routed top with the sign-off
+parasitics, and hold the partitions through their own timing views. Each
+corner is written in a session of its own, because with several corners loaded
+the fast view takes the slow corner's delays. The views of both levels are
+written in functional mode and without the boundary drivers, so that the chip
+counts its own drivers once. A view whose supply voltage or clock minimum
+periods are out of corner order fails the hand-off.
+
+The top's abstract blocks every layer from Metal1 to TopMetal2 over the whole
+die, the notch included. Its signal pins lie on the die edges and on the two
+edges of the notch, on the layers given in the following table.
+
+=======================  ==================  ====
+Edge                     Layers              Pins
+=======================  ==================  ====
+left                     Metal3, Metal5      148
+right                    Metal3, Metal5      193
+notch, vertical edge     Metal3, Metal5      97
+notch, horizontal edge   Metal2, Metal4      96
+=======================  ==================  ====
+
+The supplies ``VDD`` and ``VSS`` are pins on the TopMetal2 lines of the grid,
+65 and 66 lines across both arms, and lie within the TopMetal2 blockage. The
+hand-off checks every pin of the abstract against the routed database, with
+the count of supply lines, and fails on a pin that is missing, on another
+layer or away from an edge.
+
+1.2 Constraints
+---------------
+
+The constraints are handed off per level, mode and corner. Each file is
+written from the final timing session of its level (netlist, parasitics and
+the mode's constraints after the clock tree, with propagated clocks), so that
+clocks, case analysis, port delays, exceptions and design rules are all in it
+and no helper is sourced. The port delays count from the mean clock arrival at
+the registers, which the file names as a reference pin. The register nearest
+that mean differs between corners, so each corner has its own file. At the
+fast corner a file of the slow corner moved the top's setup slack by 27 ps.
+
+A fresh session reads each file with the netlist and parasitics of its level.
+It must give the same setup and hold slack as the original constraints within
+1 ps, time the same number of endpoints, and give the same slew, load and
+fanout slack. A file that sources another file or names a path under
+``/opt`` fails.
+
+1.3 Port budgets of the top
+---------------------------
+
+The budgets of the top's ports are given in the following table. Those of the
+functional ports are set in anabranch-tlc Transmit-Leakage Canceller:
+Interface, Section 1, and hold in every mode.
+Scan ports get 40% of their chain's clock period on each side, P being 7.5 ns
+for ``clk`` and 20 ns for ``cfg_clk`` in func and bist, and 50 ns for both in
+shift.
+
+=================================  =========  ===========  ============  ========
+Ports                              Direction  Clock        Max (ns)      Min (ns)
+=================================  =========  ===========  ============  ========
+``raw_valid``, ``raw_i``,          in         ``clk``      3.0           0.0
+``raw_q``
+``clean_valid``, ``clean_i``,      out        ``clk``      3.75          0.0
+``clean_q``
+``frame_start``,                   in         ``clk``      3.4           0.0
+``frame_profile``
+``reg_req``, ``reg_write``,        in         ``cfg_clk``  9.0           0.0
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``         out        ``cfg_clk``  9.0           0.0
+``scan_in[0]`` to ``scan_in[27]``  in, out    ``clk``      0.40 P        0.0
+and their ``scan_out``
+``scan_in[28]``,                   in, out    ``cfg_clk``  0.40 P        0.0
+``scan_out[28]``
+=================================  =========  ===========  ============  ========
+
+``rst_n`` and ``cfg_rst_n`` enter two-flop synchronizers. Each is bounded by
+one period of its own clock from the clock's edge, independent of the tree, and
+has no hold check. ``test_mode`` and ``scan_en`` are held by case analysis in
+each mode and carry no delay. Every input is driven by ``sg13g2_buf_4`` and
+every output carries 10 fF.
+
+1.4 Port budgets of the partition
+---------------------------------
+
+Both sides of every partition port hold a register at the pin, so the period
+is split by a fixed share. The top keeps 40% of it, for its spine register's
+clock-to-output, the wire to the pin and the difference between the two trees,
+and the partition keeps 60%. The delays count from the mean clock arrival at
+the partition's registers, so the partition's insertion delay cancels. The
+budgets are given by interface in the following table, with P the mode's
+period (7.5 ns in func and bist, 50 ns in shift).
+
+==================================================  =========  ========  ========
+Ports                                               Direction  Max (ns)  Min (ns)
+==================================================  =========  ========  ========
+``rst_n``                                           in         0.40 P    0.10
+``code_*``                                          in         0.40 P    0.10
+``error_i``, ``error_q``                            in         0.40 P    0.10
+``ctrl_*``                                          in         0.40 P    0.10
+``host_req``, ``host_write``, ``host_lane``,        in         0.40 P    0.10
+``host_addr``, ``host_wdata``
+``bist_*`` but ``bist_fail``                        in         0.40 P    0.10
+``scan_in``                                         in         0.40 P    0.10
+``replica_i``, ``replica_q``                        out        0.40 P    0.00
+``host_ack``, ``host_rdata``                        out        0.40 P    0.00
+``bist_fail``                                       out        0.40 P    0.00
+``scan_out``                                        out        0.40 P    0.00
+==================================================  =========  ========  ========
+
+The maximum is 3.0 ns in func and bist and 20 ns in shift. The minimum
+delays set the hold windows. The top must not change an input earlier than
+0.10 ns after the partition's mean clock arrival, and each output must stay
+valid until that arrival. ``test_mode`` and ``scan_en`` are held by
+case analysis. The partition's own constraints drive every input with
+``sg13g2_buf_4`` and load every output with 10 fF, and the layout puts a
+buffer on every port but ``clk``, ``test_mode`` and ``scan_en``.
 
 2. Bring-up Sequence
 ====================
@@ -59,9 +200,11 @@ cycles and overwrites every stored profile.
 4. Scan Map
 ===========
 
-Scan shift runs at 20 MHz with ``test_mode`` and ``scan_en`` high. The chains
-are given in the following table, with the lengths reported by the layout
-flow and measured by the scan shift simulation.
+Scan shift runs at 20 MHz with ``test_mode`` and ``scan_en`` high. The top
+has 29 chains, summarized in the following table. Each chain is given with
+its ports, clock, length and first and last flop in anabranch-tlc: Scan
+Chains, which the hand-off traces in the routed top and partition and checks
+against the lengths that the layout flow reported.
 
 ==========  =======  ============================  ==========
 Ports       Clock    Chain                         Flops
@@ -72,9 +215,10 @@ Ports       Clock    Chain                         Flops
 ==========  =======  ============================  ==========
 
 Partition chains are stitched inside the hardened netlist and are identical in
-every instance. Synchronizer flops and the partitions' reset spine registers
-are in no chain. The macro clocks are gated off while ``test_mode`` is high,
-so shifting leaves every stored word unchanged.
+every instance, and the top adds no flop to them. Synchronizer flops and the
+partitions' reset spine registers are in no chain. The macro clocks are gated
+off while ``test_mode`` is high, so shifting leaves every stored word
+unchanged.
 
 5. Clocks and Resets
 ====================

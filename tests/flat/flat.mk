@@ -5,6 +5,7 @@ FLAT_DIR        := build/flat
 FLAT_TOP_DIR    ?= build/signoff/tlc
 FLAT_SLICE_DIR  ?= build/signoff/tlc_slice
 FLAT_RUNS       := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
+FLAT_REPORTS    := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
 .PHONY: flat-timing
 
@@ -16,6 +17,7 @@ $(FLAT_DIR)/%.pass: FORCE
 	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
 	    $(call PNR,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 	@grep -h "flat timing\|FLAT" $(FLAT_DIR)/$*.log
+	@sed -n '/^setup_wns_ns/,/^hold_failing/p' $(FLAT_DIR)/$*.rpt
 	@touch $@
 
 # every mode and corner is run, and the target fails if any of them failed

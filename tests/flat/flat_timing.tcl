@@ -58,9 +58,13 @@ set setup [worst_slack -max]
 set hold  [worst_slack -min]
 set file [open $report w]
 puts $file "mode $mode corner $corner"
-puts $file [format "setup_wns_ns %.3f" $setup]
-puts $file [format "hold_wns_ns %.3f" $hold]
-puts $file [format "setup_tns_ns %.3f" [total_negative_slack -max]]
+puts $file [format "setup_wns_ns      %.3f" $setup]
+puts $file [format "setup_tns_ns      %.3f" [total_negative_slack -max]]
+puts $file [format "hold_wns_ns       %.3f" $hold]
+puts $file [format "hold_tns_ns       %.3f" [total_negative_slack -min]]
+puts $file [format "endpoints         %d" [sta::endpoint_count]]
+puts $file [format "setup_failing     %d" [sta::endpoint_violation_count max]]
+puts $file [format "hold_failing      %d" [sta::endpoint_violation_count min]]
 close $file
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
