@@ -656,6 +656,40 @@ TopMetal1, with its grid on TopMetal1 and TopMetal2. TopMetal2 lines wider than
 5 um keep 5 um of spacing where they run side by side for over 50 um. The 3%
 static drop is shared as 1.5% in the partition and 1.5% in the top.
 
+The top's buses run up to about 3 mm, from ``u_slice3`` to the junction, so
+their repeaters are planned rather than left to repair after routing. The
+limits below hold at the slow corner. The clock limit is set in the
+constraints of both levels and the data limit in those of the top, since the
+partition's wires are short and its data edges keep the kit's own limits.
+
+==========================  =======  =========================================
+Limit                       Value    Reason
+==========================  =======  =========================================
+Data transition             0.75 ns  a tenth of the period
+Clock transition            0.30 ns  4% of the period, about twice the
+                                     partition's leaf edges
+Repeater pitch, data        1.0 mm   0.43 ns edge with a drive-4 buffer
+Repeater pitch, clock root  0.8 mm   from the ``clk`` pin to the tree's root
+==========================  =======  =========================================
+
+The pitch follows from the wire RC of the layers that carry the spine, on
+average 2.1 ohm/um and 0.17 fF/um. A buffer of drive 4 at the slow corner
+gives an edge of about 1.55 ns/pF, so 1 mm of wire (0.17 pF) takes 0.29 ns
+at the driver. The distributed wire adds a rise time of about 0.9 RC, or
+0.32 ns, and the two combine to about 0.43 ns at the far end. At 1.5 mm the
+edge would grow to about 0.84 ns, over the limit. Extracted edges on the
+routed top came out 1.34 times the global route's estimate on the median pin
+and 1.64 times at the 90th percentile, so repair before routing holds every
+edge to 60% of the limit, 0.45 ns by the estimate. On the spine's wires that
+places a repeater about every millimetre. The clock's trunk from the ``clk``
+pin to the root of the tree gets a buffer at the pin and one every 0.8 mm.
+
+The spine registers and the port buffers are placed at their pins before
+global placement and held there while the placer works. Left to the placer,
+a spine register sat up to 1.2 mm along the partition's edge from its pin,
+and a port buffer up to 2.5 mm from its port, so that a partition port or an
+outside driver took the longest wire.
+
 15. Sizes and Margins
 =====================
 

@@ -34,6 +34,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ===========================================================================
+# Transition limits
+# ===========================================================================
+
+# Derived in the specification, section 14: a clock edge of at most 0.30 ns at
+# the slow corner, and data edges of at most 0.75 ns, which repeaters every
+# millimetre of spine hold with room for extraction.
+set_max_transition -clock_path 0.30 [all_clocks]
+set_max_transition 0.75 [current_design]
+
+# ===========================================================================
 # Test controls
 # ===========================================================================
 
@@ -53,8 +63,12 @@ set_case_analysis $test_level [get_ports scan_en]
 # Boundary drivers and loads
 # ===========================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Timing views are written without drivers, so that the chip counts its own
+# drivers once.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # ===========================================================================
 # Port budgets, counted from the mean clock arrival at the registers
