@@ -26,8 +26,12 @@ detailed_placement
 # ===========================================================================
 # Repair
 # ===========================================================================
+# Repeaters on the spine buses, so that routing starts with every long wire
+# buffered. Held to 60% of the transition limit, the repair cuts the spine's
+# wires about every millimetre, the specification's pitch; a fixed longest
+# wire buffered the trees and short nets too and cost 0.3 ns.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $placed_electrical_margin
 global_connect
 require_supplies_connected
 
@@ -36,7 +40,7 @@ detailed_placement
 
 # setup repair; the scan ports' long wires to the far partitions bind first
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+functional_setup { repair_timing -setup -setup_margin 0.0 }
 adopt_into_regions $region_adopt_margin
 detailed_placement
 optimize_mirroring
@@ -45,7 +49,7 @@ require_legal_blocks
 
 estimate_parasitics -placement
 report_design_area
-report_worst_slack -max
+functional_setup { report_worst_slack -max }
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout

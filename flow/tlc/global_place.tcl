@@ -4,6 +4,8 @@
 set stage_input 2_grid
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] spine.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. .. constraints tlc scan_chains.tcl]
 if {$constraint_warnings} {
@@ -22,6 +24,9 @@ global_connect
 
 # gates join the regions of the registers they feed
 adopt_gates_into_regions $region_fill
+
+# spine registers beside their partition pins, held while the placer works
+place_spine_registers
 
 # ===========================================================================
 # First placement and stitching
@@ -62,6 +67,12 @@ close $report
 puts [exec cat $build/scan_chains.rpt]
 
 # ===========================================================================
+# Constant inputs
+# ===========================================================================
+# After stitching, since the scan outputs are tied low until then
+tie_at_loads {sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}
+
+# ===========================================================================
 # Port buffers
 # ===========================================================================
 buffer_ports -inputs -outputs
@@ -80,6 +91,7 @@ foreach port $held_inputs {
 rename_port_shadow_nets
 global_connect
 require_supplies_connected
+place_port_buffers
 
 # ===========================================================================
 # Placement around the links
@@ -87,12 +99,14 @@ require_supplies_connected
 global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_design_area
-report_worst_slack -max
+functional_setup { report_worst_slack -max }
 report_tns
 
+release_spine_registers
 save_stage 3_global
 
-# The constraints are checked as the SDC holds scan_en, after the stage is
-# saved, so that the check cannot change the placement.
+# The constraints are checked as the SDC holds scan_en and test_mode, after
+# the stage is saved, so that the check cannot change the placement.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 require_constrained $build/constraints.rpt

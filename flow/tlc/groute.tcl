@@ -32,7 +32,7 @@ foreach {layer share} $route_adjustments {
 }
 global_route -congestion_report_file $build/6_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max
+functional_setup { report_worst_slack -max }
 report_worst_slack -min
 report_tns
 
@@ -40,8 +40,8 @@ report_tns
 # Repair on the global routes
 # ===========================================================================
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $placed_electrical_margin
+functional_setup { repair_timing -setup -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 add_partition_diodes $antenna_cell
 global_connect
@@ -69,7 +69,7 @@ require_supplies_connected
 estimate_parasitics -global_routing
 check_clock_fanout $clock_leaf_size
 report_clock_latencies $build/6_groute.latency.rpt
-report_worst_slack -max
+functional_setup { report_worst_slack -max }
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout

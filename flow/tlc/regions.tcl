@@ -6,8 +6,9 @@
 # legalizer would push them out of every fence, far where fences surround
 # them. Each one within margin um of a region joins it. One that the placer
 # left over a partition joins the nearest region, where its net leaves the
-# partition's edge.
+# partition's edge. Strays from earlier rounds go back to their pins first.
 proc adopt_into_regions {margin} {
+    rehome_strays $::stray_limit
     set block [ord::get_db_block]
     set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
     set partitions {}
@@ -115,4 +116,48 @@ proc adopt_gates_into_regions {fill} {
         puts [format "region %-10s %5d cells, %4.1f%% full" [$region getName] [llength [$group getInsts]] \
             [expr {100.0 * $used / [region_area $region]}]]
     }
+}
+
+# A buffer that legalization pushed out of a full region can land a
+# millimetre from every pin it joins. Each one farther than limit um from
+# the box of its nets' other pins goes back to their middle, leaves its
+# region, and joins the one it then lies in or nearest.
+proc rehome_strays {limit} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set box [$other getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            foreach port [$net getBTerms] {
+                set box [$port getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} continue
+        lassign [$inst getLocation] x y
+        set dx [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs])}]
+        set dy [expr {max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
+        if {$dx + $dy <= $limit} continue
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group removeInst $inst }
+        $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        incr moved
+    }
+    puts "stray buffers moved back to their pins: $moved"
+    return $moved
 }

@@ -28,24 +28,37 @@ repair_antennas_routed
 # way, so slew, capacitance, setup and hold are repaired again on the
 # extracted wires, and the changed nets are routed again. Sign-off times the
 # slow corner with 12% more capacitance than this extraction, hence the
-# margins.
-for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-    read_extraction 7_route_$round
-    set setup [sta::worst_slack -max]
-    set hold  [sta::worst_slack -min]
-    puts [format "extracted round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-    if {$round > 1 && $setup >= $routed_setup_margin && $hold >= $routed_hold_margin} break
-    global_route -start_incremental
-    repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
-    repair_timing -setup -setup_margin $routed_setup_margin
-    repair_timing -hold -hold_margin $routed_hold_margin
-    add_partition_diodes $antenna_cell
-    global_connect
-    adopt_into_regions $region_adopt_margin
-    detailed_placement
-    global_route -end_incremental
-    route_in_detail
+# margins. The layout tool's hooks can give a repair that undoes the rounds
+# that end worse; the plain loop below stands in without them.
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+if {[llength [info commands routed_repair]]} {
+    routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
+        $routed_electrical_margin $rules $detail_layer_min $routing_layer_max
     repair_antennas_routed
+} else {
+    for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+        read_extraction 7_route_$round
+        set setup [functional_setup { sta::worst_slack -max }]
+        set hold  [sta::worst_slack -min]
+        set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        puts [format "extracted round %d: setup %.3f ns, hold %.3f ns, %d slew and load violations" \
+            $round $setup $hold $limits]
+        # A round that already holds every margin ends the repair.
+        if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin && $limits == 0} break
+        global_route -start_incremental
+        repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
+        functional_setup { repair_timing -setup -setup_margin $routed_setup_margin }
+        repair_timing -hold -hold_margin $routed_hold_margin
+        add_partition_diodes $antenna_cell
+        global_connect
+        adopt_into_regions $region_adopt_margin
+        detailed_placement
+        global_route -end_incremental
+        route_in_detail
+        repair_antennas_routed
+    }
 }
 
 # ===========================================================================
@@ -76,7 +89,7 @@ write_verilog -remove_cells $fill_cells $build/7_route.v
 # ===========================================================================
 read_extraction 7_route
 report_clock_latencies $build/7_route.latency.rpt
-report_worst_slack -max
+functional_setup { report_worst_slack -max }
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout

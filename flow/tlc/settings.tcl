@@ -57,7 +57,12 @@ set sync_first_stage {*sync.stage1*}
 # Placement
 # ===========================================================================
 set placement_density  0.60
+# Extracted slews came out 1.34 times the global route's estimate on the
+# median pin and 1.64 times at the 90th percentile, so repair before routing
+# keeps 40% of the transition limit in hand.
+set placed_electrical_margin 40
 set region_adopt_margin 10.0 ;# new cells this close to a region join it
+set stray_limit        50.0 ;# a buffer farther from its pins goes back
 
 # buffer trees of the widest nets, the core reset among them
 set tree_threshold     64   ;# sinks beyond which a net gets its own tree
@@ -73,8 +78,12 @@ set clock_root_buffer     sg13g2_buf_16
 set clock_leaf_size        8    ;# the kit's fanout limit
 set clock_leaf_diameter   60.0
 set clock_buffer_distance 200.0
+set clock_repeater_pitch  800.0  ;# pin to root of the tree
 set clock_max_skew         0.15
 set hold_margin            0.05
+# Hold uncertainty added at the partitions' clock pins for the 5% derate that
+# their views leave off their own clock latency, about 0.5 ns at fast
+set partition_hold_extra   0.03
 # Setup margin after the tree, for what routing and the slow corner's
 # maximum RC add
 set setup_margin           0.30
@@ -89,10 +98,10 @@ set detail_layer_min         Metal1
 set antenna_cell             sg13g2_antennanp
 set antenna_margin           10   ;# percent below the antenna ratios
 set antenna_rounds           4    ;# the last adds diodes at the pins left
-set routed_repair_rounds     3
+set routed_repair_rounds     6
 set routed_setup_margin      0.45 ;# ns, for the slow corner's maximum RC
-set routed_hold_margin       0.03 ;# ns
-set routed_electrical_margin 20   ;# percent of the slew and capacitance limits
+set routed_hold_margin       0.05 ;# ns
+set routed_electrical_margin 30   ;# percent of the slew and capacitance limits
 # Plain fill alone: the kit's decap cells break rule M1.b.
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -103,4 +112,5 @@ set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 set eco_slack_limit          0.50 ;# ns, on the flow's extraction
 set eco_slew_limit           0.60 ;# ns, output slew of a driver to upsize
 set eco_path_count           400
+set eco_transition_share     0.60 ;# of the data transition limit, on the flow's extraction
 set eco_upsize               {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}

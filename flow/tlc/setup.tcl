@@ -28,12 +28,35 @@ if {$stage_input eq ""} {
 # constraints
 # The SDC holds scan_en by case analysis in each mode. The flow leaves it
 # free, so that shift paths get hold repair and scan_en gets a buffer tree.
+#
+# A partition's timing view folds its own clock latency into the hold arcs of
+# its inputs, where the constraints' 5% late derate does not reach it, so
+# flat timing reads hold into a partition about 25 ps worse than the top does.
+# The flow adds that much hold uncertainty at the partitions' clock pins;
+# sign-off keeps the constraints' own.
+#
+# The timer computes no edges on a net held constant, so test_mode's tree
+# would get no repair, while sign-off reads its edges too. The flow leaves
+# test_mode free as well and, since it is static in every mode, untimed.
 proc read_constraints {} {
     set warnings [count_constraint_warnings {read_sdc $::env(TLC_SDC)}]
     unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
+    set_clock_uncertainty -hold [expr {0.05 + $::partition_hold_extra}] [get_pins u_slice*/clk]
     return $warnings
 }
 set constraint_warnings [read_constraints]
+
+# Scan shift runs at 50 ns, so the shift paths need no setup repair at the
+# core period. Setup is repaired and read with scan_en held low, as the
+# functional modes hold it, and hold with scan_en free.
+proc functional_setup {script} {
+    set_case_analysis 0 [get_ports scan_en]
+    set result [uplevel 1 $script]
+    unset_case_analysis [get_ports scan_en]
+    return $result
+}
 
 # wire models from the technology LEF
 set_wire_rc -signal -layer Metal3

@@ -21,7 +21,7 @@ TLC_NETLIST   ?= $(TLC_DIR)/synth.v
 
 TLC_ENV = TLC_BUILD=$(TLC_DIR) TLC_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
           TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB) TLC_SLICE_FAST_LIB=$(TLC_SLICE_FAST_LIB)
-TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl trees.tcl diodes.tcl) \
+TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl spine.tcl ties.tcl trees.tcl diodes.tcl) \
               $(wildcard flow/lib/*.tcl)
 
 $(TLC_DIR)/files.txt: FORCE
