@@ -1,5 +1,8 @@
 # tlc: the top level's sign-off configuration
 include = "signoff/tlc.limits.toml"
+# The kit's whole DRC deck, extra rules included, takes about 35 minutes
+# on this 16 mm2 die.
+patience = 6
 design = "designs/tlc.json"
 
 [files]
@@ -20,12 +23,6 @@ lef = "build/tlc_slice/views/tlc_slice.lef"
 gds = "build/tlc_slice/tlc_slice.gds"
 report = "build/signoff/tlc_slice/report.json"
 lib = { slow = "build/tlc_slice/views/tlc_slice_slow.lib", typical = "build/tlc_slice/views/tlc_slice_typ.lib", fast = "build/tlc_slice/views/tlc_slice_fast.lib" }
-
-# The kit's extra DRC rules run flat on this 16 mm2 die for over half an hour
-# and are left out, as a release run of over 10,000 cells does; the main
-# rules run in full. The partition runs both sets.
-[decks]
-extra_rules = false
 
 # Modes
 [[mode]]
