@@ -20,9 +20,10 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns" [functional_setup { s
 # ===========================================================================
 # Weak drivers on near-critical paths
 # ===========================================================================
-# Flat timing of both levels sees these paths up to 70 ps worse than the top
-# timed alone, so every buffer or inverter of drive 1 or 2 whose output edge
-# is slower than the limit on a path within the slack limit gets drive 4.
+# Flat timing of both levels sees paths out of a partition up to 0.38 ns worse
+# than the top timed alone, so every buffer or inverter of drive 1 or 2 whose
+# output edge is slower than the limit on a path within the slack limit gets
+# drive 4.
 functional_setup {
     with_output_to_variable paths {
         report_checks -path_delay max -group_path_count $eco_path_count -endpoint_path_count 1 \
