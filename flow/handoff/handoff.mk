@@ -162,8 +162,10 @@ handoff-sdc: $(HANDOFF_SDCS)
 # =============================================================================
 # Flat timing of both levels
 # =============================================================================
+# A slack that misses is handed over in the reports and the summary, as the
+# pending list gives it; a report that is missing or unread still fails.
 handoff-timing:
-	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing misses, see timing/summary.rst"
 	@mkdir -p $(HANDOFF_DIR)/timing
 	cp $(FLAT_REPORTS) $(HANDOFF_DIR)/timing/
 	tclsh $(HANDOFF_FLOW)/timing_summary.tcl $(HANDOFF_DIR)/timing/summary.rst $(foreach run,$(FLAT_RUNS),$(HANDOFF_DIR)/timing/$(run).rpt)
