@@ -13,7 +13,8 @@ anabranch-tlc Design Review: Findings Table
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, from three sides: ordinary operation, limits
 and mode changes, and the budgets. A second reading of the plan added cases S1
-to S3. Each finding gives the failing case, its severity, the fix now carried by
+to S3, and the closure of both layouts after their first sign-off added L1 to
+L4. Each finding gives the failing case, its severity, the fix now carried by
 the specification, and the test or run that covers it. No requirement was
 eased.
 
@@ -59,6 +60,19 @@ S2   high      with ``raw_valid`` low the error is             an invalid sample
                inactive chips have no rule                     update                                      frame length)
 S3   medium    host access and a profile load both need port   the load has priority on port B from its    bench ``host`` with an access during a
                B; one of them is lost                          first read, the host waits unacknowledged   profile load
+L1   medium    the kit's extra DRC rules never ran on the      the whole deck in the top's configuration,  run D1 on F1's GDS (no marker, 35 min);
+               assembled top, and no DRC waiver is allowed on  with the time-out raised                    release run F2
+               IHP
+L2   medium    spine nets driven by drive-1 buffers over a     0.30 ns clock and 0.75 ns data limits;      runs T16 to T39; own clock-slew check;
+               millimetre with 1.4 ns edges, a 0.62 ns clock   repeaters, registers and port buffers at    sign-off electrical checks of F2
+               edge at the tree's root, and no transition      their pins, ties at their loads, ECO by
+               limit                                           sizing
+L3   medium    flat, u_slice0's port registers are clocked     clock limit met at every partition clock    own clock-tree figures of T39 and F2
+               0.17 ns after its spine registers at fast,      pin; spine and port registers within 0.09   (integration notes)
+               partly from a 0.32 ns edge at its clock pin     ns at fast
+L4   medium    flat hold into a partition is 9 ps, since the   30 ps more hold uncertainty at the          flat timing of T39 and F2, hold at fast
+               views fold the partition's clock latency into   partitions' clock pins in the top's flow
+               hold arcs without the derate
 ===  ========  ==============================================  ==========================================  ==========================================
 
 3. Checked and Closed

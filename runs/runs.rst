@@ -16,46 +16,75 @@ specification's uncertainty, with ideal clocks before the clock tree. Area is
 the placed standard-cell and macro area, or the synthesized area where no
 placement was made. The runs are listed in the following table.
 
-===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
-Run  Date        Commit   Stage reached         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC  Area
-===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
-S1   2026-12-25  e9f916e  partition synthesis   --        --        --         --         --   17,190 cells, 691,273 um2 with SRAMs
-P0   2026-12-25  --       global placement      -0.502    --        --         --         --   earlier engine RTL, before the split
-P1   2026-12-25  3b58716  detailed placement    +1.300    0         -0.59      --         --   50.8% utilization
-T0   2026-12-25  48abd26  detailed placement    -0.31     -0.97     +0.12      0.0975 GP  --   45% of the L, 17,985 top cells
-T1   2026-12-25  a272bd0  detailed placement    -0.44     -0.74     +0.12      --         --   17,691 top cells, no setup repair
-T2   2026-12-25  24e9687  detailed placement    +0.24     0         +0.10      --         --   17,691 top cells, setup repaired
-B1   2026-12-25  48abd26  sign-off bench        --        --        --         --         --   9 of 9 runs pass, 30 s
-E1   2026-12-25  81f0b6a  own simulation tests  --        --        --         --         --   BIST fault, 5-cycle latency, four-state
-C1   2026-12-25  --       partition clock tree  +1.217    0         +0.100     --         --   macro leaf split, subtree check failed
-C2   2026-12-25  --       partition clock tree  +1.247    0         +0.100     --         --   subtree root rebuffered, check failed
-C3   2026-12-25  --       partition clock tree  +1.341    0         +0.100     --         --   52.5% utilization
-R1   2026-12-25  --       global route          +1.342    0         +0.099     0          --   52.7% utilization, over 52%
-R2   2026-12-25  --       partition routed      +1.181    0         +0.077     0          0    51.7% utilization, 21,898 cells
-G1   2026-12-25  --       partition sign-off    +1.355    0         +0.082     0          0    51.7%, 408,002 um2 of cells
-R3   2026-12-25  --       partition routed      +1.239    0         +0.083     0          0    51.7%, ports buffered
-Q1   2026-12-25  --       partition sign-off    +1.261    0         +0.081     --         --   slack, electrical and clocks only
-G2   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, 408,095 um2 of cells
-G3   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
-G4   2026-12-25  --       partition sign-off    +1.261    0         +0.081     0          0    51.7%, open on the reset's description
-G5   2026-12-25  0349fd8  partition sign-off    +1.261    0         +0.081     0          0    51.7%, SIGNOFF PASS
-M1   2026-12-25  48abd26  mutants               --        --        --         --         --   25 of 30, 14 of 20 caught
-M2   2026-12-25  7edec5a  mutants               --        --        --         --         --   28 of 30, 18 of 20 caught; coverage 100%
-T3   2026-12-25  --       top global route      +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
-T4   2026-12-25  --       top global route      +0.84     0         +0.05      98,987     --   stopped on overflow, gates in regions
-T5   2026-12-25  --       top routed            -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
-T6   2026-12-25  --       top sign-off          -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
-T7   2026-12-25  --       top sign-off          -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
-T8   2026-12-25  --       top sign-off          -0.005    -0.005    --         --         --   stopped in the extra DRC rules
-T9   2026-12-25  --       top sign-off          +0.051    0         +0.045     --         0    44.2%, 545,008 um2 of cells, no decks
-T10  2026-12-25  --       top sign-off          +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
-T11  2026-12-25  --       top routed            -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
-T12  2026-12-25  ad6cf04  top sign-off          +0.051    0         +0.045     --         0    release run, failed on its records only
-T13  2026-12-25  036d6d1  top sign-off          +0.051    0         +0.045     --         0    44.2%, SIGNOFF PASS
-T14  2026-12-25  fbdac10  top ECO, sign-off     +0.507    0         +0.045     --         0    2 drivers upsized, record moved
-T15  2026-12-25  fbdac10  top sign-off          +0.507    0         +0.045     --         0    44.2%, after the ECO, SIGNOFF PASS
+===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
+Run  Date        Commit   Stage reached           WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC  Area
+===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
+S1   2026-12-25  e9f916e  partition synthesis     --        --        --         --         --   17,190 cells, 691,273 um2 with SRAMs
+P0   2026-12-25  --       global placement        -0.502    --        --         --         --   earlier engine RTL, before the split
+P1   2026-12-25  3b58716  detailed placement      +1.300    0         -0.59      --         --   50.8% utilization
+T0   2026-12-25  48abd26  detailed placement      -0.31     -0.97     +0.12      0.0975 GP  --   45% of the L, 17,985 top cells
+T1   2026-12-25  a272bd0  detailed placement      -0.44     -0.74     +0.12      --         --   17,691 top cells, no setup repair
+T2   2026-12-25  24e9687  detailed placement      +0.24     0         +0.10      --         --   17,691 top cells, setup repaired
+B1   2026-12-25  48abd26  sign-off bench          --        --        --         --         --   9 of 9 runs pass, 30 s
+E1   2026-12-25  81f0b6a  own simulation tests    --        --        --         --         --   BIST fault, 5-cycle latency, four-state
+C1   2026-12-25  --       partition clock tree    +1.217    0         +0.100     --         --   macro leaf split, subtree check failed
+C2   2026-12-25  --       partition clock tree    +1.247    0         +0.100     --         --   subtree root rebuffered, check failed
+C3   2026-12-25  --       partition clock tree    +1.341    0         +0.100     --         --   52.5% utilization
+R1   2026-12-25  --       global route            +1.342    0         +0.099     0          --   52.7% utilization, over 52%
+R2   2026-12-25  --       partition routed        +1.181    0         +0.077     0          0    51.7% utilization, 21,898 cells
+G1   2026-12-25  --       partition sign-off      +1.355    0         +0.082     0          0    51.7%, 408,002 um2 of cells
+R3   2026-12-25  --       partition routed        +1.239    0         +0.083     0          0    51.7%, ports buffered
+Q1   2026-12-25  --       partition sign-off      +1.261    0         +0.081     --         --   slack, electrical and clocks only
+G2   2026-12-25  --       partition sign-off      +1.261    0         +0.081     0          0    51.7%, 408,095 um2 of cells
+G3   2026-12-25  --       partition sign-off      +1.261    0         +0.081     0          0    51.7%, open on the reset's description
+G4   2026-12-25  --       partition sign-off      +1.261    0         +0.081     0          0    51.7%, open on the reset's description
+G5   2026-12-25  0349fd8  partition sign-off      +1.261    0         +0.081     0          0    51.7%, SIGNOFF PASS
+M1   2026-12-25  48abd26  mutants                 --        --        --         --         --   25 of 30, 14 of 20 caught
+M2   2026-12-25  7edec5a  mutants                 --        --        --         --         --   28 of 30, 18 of 20 caught; coverage 100%
+T3   2026-12-25  --       top global route        +0.51     0         +0.05      345,663    --   stopped on overflow, 450 um spine
+T4   2026-12-25  --       top global route        +0.84     0         +0.05      98,987     --   stopped on overflow, gates in regions
+T5   2026-12-25  --       top routed              -1.13     --        +0.07      366        2    600 um spine, die 4,768.32 x 3,345.30 um
+T6   2026-12-25  --       top sign-off            -0.463    -2.53     +0.070     --         0    44.0%, 517,523 um2 of cells, no decks
+T7   2026-12-25  --       top sign-off            -0.033    -0.72     +0.069     --         0    slack, electrical, clocks, antenna only
+T8   2026-12-25  --       top sign-off            -0.005    -0.005    --         --         --   stopped in the extra DRC rules
+T9   2026-12-25  --       top sign-off            +0.051    0         +0.045     --         0    44.2%, 545,008 um2 of cells, no decks
+T10  2026-12-25  --       top sign-off            +0.051    0         +0.045     --         0    44.2%, release run, flat setup -0.018
+T11  2026-12-25  --       top routed              -5.41     -98.28    +0.07      --         --   flow slew limit of 1.0 ns, taken out
+T12  2026-12-25  ad6cf04  top sign-off            +0.051    0         +0.045     --         0    release run, failed on its records only
+T13  2026-12-25  036d6d1  top sign-off            +0.051    0         +0.045     --         0    44.2%, SIGNOFF PASS
+T14  2026-12-25  fbdac10  top ECO, sign-off       +0.507    0         +0.045     --         0    2 drivers upsized, record moved
+T15  2026-12-25  fbdac10  top sign-off            +0.507    0         +0.045     --         0    44.2%, after the ECO, SIGNOFF PASS
 F1   2026-12-25  655413a  make signoff, clean     +0.507    0         +0.045     --         0    both levels SIGNOFF PASS, own checks pass
-===  ==========  =======  ====================  ========  ========  =========  =========  ===  =======================================
+D1   2026-12-25  655413a  top DRC, whole deck     --        --        --         --         0    F1's GDS, extra rules included, 35 min
+R4   2026-12-25  --       partition routed        --        --        --         --         --   data limit inside too, 52.2% utilization
+R5   2026-12-25  812b314  partition sign-off      +1.257    0         +0.074     0          0    clock limit, 51.73%, SIGNOFF PASS
+T16  2026-12-25  --       top routed              -2.204    --        --         --         --   limits, 1 mm longest wire; stopped
+T17  2026-12-25  --       top routed              -2.463    --        --         --         --   slew limit alone; stopped
+T18  2026-12-25  --       top routed              -1.181    --        --         --         --   spine registers at pins; stopped
+T19  2026-12-25  --       top routed              -0.955    --        --         --         --   stray buffers back to their pins
+T20  2026-12-25  --       top routed              -0.76     --        --         --         --   setup repaired in the functional modes
+T21  2026-12-25  --       top routed              -0.276    --        --         --         --   no longest wire, no strays; stopped
+T22  2026-12-25  --       top routed              +0.05     --        --         --         --   no longest wire
+T23  2026-12-25  --       top routed              -1.28     --        --         --         --   port buffers at pins, clock trunk
+T24  2026-12-25  --       top routed              -1.16     --        --         --         --   40% slew margin before routing
+T25  2026-12-25  --       top routed              +0.27     --        --         --         --   routed repair, no port buffers
+T26  2026-12-25  --       top routed              +0.41     --        --         --         --   routed repair
+T27  2026-12-25  --       top routed              +0.10     --        --         --         --   1.2 mm longest wire
+T28  2026-12-25  --       top sign-off, part      +0.371    0         +0.077     --         --   305 slew pins over
+T29  2026-12-25  --       top sign-off, part      +0.379    0         +0.077     --         --   ECO by sizing; 151 over
+T30  2026-12-25  --       top sign-off, part      +0.397    0         +0.076     --         --   ties at loads; 26 over
+T31  2026-12-25  --       top sign-off, part      +0.324    0         +0.078     --         --   test_mode free; 23 over
+T32  2026-12-25  --       top sign-off, part      +0.269    0         +0.078     --         --   ECO repeaters; 9 over
+T33  2026-12-25  --       top routed              -0.16     --        --         --         --   port buffers kept from repair
+T34  2026-12-25  --       top sign-off, part      +0.323    0         +0.078     --         --   ECO port buffers; none over
+T35  2026-12-25  --       top sign-off, part      --        --        --         --         --   flat setup -0.051; 2 over
+T36  2026-12-25  --       top sign-off, part      +0.286    0         +0.073     --         --   partition arcs derated; flat -0.247
+T37  2026-12-25  --       top sign-off, part      --        --        --         --         --   flat ECO; flat -0.144; 2 over
+T38  2026-12-25  --       top routed              -0.13     --        --         --         --   higher setup margins before routing
+T39  2026-12-25  812b314  top sign-off            +0.208    0         +0.075     --         --   44.5%, flat setup -0.069, hold +0.061
+F2   2026-12-25  ff36d7a  make signoff, clean     +0.208    0         +0.075     --         0    both levels SIGNOFF PASS, flat setup -0.069, 56 min
+F3   2026-12-25  ff36d7a  release runs, hand-off  --        --        --         --         0    --release SIGNOFF PASS at both levels; views built
+===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
 clock stage makes. DRC is counted only after routing. P0 ran on an engine RTL
@@ -76,6 +105,11 @@ extraction at nominal RC and the router's violations, and T6 to T10 and T12
 sign-off's, as for the G runs. The top's runs from T3 on used flow files that were not
 committed yet.
 
+T16 to T27, T33 and T38 give the flow's own extraction at the end of the
+stage that they reached, T28 to T37 sign-off's slack, electrical and clocks
+checks alone, and T39 sign-off's whole run but the deck. All of them but T39
+ran on flow files that were not committed in that form.
+
 2. Records
 ==========
 
@@ -90,6 +124,9 @@ committed yet.
   own checks.
 - ``signoff_clean.rst``: F1, one ``make signoff`` from a clean checkout.
 - ``eco_top.rst``: T14 and T15, the ECO for flat timing.
+- ``signoff_release.rst``: F2 and F3, release 1.0 and the hand-off.
+- ``closure_top.rst``: D1, R4, R5 and T16 to T39, the transition limits, the
+  top's repair after routing and the flat setup miss.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
