@@ -58,6 +58,9 @@ The console of the top's sign-off ends:
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tlc: 31 passed; not applicable: frozen, rebuilt, faults
 
+The worst data edge at the top is 0.747 ns at slow, on
+``u_spine3.slice_error_q[0]``, 3 ps inside the limit, against 2.274 ns in F1.
+
 The flat miss is the one recorded for T39 in ``closure_top.rst``, listed in
 ``signoff/pending`` under ``flat_timing``:
 

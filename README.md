@@ -39,8 +39,8 @@ Closed in this release:
 
 - clock transition limit of 0.30 ns at both levels and data limit of 0.75 ns
   at the top, set in the constraints and met at every corner (worst clock
-  edge 0.211 ns, against 0.615 ns before; worst data edge under 0.75 ns,
-  against 2.274 ns), with an own check of every clock-tree pin in
+  edge 0.211 ns, against 0.615 ns before; worst data edge 0.747 ns, 3 ps
+  inside the limit, against 2.274 ns), with an own check of every clock-tree pin in
   `make signoff`;
 - the kit's whole DRC deck, extra rules included, on both levels;
 - flat hold at the fast corner +0.061 ns, against +0.009 ns;
@@ -54,6 +54,8 @@ Still listed:
   `flat_timing`);
 - the locked limits give planned sizes twice the requirements' estimates
   (`lock_cells_tlc_slice`, `lock_cells_tlc`);
+- the worst data edge at the top keeps only 3 ps of the 0.75 ns limit at
+  slow, on an error broadcast net of `u_spine3`;
 - the kit's density rules and fill are left to chip assembly;
 - the static drop is fed over every top supply line, not from bumps.
 
@@ -75,7 +77,7 @@ mode.
 | Top setup / hold (partitions by their views) | no violation | +0.208 ns / +0.075 ns | F2 |
 | Flat timing, both levels, every mode, slow and fast | no violation | setup -0.069 ns (func, bist, slow; listed); hold +0.061 ns (fast) | F2 |
 | Clock transition, both levels, every corner and mode | at most 0.30 ns (own limit) | 0.211 ns (own check) | F2 |
-| Data transition at the top | at most 0.75 ns (own limit) | no pin over (sign-off) | F2 |
+| Data transition at the top | at most 0.75 ns (own limit) | 0.747 ns at slow, no pin over (sign-off) | F2 |
 | Macro-path setup slack | 300 ps in func | +1.338 ns (own check on the routed partition) | F2 |
 | Partition utilization | 52% | 51.73% on the routed layout | F2 |
 | Static IR drop | 3%, shared 1.5% per level | partition 0.028%; top 0.095%; sum 0.123% | F2 |
