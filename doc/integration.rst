@@ -86,7 +86,7 @@ The constraints are handed off per level, mode and corner. Each file is
 written from the final timing session of its level (netlist, parasitics and
 the mode's constraints after the clock tree, with propagated clocks), so that
 clocks, case analysis, port delays, exceptions and design rules are all in it
-and no helper is sourced. The port delays count from the mean clock arrival at
+and no other file is sourced. The port delays count from the mean clock arrival at
 the registers, which the file names as a reference pin. The register nearest
 that mean differs between corners, so each corner has its own file. At the
 fast corner a file of the slow corner moved the top's setup slack by 27 ps.

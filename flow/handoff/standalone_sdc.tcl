@@ -29,7 +29,7 @@ foreach input $inputs {
 # ===========================================================================
 # Text of the hand-off file
 # ===========================================================================
-# It must stand alone: no installed helper, no path of this machine's tools.
+# It must stand alone: no installed file and no path of this machine's tools.
 if {$handoff::step eq "check"} {
     set file [open $handoff::sdc]
     set number 0
