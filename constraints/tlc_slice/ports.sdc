@@ -3,7 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # Loads and drivers
+# Each output carries the largest load that the top's layout puts on its
+# group (run F2, rounded up to 5 fF). The scan outputs drive the top's long
+# wires to its scan ports, the rest a spine register beside the pin.
 set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {replica_i* replica_q*}]
+set_load 0.020 [get_ports {host_ack host_rdata* bist_fail*}]
+set_load 0.075 [get_ports scan_out*]
+# Output edges at those loads stay under 0.25 ns, so that each output buffer
+# is sized for its port's load.
+set_max_transition 0.25 [all_outputs]
 # Timing views are written without drivers, so that the top counts its own
 # clock and spine drivers once.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {

@@ -117,12 +117,55 @@ proc scan_tail_safe {order avoid} {
     return [concat [lreplace $order $i $i] [list $tail]]
 }
 
+# Each chain begins and ends beside its own scan ports: the flops nearest
+# its input and output pins become its head and tail, and the rest run down
+# one half of the chain's column and back up the other, so that both ends of
+# the column lie at the pin edge.
+proc scan_nearest {flops x y avoid} {
+    set best ""
+    set best_distance 0
+    foreach inst $flops {
+        if {[string match $avoid [$inst getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no flop left for a chain end" }
+    return $best
+}
+
+proc scan_port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_order_at_pins {in_pattern out_pattern chains band avoid} {
+    set flops [scan_flops]
+    set ends {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set head [scan_nearest $flops {*}[scan_port_centre [format $in_pattern $chain]] ""]
+        set flops [lsearch -all -inline -not -exact $flops $head]
+        set tail [scan_nearest $flops {*}[scan_port_centre [format $out_pattern $chain]] $avoid]
+        set flops [lsearch -all -inline -not -exact $flops $tail]
+        lappend ends [list $head $tail]
+    }
+    set orders {}
+    foreach column [scan_order $flops $chains $band] {
+        set halves [scan_order $column 2 $band]
+        lappend orders [concat [lindex $halves 0] [lreverse [lindex $halves 1]]]
+    }
+    lmap order $orders end $ends { concat [lindex $end 0] $order [lindex $end 1] }
+}
+
 proc scan_stitch {in_pattern out_pattern chains band max_length avoid} {
     set block [ord::get_db_block]
-    set orders [scan_order [scan_flops] $chains $band]
+    set orders [scan_order_at_pins $in_pattern $out_pattern $chains $band $avoid]
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set order [scan_tail_safe [lindex $orders $chain] $avoid]
+        set order [lindex $orders $chain]
         if {[llength $order] > $max_length} {
             error "scan chain $chain holds [llength $order] flops, over $max_length"
         }

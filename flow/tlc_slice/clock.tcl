@@ -116,6 +116,18 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# Entry buffer
+# The clk pin drives one buffer beside it, so that the pin's load is a single
+# gate input, as the timing view gives it, and the wire to the tree's root is
+# driven from inside the partition.
+set clock_pin [[$block findBTerm clk] getBBox]
+set entry_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set entry_y [expr {[ord::dbu_to_microns [$clock_pin yMin]] - $entry_depth}]
+set entry [insert_buffer -net clk -buffer_cell $clock_root -location [list $entry_x $entry_y] \
+    -buffer_name clk_entry -net_name clk_entry]
+set_dont_touch $entry
+detailed_placement
+
 # Port budgets count from the mean clock arrival once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1

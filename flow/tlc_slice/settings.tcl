@@ -65,6 +65,8 @@ set clock_skew      0.15
 set clock_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root      sg13g2_buf_16
 set clock_leaf_size 8
+# Depth in um of the entry buffer below the clk pin
+set entry_depth     8.0
 
 # Macro subtree: a root at the macro's clock pins feeds the macro's clock
 # gate and one parent buffer, which feeds eight leaves of eight capture
