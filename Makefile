@@ -170,13 +170,23 @@ equiv-slice: $(SLICE_DIR)/placed.odb
 # Abstract and timing views for the top, one corner a session
 SLICE_VIEWS := $(SLICE_DIR)/views/tlc_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/views/tlc_slice_$(corner).lib)
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/route.odb FORCE
-	@flow/lib/stamp.sh $@ $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef $(FLOW_LIB) $(SLICE_SDCS) \
+# The views are timed on sign-off's own extraction of the routed partition,
+# the one that sign-off and flat timing read, at each corner's RC.
+SLICE_RC := $(SLICE_DIR)/views/extraction
+
+$(SLICE_RC)/parasitics/slow_1p08V_125C.spef: $(SLICE_DIR)/route.odb $(SLICE_DIR)/$(SLICE_TOP).gds
+	@mkdir -p $(SLICE_DIR)/views
+	signoff run signoff/tlc_slice.toml --only parasitics --out $(SLICE_RC) > $(SLICE_DIR)/views/extraction.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/views/extraction.log; exit 1; }
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/route.odb $(SLICE_RC)/parasitics/slow_1p08V_125C.spef FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/route.odb $(wildcard $(SLICE_RC)/parasitics/*.spef) $(FLOW_LIB) $(SLICE_SDCS) \
 	    $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl views.tcl)
 
 $(SLICE_DIR)/views/tlc_slice_%.lib: $(SLICE_DIR)/views.stamp
 	@mkdir -p $(SLICE_DIR)/views
-	$(SLICE_ENV) CORNERS=$* SDC_NO_DRIVERS=1 $(call PNR,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/views/$*.log)
+	$(SLICE_ENV) CORNERS=$* SDC_NO_DRIVERS=1 VIEW_PARASITICS=$(SLICE_RC)/parasitics \
+	    $(call PNR,$(SLICE_FLOW)/views.tcl,$(SLICE_DIR)/views/$*.log)
 	$(PNR_LOG_CHECK) $(SLICE_DIR)/views/$*.log
 
 $(SLICE_DIR)/views/tlc_slice.lef: $(SLICE_DIR)/views/tlc_slice_slow.lib

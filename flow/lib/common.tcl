@@ -55,6 +55,31 @@ proc set_wire_values {} {
     source $flow_home/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Sign-off times each corner on its own RC corner: the extraction's
+# capacitance 12% up at slow and 12% down at fast. A copy of the nominal
+# extraction with that unit is written for each corner and read for it.
+proc rc_corner_scale {corner} {
+    dict get {slow 1.12 typ 1.00 fast 0.88} $corner
+}
+
+proc read_corner_parasitics {nominal corners} {
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    foreach corner $corners {
+        set scale [rc_corner_scale $corner]
+        set scaled $text
+        if {![regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled]} {
+            error "no capacitance unit of 1 PF in $nominal"
+        }
+        set copy [file rootname $nominal]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $copy
+    }
+}
+
 # ===== Checks =====
 # An unconstrained endpoint or a missing clock stops the flow.
 proc check_constraints {} {

@@ -35,5 +35,5 @@ proc read_extraction {name} {
     global build rules
     extract_parasitics -ext_model_file $rules
     write_spef $build/$name.spef
-    read_spef $build/$name.spef
+    read_corner_parasitics $build/$name.spef {slow fast}
 }

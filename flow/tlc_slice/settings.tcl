@@ -79,6 +79,8 @@ set macro_skew        0.05
 
 # Hold into IHP's SRAMs needs margin beyond the registers' own.
 set hold_margin   0.10
+# Rounds of repair on the extracted wires after detailed routing
+set routed_repair_rounds 2
 
 # ===== Routing =====
 # Share of global-route capacity held back on each layer. Metal2 carries the

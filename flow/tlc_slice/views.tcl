@@ -11,7 +11,9 @@ load_stage route
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
+# Sign-off's extraction of the corner
+set rc_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+read_spef $::env(VIEW_PARASITICS)/$rc_corner.spef
 
 set views $build_dir/views
 file mkdir $views
