@@ -26,7 +26,22 @@ detailed_placement
 # ===========================================================================
 # Congestion is judged here, before repair moves anything; the route stops
 # on overflow.
-set_routing_layers -signal $routing_layer_min-$routing_layer_max
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_trunk_layers
+
+# The clock's trunk and branches run at twice the width and spacing, which
+# halves their resistance.
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match clk_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clk_* [[$iterm getInst] getName]]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk_nets
+        }
+    }
+}
+puts "clock trunk nets with the wide rule: $trunk_nets"
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }

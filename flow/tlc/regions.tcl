@@ -130,6 +130,8 @@ proc rehome_strays {limit} {
         set master [$inst getMaster]
         if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
+        # the clock's trunk buffers stand where the plan put them
+        if {[$inst isDoNotTouch]} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {

@@ -77,13 +77,17 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer     sg13g2_buf_16
 set clock_leaf_size        8    ;# the kit's fanout limit
 set clock_leaf_diameter   60.0
-set clock_buffer_distance 200.0
-set clock_repeater_pitch  800.0  ;# pin to root of the tree
+set clock_repeater_pitch  800.0  ;# um, largest distance between trunk buffers
+set clock_tap_offset       60.0  ;# um, taps in front of the partitions' clk pins
+set clock_pad_buffer      sg13g2_buf_8
+set clock_pad_delay        0.10  ;# ns, one pad buffer at the slow corner
+# The output region's registers drive the cleaned-sample ports, whose hold is
+# read against the mean arrival over every register with the whole insertion
+# delay derated, so they are clocked later; those ports keep over 2 ns of
+# setup.
+set clock_group_offsets    {output 0.10}
 set clock_max_skew         0.15
 set hold_margin            0.05
-# Hold uncertainty added at the partitions' clock pins for the 5% derate that
-# their views leave off their own clock latency, about 0.5 ns at fast
-set partition_hold_extra   0.03
 # Setup margin after the tree, for what routing and the slow corner's
 # maximum RC add
 set setup_margin           0.30
@@ -93,6 +97,11 @@ set setup_margin           0.30
 # ===========================================================================
 # Share of global-route capacity held back on each layer. Metal2 carries the
 # cells' pin access and Metal3 the most crossings.
+# The clock's trunk, which reaches no register, runs on Metal5 across and
+# Metal4 or TopMetal1 along the arms.
+set clock_trunk_layers       Metal4-TopMetal1
+set clock_trunk_width        {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+set clock_trunk_spacing      {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
 set route_adjustments        {Metal2 0.50 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
 set detail_layer_min         Metal1
 set antenna_cell             sg13g2_antennanp
@@ -100,7 +109,7 @@ set antenna_margin           10   ;# percent below the antenna ratios
 set antenna_rounds           4    ;# the last adds diodes at the pins left
 set routed_repair_rounds     6
 set routed_setup_margin      0.45 ;# ns, for the slow corner's maximum RC
-set routed_hold_margin       0.05 ;# ns
+set routed_hold_margin       0.07 ;# ns, for sign-off's extraction at fast
 set routed_electrical_margin 30   ;# percent of the slew and capacitance limits
 # Plain fill alone: the kit's decap cells break rule M1.b.
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -29,12 +29,6 @@ if {$stage_input eq ""} {
 # The SDC holds scan_en by case analysis in each mode. The flow leaves it
 # free, so that shift paths get hold repair and scan_en gets a buffer tree.
 #
-# A partition's timing view folds its own clock latency into the hold arcs of
-# its inputs, where the constraints' 5% late derate does not reach it, so
-# flat timing reads hold into a partition about 25 ps worse than the top does.
-# The flow adds that much hold uncertainty at the partitions' clock pins;
-# sign-off keeps the constraints' own.
-#
 # The timer computes no edges on a net held constant, so test_mode's tree
 # would get no repair, while sign-off reads its edges too. The flow leaves
 # test_mode free as well and, since it is static in every mode, untimed.
@@ -43,7 +37,6 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
-    set_clock_uncertainty -hold [expr {0.05 + $::partition_hold_extra}] [get_pins u_slice*/clk]
     return $warnings
 }
 set constraint_warnings [read_constraints]
@@ -64,5 +57,5 @@ set_wire_rc -clock  -layer Metal5
 
 # routing layers need tracks, which the floorplan makes
 if {$stage_input ne ""} {
-    set_routing_layers -signal $routing_layer_min-$routing_layer_max
+    set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_trunk_layers
 }
