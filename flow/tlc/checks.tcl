@@ -168,3 +168,28 @@ proc save_stage {name} {
     write_db  $build/$name.odb
     write_def $build/$name.def
 }
+
+# Repair and timing-driven placement can take the buffer off an input port.
+# Each input whose net reaches anything but one buffer or delay cell gets a
+# buffer at its pin again.
+proc buffer_bare_inputs {cell} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set added {}
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT"} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads [lmap iterm [$net getITerms] {
+            expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [continue] : $iterm}
+        }]
+        if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set box [$port getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+        set name [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+        lappend added [get_full_name [insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+            -buffer_name ${name}_input -net_name ${name}_buffered]]
+        puts "input port [$port getName] buffered again"
+    }
+    return $added
+}

@@ -122,4 +122,6 @@ set eco_slack_limit          0.50 ;# ns, on the flow's extraction
 set eco_slew_limit           0.60 ;# ns, output slew of a driver to upsize
 set eco_path_count           400
 set eco_transition_share     0.60 ;# of the data transition limit, on the flow's extraction
+set eco_rounds               3    ;# extraction, passes and incremental route
+set eco_cluster_radius     300.0  ;# um, loads within it share a repeater
 set eco_upsize               {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
