@@ -8,6 +8,7 @@ include tests/sim/sim.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
 include tests/clock/clock.mk
+include tests/views/views.mk
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice gds-slice check-floorplan-slice equiv-slice views-slice clean-slice \
         check-utilization-slice check-macro-slack-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice

@@ -45,6 +45,8 @@ step flat_timing make flat-timing
 step clock_slew make clock-slew
 step clock_slew_negative make clock-slew-negative
 step clock_tree make clock-tree
+step view_compare make view-compare
+step view_compare_negative make view-compare-negative
 step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests
