@@ -68,11 +68,24 @@ clock-slew-negative:
 	grep -q "^CLOCK FAIL: no set_max_transition -clock_path" $(CLOCK_NEGATIVE_DIR)/none.log
 	grep -q "^CLOCK FAIL: missing .*/parasitics/slow_1p08V_125C.spef" $(CLOCK_NEGATIVE_DIR)/missing.log
 	@echo "clock slew negative: every bad input failed the check"
+	@# the tree check at the top with a bound below the design's latency
+	@if ( CLOCK_BOUND_NS=1.0 CLOCK_LEVEL=tlc CLOCK_CORNER=slow CLOCK_SDC=constraints/tlc/tlc_func.sdc \
+	    CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$(CLOCK_SLICE_DIR) \
+	    CLOCK_REPORT=$(CLOCK_NEGATIVE_DIR)/bound.rpt \
+	    $(call PNR,tests/clock/clock_tree.tcl,$(CLOCK_NEGATIVE_DIR)/bound.log) ) > /dev/null; then \
+	    echo "clock tree negative bound: the check passed"; exit 1; fi
+	grep -q "^CLOCK FAIL: latest clk register at [0-9.]* ns, over the bound of 1.000 ns" $(CLOCK_NEGATIVE_DIR)/bound.log
+	@echo "clock tree negative: a bound under the latency failed the check"
 
-# Tree figures, in func mode only
+# Tree figures, in func mode only, and the specification's bound on the
+# insertion delay of the latest clk register (section 14.2)
+CLOCK_BOUND_slow := 3.0
+CLOCK_BOUND_fast := 1.4
+
 $(CLOCK_DIR)/tree_%.pass: FORCE
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $@
+	CLOCK_BOUND_NS=$(CLOCK_BOUND_$(word 1,$(call clock_rest,$*))) \
 	CLOCK_LEVEL=$(call clock_level,$*) CLOCK_CORNER=$(word 1,$(call clock_rest,$*)) \
 	    CLOCK_SDC=$(call clock_sdc,$(call clock_level,$*),func) \
 	    CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$(CLOCK_SLICE_DIR) \

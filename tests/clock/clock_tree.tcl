@@ -246,4 +246,16 @@ foreach {row_edge - line} $spine_rows {
         puts "clock tree $level $corner: $line"
     }
 }
+
+# Bound of the specification on the latest clk register of the whole design
+if {$level eq "tlc"} {
+    if {![info exists ::env(CLOCK_BOUND_NS)] || $::env(CLOCK_BOUND_NS) eq ""} {
+        clock_fail "no insertion delay bound given (CLOCK_BOUND_NS)"
+    }
+    lassign [clock_figures all [clock_set clk,all]] - - - - - - latest
+    puts [format "clock tree %s %s: latest clk register %.3f ns, bound %.3f ns" $level $corner $latest $::env(CLOCK_BOUND_NS)]
+    if {$latest > $::env(CLOCK_BOUND_NS)} {
+        clock_fail [format "latest clk register at %.3f ns, over the bound of %.3f ns" $latest $::env(CLOCK_BOUND_NS)]
+    }
+}
 puts "CLOCK PASS"
