@@ -42,7 +42,7 @@ proc clock_buffer {name cell location input_net} {
         if {[$inst getGroup] ne "NULL"} break
     }
     [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::clock_plan_cells $name
