@@ -568,6 +568,20 @@ clock domain on the rising edge, and no chain ends on a synchronizer's first
 stage. The synchronizer flops and the partitions' reset spine registers are
 kept out of the chains, so shifting never resets a partition. Scan shift runs at 20 MHz on ``clk`` and ``cfg_clk``.
 
+Each partition chain begins and ends at a register beside the pin edge: its
+head is the flop nearest its ``scan_in`` pin and its tail the flop nearest its
+``scan_out`` pin, and the rest run down one half of the chain's column and
+back up the other. The tail is a port register, so ``scan_out`` is driven from
+beside the pin through its output buffer alone.
+
+The scan ports carry the core clock's budget, 40% of the period, in every
+mode. In ``shift`` it is the shift clock's 20 ns. In ``func`` and ``bist``
+the scan outputs show the chains' last flops and the scan inputs reach no
+register past the scan multiplexers, but the ports are timed rather than
+excepted. A false path from a chain's last flop would also cover its
+functional paths, which in a partition start at a port register, and a port
+without a budget leaves the constraints incomplete.
+
 12. Clocks and Modes
 ====================
 
@@ -583,6 +597,14 @@ Clock        func, bist  shift  Drives
 The modes are ``func`` (functional), ``shift`` (scan shift) and ``bist``
 (memory BIST at core clock). Setup is timed at slow, 1.08 V, 125 C and hold at
 slow and fast, with 225 ps setup and 50 ps hold uncertainty and 5% OCV.
+
+Port budgets count from the mean arrival of the clock at the registers, as
+the constraints give it by a reference register whose clock arrives at that
+mean. An input delay of 3.0 ns therefore means 3.0 ns after the clock edge
+that the registers see, and the output budget of the cleaned samples (3.75
+ns) leaves 3.525 ns after that edge, uncertainty taken. Since the reference
+is a register, launch and capture share the tree down to the point where the
+reference's branch parts, as for any register path.
 
 The only crossings are those of the register port. The request flag and the
 acknowledgement flag each cross through a ``tlc_sync``. The address, write
@@ -643,12 +665,136 @@ allows 15%, which gives 51.7%.
 14. Clock Tree and Power
 ========================
 
-The core clock enters at the control corner and runs along both spines to the
-four partition clock pins and the top's register groups. The top's tree allows
-for the insertion delay in each partition's timing view. In the partition, each
-macro's clock pins get their own leaf, and the 64 capture registers of a macro
-form eight leaves of eight under one parent buffer at the macro, with their
-skew bounded in the clock script.
+14.1 Core clock distribution
+----------------------------
+
+``clk`` enters on the left edge at the control corner. A buffer beside the
+pin drives a trunk along the control strip and up the short arm's spine to
+the root, which lies on the long arm's tap line in front of ``u_slice2``. From
+the root a buffered H reaches the four partition taps. The short arm's node
+lies between the ``clk`` pins of ``u_slice0`` and ``u_slice1``, the long arm's
+between those of ``u_slice2`` and ``u_slice3``, and the root is placed so that
+both nodes are equally far from it by wire. Each node is 781 um from the two
+taps on either side, because the partition pins sit at the middle of identical
+edges. Every partition ``clk`` pin is therefore the same wire length and the
+same number of buffers from the chip's pin, and the taps are balanced by the
+geometry alone. The segments are listed in the following table, with the
+buffers as the clock script places them.
+
+===========================  ==============================  ==========  ==========================
+Segment                      From, to                        Length      Buffers
+===========================  ==============================  ==========  ==========================
+Trunk                        ``clk`` pin, root               2,785 um    4: at the pin, then evenly
+Short arm                    root, short-arm node            1,384 um    2: at the root and halfway
+Long arm                     root, long-arm node             1,384 um    2: at the root and halfway
+Partition taps               node, 60 um in front of a pin   781 um      1 at the node, for each tap
+Register trunk, each arm     root, node (beside the H)       1,384 um    2, as the arms
+Spine roots                  node, middle of the spine       824-837 um  2: at the node and halfway
+Corner groups                root, centre of the registers   279-1,062   1 at the root, 2 over 0.8 mm
+Output region                long-arm node, its registers    1,609 um    3: at the node, then evenly
+===========================  ==============================  ==========  ==========================
+
+Every buffer of the distribution is a drive-16 buffer, no two farther apart
+than 0.8 mm. The trunk's nets reach no register, so they are routed on
+Metal5 across and Metal4 or TopMetal1 along the arms, at twice the width and
+spacing on Metal4 and Metal5. The clock script finds every position by query:
+the pins of the partitions, the ``clk`` port, the core and the register groups.
+
+The top's registers hang on a second tree from the root, behind the buffers
+that every one of them shares (below). It follows the partitions' H to the
+two nodes, and a root buffer near the middle of each spine feeds that
+spine's registers, so that a spine and its partition share everything up to
+the root. The output region hangs on the long arm's node. The groups of the
+corner (control, junction, both arm sums and the raw inputs) go from the
+register tree's root straight to the centre of their registers. Below
+each group's root buffer the tree builder makes the leaf clusters, eight
+registers at most to a leaf, as the kit's fanout limit binds clock nets too.
+
+A partition's registers lie its insertion delay behind its ``clk`` pin, 1.20
+ns at slow and 0.53 ns at fast by its timing view. The top's registers are
+brought to the same arrival by buffers in series. The delay that every group
+lacks goes on the register tree's root, which all of the top's registers
+share, and the rest on each group's own root. The corner groups are closer to
+the root than the spines, so they carry four to seven such buffers and the
+spines none or one. The output region is clocked 0.10 ns later than the mean.
+Its registers drive the cleaned-sample ports, whose hold is read against the
+mean arrival over every register, while their setup keeps over 2 ns.
+Balancing the spines to their partitions' port registers, with the spine
+roots on the partition taps, would save 0.05 ns of OCV on the spine to
+partition boundary, which has over 2 ns in hand, and cost as much on the
+paths between the spines and the corner, which are the longest of the top.
+
+``cfg_clk`` drives the register port's 83 registers in the control corner
+through its own tree from its pin, built by the tree builder, 0.99 ns deep at
+slow and 0.44 ns at fast. Its crossings to ``clk`` are bounded by the
+constraints' maximum delays.
+
+14.2 Insertion delay and OCV cost
+---------------------------------
+
+A stage of the distribution is a drive-16 buffer with up to 0.8 mm of
+double-width Metal4 or Metal5 behind it. By the kit's layer figures that wire
+gives about 0.34 ohm/um and 0.2 fF/um, but sign-off's extraction reads
+resistance several times higher (section 14.4), up to about 1 ohm/um. 0.8 mm
+then adds about 0.16 pF and an RC of 0.02 to 0.06 ns to the buffer's own 0.12
+ns, so a stage takes 0.15 to 0.20 ns at slow. Seven stages from the pin to a
+partition pin give 1.05 to 1.4 ns, and the partition adds its 1.20 ns and its
+0.20 ns of skew, so its latest register lies at most 2.8 ns after the pin.
+The insertion delay of the latest register is bounded at 3.0 ns at slow (40%
+of the period) and 1.4 ns at fast, and the project's clock-tree check fails
+beyond it. The measured figures are given in the following table, as late
+arrivals with the 5% derate on sign-off's extraction (run C6). The four
+partition pins lie within 0.015 ns of each other.
+
+=============================  ===========  ===========
+Point                          Slow (ns)    Fast (ns)
+=============================  ===========  ===========
+Root                           0.67         0.29
+Register tree's root           1.19         0.54
+Partition ``clk`` pins         1.22-1.24    0.55-0.58
+Registers, mean                2.48         1.13
+Registers, latest              2.60         1.22
+=============================  ===========  ===========
+
+With 5% OCV on each side, a path pays 5% of the launch clock's and of the
+capture clock's insertion delay below the point where they part, and the
+timer gives back the part that they share. The cost of each boundary is
+therefore about a tenth of the register latency below their common point, as
+the following table gives.
+
+=====================================  ==================  ===========  ===========
+Boundary                               Paths part at       Slow setup   Fast hold
+=====================================  ==================  ===========  ===========
+Spine to partition, and back           root                0.17 ns      0.08 ns
+Spine to junction and arm sums         register tree root  0.12 ns      0.06 ns
+Junction to spines (error broadcast)   register tree root  0.12 ns      0.06 ns
+Partition to scan and output ports     root                0.17 ns      0.08 ns
+Corner group to corner group           register tree root  0.12 ns      0.06 ns
+=====================================  ==================  ===========  ===========
+
+For the ports the parting point is that of the reference register's branch
+(section 12). Flat timing of run C7 gives the worst of each boundary at slow
+as the following table shows.
+
+=====================================  =============
+Endpoints                              Setup slack
+=====================================  =============
+Partition scan outputs                 0.88 ns
+Top scan outputs                       0.74 ns
+Arm sums                               0.40 ns
+Junction                               0.53 ns
+Cleaned samples (hold at fast)         0.16 ns
+Spine registers (hold at fast)         0.08 ns
+=====================================  =============
+
+Release 1.0 built the top's tree with the tree builder alone. It reached the
+partition pins 4.2 to 4.3 ns after the ``clk`` pin and the registers at 5.5
+ns, and paths across the die parted at about 2.6 ns, so they paid 0.25 to 0.29
+ns. The port budgets hold the costs above with room, since a spine register
+uses about 0.5 ns of its 3.0 ns share into a partition.
+
+14.3 Power and transition limits
+--------------------------------
 
 The partition routes Metal1 to Metal5, with Metal5 straps across the SRAM
 supply pins and TopMetal1 straps carrying its supply pins. The top routes to
@@ -669,7 +815,7 @@ Data transition             0.75 ns  a tenth of the period
 Clock transition            0.30 ns  4% of the period, about twice the
                                      partition's leaf edges
 Repeater pitch, data        1.0 mm   0.43 ns edge with a drive-4 buffer
-Repeater pitch, clock root  0.8 mm   from the ``clk`` pin to the tree's root
+Repeater pitch, clock       0.8 mm   the distribution of section 14.1
 ==========================  =======  =========================================
 
 The pitch follows from the wire RC of the layers that carry the spine, on
@@ -681,14 +827,45 @@ edge would grow to about 0.84 ns, over the limit. Extracted edges on the
 routed top came out 1.34 times the global route's estimate on the median pin
 and 1.64 times at the 90th percentile, so repair before routing holds every
 edge to 60% of the limit, 0.45 ns by the estimate. On the spine's wires that
-places a repeater about every millimetre. The clock's trunk from the ``clk``
-pin to the root of the tree gets a buffer at the pin and one every 0.8 mm.
+places a repeater about every millimetre. The clock's distribution gets a
+buffer at the pin and one at most every 0.8 mm.
 
 The spine registers and the port buffers are placed at their pins before
 global placement and held there while the placer works. Left to the placer,
 a spine register sat up to 1.2 mm along the partition's edge from its pin,
 and a port buffer up to 2.5 mm from its port, so that a partition port or an
 outside driver took the longest wire.
+
+14.4 Timing views of the partition
+----------------------------------
+
+The top is laid out and timed against the partition's abstract and its timing
+views, one Liberty file for each corner, each written in a session with that
+corner alone. A view is timed with the partition's constraints, their 5%
+derates included, without drivers on its ports, and on sign-off's own
+extraction of the routed partition at the corner's RC. Sign-off and flat
+timing read that extraction too. The partition's ``clk`` pin drives one buffer
+beside it, so its load is that buffer's input, as the view gives it.
+
+Each view gives every output two clock-to-output arcs, the earliest and the
+latest path, and every input its setup and hold constraints, so the top
+reads the latest arc for setup and the earliest for hold. The project's own
+check (tests/views) compares both sides with flat timing.
+
+With the same cells, derates and extraction on both sides, a view differs
+from flat timing of the same layout only by the interpolation of its tables
+in edge and load and by the lumped load at the pin. Both stay under 1% of a
+clock-to-output of about 2.5 ns at slow, so the view must agree with flat
+timing within 0.02 ns for every port group at slow and fast, or err on the
+safe side (a later output, or more setup or hold asked at an input). The
+view's insertion delay is judged against the mean of the partition's
+registers, since the top balances its own registers to it. The latest
+register lies the partition's skew, 0.20 ns at slow, above that mean.
+
+Views written from the flow's own extraction read the wires' resistance at
+about a quarter of sign-off's, so release 1.0's views gave outputs up to 0.27
+ns earlier and hold up to 0.05 ns smaller than flat timing. With sign-off's
+extraction the views agree within 0.003 ns (run C6).
 
 15. Sizes and Margins
 =====================
