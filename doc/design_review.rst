@@ -16,7 +16,7 @@ and mode changes, and the budgets. A second reading of the plan added cases S1
 to S3, and the closure of both layouts after their first sign-off added L1 to
 L5. The planned clock distribution and the partition's views (specification,
 sections 14.1, 14.2 and 14.4) were read by a reviewer given only the
-requirements and the plan, which added C1 to C11. Each finding gives the
+requirements and the plan, which added V1 to V11. Each finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -73,49 +73,49 @@ L2   medium    spine nets driven by drive-1 buffers over a     0.30 ns clock and
 L3   medium    flat, u_slice0's port registers are clocked     clock limit met at every partition clock    own clock-tree figures of T39 and F2
                0.17 ns after its spine registers at fast,      pin; spine and port registers within 0.09   (integration notes)
                partly from a 0.32 ns edge at its clock pin     ns at fast
-L4   medium    flat hold into a partition is 9 ps; the views   at first 30 ps more hold uncertainty at     flat timing of T39 and F2, then C6 and C7
+L4   medium    flat hold into a partition is 9 ps; the views   at first 30 ps more hold uncertainty at     flat timing of T39 and F2, then K6 and K7
                read input hold up to 0.05 ns smaller than      the partitions' clock pins; the cause was   (hold at fast 0.075 ns); own view check
                flat timing                                     the views' extraction (L5), and with views
                                                                on sign-off's extraction the uncertainty
                                                                is taken out
-L5   high      flat setup misses by 69 ps (F2): the top's      planned distribution (14.1), registers at   runs C1 to C7 and the release run F4; own
+L5   high      flat setup misses by 69 ps (F2): the top's      planned distribution (14.1), registers at   runs K1 to K7 and the release run F4; own
                stock tree puts registers 5.5 ns after the pin  2.48 ns; chains end at port registers;      clock-tree check with its bound; own view
                and paths part at about 2.6 ns; chain tails     views timed on sign-off's extraction        check
                are read capture registers 2.26 ns from the     (14.4)
                pin; views give outputs up to 0.27 ns early
-C1   high      a view holds one clock-to-output arc with the   none needed: each view gives the earliest   own view check at fast, clock-out min and
-               late derate, so the top reads hold 0.10 ns too  and the latest arc of every output, and     input hold within 0.003 ns (C6)
+V1   high      a view holds one clock-to-output arc with the   none needed: each view gives the earliest   own view check at fast, clock-out min and
+               late derate, so the top reads hold 0.10 ns too  and the latest arc of every output, and     input hold within 0.003 ns (K6)
                late at fast                                    the top reads the earliest for hold (14.4)
-C2   high      the cleaned-sample budget is met only if ports  the specification states that budgets       flat timing of C7: cleaned samples 1.21 ns
+V2   high      the cleaned-sample budget is met only if ports  the specification states that budgets       flat timing of K7: cleaned samples 1.21 ns
                count from the registers' mean clock arrival,   count from the mean arrival by a reference  setup, 0.16 ns hold at fast
                and the port OCV row assumes a capture path     register (12), whose branch shares the
                                                                tree
-C3   high      the scan outputs of u_slice3 run 4 to 6 mm to   none needed: the ports keep the core        flat timing of C7: partition scan outputs
+V3   high      the scan outputs of u_slice3 run 4 to 6 mm to   none needed: the ports keep the core        flat timing of K7: partition scan outputs
                the test pins and have no margin in func and    budget from the mean arrival (11, 12), and  0.88 ns, the top's 0.74 ns
                bist                                            the chain tails are port registers
-C4   medium    hold between a partition port register and the  hold repair in both flows with their        flat timing of C7, spine registers 0.08 ns
+V4   medium    hold between a partition port register and the  hold repair in both flows with their        flat timing of K7, spine registers 0.08 ns
                facing spine register is not budgeted across    margins; the spines are clocked 0.08 to     at fast; own clock-tree figures
                branches                                        0.18 ns after the partitions' port
                                                                registers at slow
-C5   medium    seven stages of 0.15 to 0.30 ns can give 3.5    stage delay restated as 0.15 to 0.20 ns     clock-tree of C7 (2.60 and 1.22 ns);
+V5   medium    seven stages of 0.15 to 0.30 ns can give 3.5    stage delay restated as 0.15 to 0.20 ns     clock-tree of K7 (2.60 and 1.22 ns);
                ns, over the 3.0 ns bound                       with sign-off's resistance; the own clock-  clock-slew-negative with a 1.0 ns bound
                                                                tree check fails a register over the bound
-C6   medium    14.2 takes 0.34 ohm/um while 14.3 and sign-off  14.2 gives both figures; the balance is     own clock-tree figures of C6: partitions
+V6   medium    14.2 takes 0.34 ohm/um while 14.3 and sign-off  14.2 gives both figures; the balance is     own clock-tree figures of K6: partitions
                read more, so groups balanced on the flow's     judged on sign-off's extraction             2.47 to 2.49 ns, the top's registers 2.50
                figure drift apart                                                                          ns at slow
-C7   medium    the shared buffers sit on the top's tree only,  not taken: spine roots on the partition     flat timing of C7: arm sums 0.40 ns, spine
+V7   medium    the shared buffers sit on the top's tree only,  not taken: spine roots on the partition     flat timing of K7: arm sums 0.40 ns, spine
                so spine to partition paths part at the root    taps would save 0.05 ns there and cost as   to partition paths over 2 ns
                                                                much on the spine to corner paths, the
                                                                top's longest (14.1)
-C8   low       the tap segment's buffer position is not        buffer positions given for every segment    own clock-slew check at every pin, corner
+V8   low       the tap segment's buffer position is not        buffer positions given for every segment    own clock-slew check at every pin, corner
                stated, and one layout of it breaks the 0.30    (14.1)                                      and mode
                ns clock edge
-C9   low       the arms are balanced only if mirrored          balance judged on the extracted layout      partition pins within 0.015 ns (C6)
+V9   low       the arms are balanced only if mirrored          balance judged on the extracted layout      partition pins within 0.015 ns (K6)
                segments use the same layers
-C10  low       the register groups' parting point and the      text and tables corrected (14.1, 14.2)      none, a fault of the text
+V10  low       the register groups' parting point and the      text and tables corrected (14.1, 14.2)      none, a fault of the text
                output region's feed differ between text and
                tables
-C11  low       cfg_clk has no distribution, latency or edge    its tree and figures given (14.1); its      own clock-tree and clock-slew checks;
+V11  low       cfg_clk has no distribution, latency or edge    its tree and figures given (14.1); its      own clock-tree and clock-slew checks;
                figures                                         crossings keep the constraints' maximum     sign-off crossing and constraint checks
                                                                delays
 ===  ========  ==============================================  ==========================================  ==========================================

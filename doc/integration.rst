@@ -53,7 +53,11 @@ fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
 ======  ==========================  =====================
 
 The top's timing views are written from the routed top with the sign-off
-parasitics, and hold the partitions through their own timing views. Each
+parasitics, and hold the partitions through their own timing views. The
+partition's views are timed on sign-off's extraction of the routed
+partition, and agree with flat timing of both levels within 0.003 ns in every
+port group at slow and fast, against the specification's 0.02 ns (section
+14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
 written in functional mode and without the boundary drivers, so that the chip
@@ -164,8 +168,12 @@ delays set the hold windows. The top must not change an input earlier than
 0.10 ns after the partition's mean clock arrival, and each output must stay
 valid until that arrival. ``test_mode`` and ``scan_en`` are held by
 case analysis. The partition's own constraints drive every input with
-``sg13g2_buf_4`` and load every output with 10 fF, and the layout puts a
-buffer on every port but ``clk``, ``test_mode`` and ``scan_en``.
+``sg13g2_buf_4`` and load each output with the largest load that the top's
+layout puts on its group: 30 fF on the replicas, 20 fF on the host and BIST
+outputs and 75 fF on ``scan_out``, with output edges under 0.25 ns. The
+layout puts a buffer on every port but ``test_mode`` and ``scan_en``, and the
+``clk`` pin drives one buffer beside it, so the pin's load is that buffer's
+input.
 
 2. Bring-up Sequence
 ====================

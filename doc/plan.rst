@@ -743,7 +743,7 @@ partition pin give 1.05 to 1.4 ns, and the partition adds its 1.20 ns and its
 The insertion delay of the latest register is bounded at 3.0 ns at slow (40%
 of the period) and 1.4 ns at fast, and the project's clock-tree check fails
 beyond it. The measured figures are given in the following table, as late
-arrivals with the 5% derate on sign-off's extraction (run C6). The four
+arrivals with the 5% derate on sign-off's extraction (run K6). The four
 partition pins lie within 0.015 ns of each other.
 
 =============================  ===========  ===========
@@ -773,7 +773,7 @@ Corner group to corner group           register tree root  0.12 ns      0.06 ns
 =====================================  ==================  ===========  ===========
 
 For the ports the parting point is that of the reference register's branch
-(section 12). Flat timing of run C7 gives the worst of each boundary at slow
+(section 12). Flat timing of run K7 gives the worst of each boundary at slow
 as the following table shows.
 
 =====================================  =============
@@ -865,7 +865,7 @@ register lies the partition's skew, 0.20 ns at slow, above that mean.
 Views written from the flow's own extraction read the wires' resistance at
 about a quarter of sign-off's, so release 1.0's views gave outputs up to 0.27
 ns earlier and hold up to 0.05 ns smaller than flat timing. With sign-off's
-extraction the views agree within 0.003 ns (run C6).
+extraction the views agree within 0.003 ns (run K6).
 
 15. Sizes and Margins
 =====================
