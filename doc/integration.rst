@@ -236,41 +236,48 @@ released on their own clock through two-flop synchronizers, so each clock
 must run while its reset is low, for at least 4 cycles. The only crossings
 are those of the register port (see the specification, Section 12).
 
-The insertion delay of each clock from its pin to the registers, measured
-flat on the final layouts of both levels (run F2, the project's clock-tree
-check), is given in the following table. Figures are late arrivals with the
-constraints' 5% derate, in ns, and skew is the spread over the set.
+``clk`` is distributed as the specification plans it (section 14.1): a
+buffered trunk from the pin to a root in front of ``u_slice2``, an H of
+equal wire length to the four partition ``clk`` pins, and a second tree from
+the root for the top's registers, balanced to the partitions' insertion
+delay. The insertion delay of each clock from its pin to the registers,
+measured flat on the final layouts of both levels (run T40, the project's
+clock-tree check; the clean run F4 rebuilds the same layouts), is given in
+the following table. Figures are late arrivals with the constraints' 5%
+derate, in ns, and skew is the spread over the set.
 
 =======================  =====  ===========  ===========  ===========  ===========
 Set                      Pins   Slow mean    Slow skew    Fast mean    Fast skew
 =======================  =====  ===========  ===========  ===========  ===========
-``clk``, top registers   4932   5.606        0.173        2.468        0.096
-``clk``, partitions      14092  5.381-5.485  0.224 each   2.385-2.470  0.138 each
-``clk``, every register  19024  5.488        0.449        2.443        0.223
-``clk``, SRAM clocks     64     5.407        0.153        2.427        0.157
-``cfg_clk``              83     1.834        0.027        0.793        0.023
+``clk``, top registers   4932   2.505        0.182        1.128        0.145
+``clk``, partitions      14092  2.466-2.488  0.203 each   1.115-1.132  0.116 each
+``clk``, every register  19024  2.482        0.234        1.128        0.150
+``clk``, SRAM clocks     64     2.478        0.070        1.138        0.055
+``cfg_clk``              83     1.022        0.019        0.449        0.013
 =======================  =====  ===========  ===========  ===========  ===========
 
-The partition alone has an insertion delay of 1.315 ns at slow and 0.561 ns
-at fast from its ``clk`` pin, with 0.224 and 0.138 ns of skew. Inside the
-top the ``clk`` pins of the four partitions are reached 4.229 to 4.335 ns
-after the top's ``clk`` pin at slow and 1.877 to 1.957 ns at fast. The clock
-edge is at most 0.211 ns at every pin of both trees at slow, against the
-0.30 ns limit, and the top's ``clk`` pin is buffered where it enters.
+The latest ``clk`` register lies 2.603 ns after the pin at slow and 1.217 ns
+at fast, within the specification's bound of 3.0 and 1.4 ns. The partition
+alone has an insertion delay of 1.203 ns at slow and 0.528 ns at fast from
+its ``clk`` pin, which drives one buffer beside it, with 0.203 and 0.116 ns of
+skew. Inside the top the four partitions' ``clk`` pins are reached 1.264 to
+1.276 ns after the top's ``clk`` pin at slow and 0.584 to 0.604 ns at fast.
+The clock edge is at most 0.171 ns at every pin of both trees at slow,
+against the 0.30 ns limit.
 
 6. Power and Supplies
 =====================
 
 The power on the sustained workload of the testbench at the typical corner
-(run F2, sign-off's power check, switching activity from the simulation of
-each level) is given in the following table.
+(run T40 and the partition's run R9, sign-off's power check, switching
+activity from the simulation of each level) is given in the following table.
 
 ==============================  ==========  ======================================
 Level                           Power (mW)  Note
 ==============================  ==========  ======================================
-``tlc_slice``, one instance     43.6        13.0 of it in the four SRAMs
-``tlc``, the top's own cells    87.4        13.6 of it in the clock tree
-``tlc``, with four partitions   261.6       the partitions by their own reports
+``tlc_slice``, one instance     43.2        13.0 of it in the four SRAMs
+``tlc``, the top's own cells    85.4        12.7 of it in the clock tree
+``tlc``, with four partitions   258.4       the partitions by their own reports
 ==============================  ==========  ======================================
 
 The top's figure for the partitions rests on their own runs, whose activity
@@ -278,7 +285,7 @@ comes from the partition's testbench rather than from the top's, so it is an
 estimate. The supplies are ``VDD`` (1.2 V) and ``VSS``, on 65 and 66
 TopMetal2 lines of the top's grid, which chip assembly joins to its own
 grid or bumps. The static drop was fed over every one of those lines, not
-from bumps: 0.095% of the supply at the top and 0.028% in a partition, against
+from bumps: 0.122% of the supply at the top and 0.030% in a partition, against
 shares of 1.5% each.
 
 7. Fill and Density
@@ -288,4 +295,4 @@ Neither level carries metal or active fill, and the kit's density rules were
 not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
 die at once. The kit's other DRC rules, the extra ones included, pass on both
-levels (run F2).
+levels (runs T40 and R9).

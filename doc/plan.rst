@@ -725,8 +725,8 @@ partition boundary, which has over 2 ns in hand, and cost as much on the
 paths between the spines and the corner, which are the longest of the top.
 
 ``cfg_clk`` drives the register port's 83 registers in the control corner
-through its own tree from its pin, built by the tree builder, 0.99 ns deep at
-slow and 0.44 ns at fast. Its crossings to ``clk`` are bounded by the
+through its own tree from its pin, built by the tree builder, 1.02 ns deep at
+slow and 0.45 ns at fast. Its crossings to ``clk`` are bounded by the
 constraints' maximum delays.
 
 14.2 Insertion delay and OCV cost
@@ -744,14 +744,15 @@ The insertion delay of the latest register is bounded at 3.0 ns at slow (40%
 of the period) and 1.4 ns at fast, and the project's clock-tree check fails
 beyond it. The measured figures are given in the following table, as late
 arrivals with the 5% derate on sign-off's extraction (run K6). The four
-partition pins lie within 0.015 ns of each other.
+partition pins lie within 0.015 ns of each other, read at the entry buffer
+inside each.
 
 =============================  ===========  ===========
 Point                          Slow (ns)    Fast (ns)
 =============================  ===========  ===========
 Root                           0.67         0.29
 Register tree's root           1.19         0.54
-Partition ``clk`` pins         1.22-1.24    0.55-0.58
+Partition ``clk`` pins         1.26-1.28    0.58-0.60
 Registers, mean                2.48         1.13
 Registers, latest              2.60         1.22
 =============================  ===========  ===========
