@@ -78,7 +78,6 @@ proc clock_wire {name points input_net} {
         lappend placed [format "(%.0f, %.0f)" {*}$location]
     }
     puts [format "clock wire %-20s %6.0f um, %d buffers at %s" $name $length $count [join $placed " "]]
-    dict set ::clock_wire_lengths $name $length
     return $net
 }
 
@@ -136,7 +135,6 @@ set entry [list [expr {[$core xMin] / double($micron) + $clock_tap_offset}] [exp
 # clk runs along the control strip and up the short arm's spine to the root,
 # then as an H to the four partition taps.
 set clock_plan_cells {}
-set clock_wire_lengths [dict create]
 set trunk [clock_wire clk_trunk [list $entry [list $short_x [lindex $entry 1]] [list $short_x $long_y] $root] $clock_net]
 set short_net [clock_wire clk_short [list $root [list $short_x $long_y] $short_node] $trunk]
 set long_net  [clock_wire clk_long  [list $root $long_node] $trunk]
