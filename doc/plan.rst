@@ -860,8 +860,9 @@ clock-to-output of about 2.5 ns at slow, so the view must agree with flat
 timing within 0.02 ns for every port group at slow and fast, or err on the
 safe side (a later output, or more setup or hold asked at an input). The
 view's insertion delay is judged against the mean of the partition's
-registers, since the top balances its own registers to it. The latest
-register lies the partition's skew, 0.20 ns at slow, above that mean.
+registers, since the top balances its own registers to it. The latest and
+the earliest register lie the partition's skew, 0.20 ns at slow, around that
+mean, and are not held to the view's figure.
 
 Views written from the flow's own extraction read the wires' resistance at
 about a quarter of sign-off's, so release 1.0's views gave outputs up to 0.27

@@ -409,9 +409,10 @@ set groups {
 # The sign turns flat minus view into its excess over the view, which is
 # unsafe when positive. The hold side is checked at the fast corner only.
 # The view carries one insertion delay a side, which the top balances its
-# registers against as the mean of the partition's registers. The latest
-# register lies the partition's own skew above it, which the partition's
-# clock check bounds, so that row is shown and not judged (sign 0).
+# registers against as the mean of the partition's registers, so the mean is
+# judged. The latest and the earliest register lie the partition's own skew
+# around it, which the partition's clock check bounds, so those two rows are
+# shown and not judged (sign 0).
 set checks {
     in   setup           setup         1
     out  clock-out       output_max    1
@@ -423,7 +424,7 @@ if {$corner eq "fast"} {
     lappend checks \
         in   hold            hold          1 \
         out  "clock-out min" output_min   -1 \
-        clk  "latency min"   latency_min  -1
+        clk  "latency min"   latency_min   0
 }
 
 # Ports of each group, from both sessions
