@@ -78,7 +78,7 @@ L4   medium    flat hold into a partition is 9 ps; the views   at first 30 ps mo
                flat timing                                     the views' extraction (L5), and with views
                                                                on sign-off's extraction the uncertainty
                                                                is taken out
-L5   high      flat setup misses by 69 ps (F2): the top's      planned distribution (14.1), registers at   runs K1 to K7 and the release run F4; own
+L5   high      flat setup misses by 69 ps (F2): the top's      planned distribution (14.1), registers at   runs K1 to K7 and the release run F6; own
                stock tree puts registers 5.5 ns after the pin  2.48 ns; chains end at port registers;      clock-tree check with its bound; own view
                and paths part at about 2.6 ns; chain tails     views timed on sign-off's extraction        check
                are read capture registers 2.26 ns from the     (14.4)
@@ -94,8 +94,8 @@ V3   high      the scan outputs of u_slice3 run 4 to 6 mm to   none needed: the 
                the test pins and have no margin in func and    budget from the mean arrival (11, 12), and  0.88 ns, the top's 0.74 ns
                bist                                            the chain tails are port registers
 V4   medium    hold between a partition port register and the  hold repair in both flows with their        flat timing of K7, spine registers 0.08 ns
-               facing spine register is not budgeted across    margins; the spines are clocked 0.08 to     at fast; own clock-tree figures
-               branches                                        0.18 ns after the partitions' port
+               facing spine register is not budgeted across    margins; the spines are clocked 0.10 to     at fast; own clock-tree figures
+               branches                                        0.15 ns after the partitions' port
                                                                registers at slow
 V5   medium    seven stages of 0.15 to 0.30 ns can give 3.5    stage delay restated as 0.15 to 0.20 ns     clock-tree of K7 (2.60 and 1.22 ns);
                ns, over the 3.0 ns bound                       with sign-off's resistance; the own clock-  clock-slew-negative with a 1.0 ns bound

@@ -223,7 +223,9 @@ Ports       Clock    Chain                         Flops
 ==========  =======  ============================  ==========
 
 Partition chains are stitched inside the hardened netlist and are identical in
-every instance, and the top adds no flop to them. Synchronizer flops and the
+every instance, and the top adds no flop to them. Each begins at the flop
+nearest its ``scan_in`` pin and ends at a port register nearest its
+``scan_out`` pin, so its output leaves the partition from beside the pin. Synchronizer flops and the
 partitions' reset spine registers are in no chain. The macro clocks are gated
 off while ``test_mode`` is high, so shifting leaves every stored word
 unchanged.
@@ -242,7 +244,7 @@ equal wire length to the four partition ``clk`` pins, and a second tree from
 the root for the top's registers, balanced to the partitions' insertion
 delay. The insertion delay of each clock from its pin to the registers,
 measured flat on the final layouts of both levels (run T40, the project's
-clock-tree check; the clean run F4 rebuilds the same layouts), is given in
+clock-tree check; the clean run F6 rebuilds the same layouts), is given in
 the following table. Figures are late arrivals with the constraints' 5%
 derate, in ns, and skew is the spread over the set.
 
