@@ -79,7 +79,7 @@ L4   medium    flat hold into a partition is 9 ps; the views   at first 30 ps mo
                                                                on sign-off's extraction the uncertainty
                                                                is taken out
 L5   high      flat setup misses by 69 ps (F2): the top's      planned distribution (14.1), registers at   runs K1 to K7 and the release run F6; own
-               stock tree puts registers 5.5 ns after the pin  2.48 ns; chains end at port registers;      clock-tree check with its bound; own view
+               stock tree puts registers 5.5 ns after the pin  2.48 ns; chains end beside the pin edge;    clock-tree check with its bound; own view
                and paths part at about 2.6 ns; chain tails     views timed on sign-off's extraction        check
                are read capture registers 2.26 ns from the     (14.4)
                pin; views give outputs up to 0.27 ns early
@@ -92,7 +92,7 @@ V2   high      the cleaned-sample budget is met only if ports  the specification
                                                                tree
 V3   high      the scan outputs of u_slice3 run 4 to 6 mm to   none needed: the ports keep the core        flat timing of K7: partition scan outputs
                the test pins and have no margin in func and    budget from the mean arrival (11, 12), and  0.88 ns, the top's 0.74 ns
-               bist                                            the chain tails are port registers
+               bist                                            the chain tails stand beside the pin edge
 V4   medium    hold between a partition port register and the  hold repair in both flows with their        flat timing of K7, spine registers 0.08 ns
                facing spine register is not budgeted across    margins; the spines are clocked 0.10 to     at fast; own clock-tree figures
                branches                                        0.15 ns after the partitions' port

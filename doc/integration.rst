@@ -55,8 +55,8 @@ fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
 The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
-partition, and agree with flat timing of both levels within 0.003 ns in every
-port group at slow and fast, against the specification's 0.02 ns (section
+partition, and agree with flat timing of both levels within 0.001 ns in every
+port group at slow and fast (run F6), against the specification's 0.02 ns (section
 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
@@ -224,8 +224,9 @@ Ports       Clock    Chain                         Flops
 
 Partition chains are stitched inside the hardened netlist and are identical in
 every instance, and the top adds no flop to them. Each begins at the flop
-nearest its ``scan_in`` pin and ends at a port register nearest its
-``scan_out`` pin, so its output leaves the partition from beside the pin. Synchronizer flops and the
+nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out``
+pin, a port or replica-tree register beside the pin edge, so its output
+leaves the partition from beside the pin. Synchronizer flops and the
 partitions' reset spine registers are in no chain. The macro clocks are gated
 off while ``test_mode`` is high, so shifting leaves every stored word
 unchanged.

@@ -571,15 +571,16 @@ kept out of the chains, so shifting never resets a partition. Scan shift runs at
 Each partition chain begins and ends at a register beside the pin edge: its
 head is the flop nearest its ``scan_in`` pin and its tail the flop nearest its
 ``scan_out`` pin, and the rest run down one half of the chain's column and
-back up the other. The tail is a port register, so ``scan_out`` is driven from
-beside the pin through its output buffer alone.
+back up the other. The tail is a port register or a replica-tree register
+beside the pin edge, so ``scan_out`` is driven from beside the pin through its
+output buffer alone.
 
 The scan ports carry the core clock's budget, 40% of the period, in every
 mode. In ``shift`` it is the shift clock's 20 ns. In ``func`` and ``bist``
 the scan outputs show the chains' last flops and the scan inputs reach no
 register past the scan multiplexers, but the ports are timed rather than
 excepted. A false path from a chain's last flop would also cover its
-functional paths, which in a partition start at a port register, and a port
+functional paths, which in a partition start beside the pin edge, and a port
 without a budget leaves the constraints incomplete.
 
 12. Clocks and Modes

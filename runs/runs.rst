@@ -84,6 +84,22 @@ T38  2026-12-25  --       top routed              -0.13     --        --        
 T39  2026-12-25  812b314  top sign-off            +0.208    0         +0.075     --         --   44.5%, flat setup -0.069, hold +0.061
 F2   2026-12-25  ff36d7a  make signoff, clean     +0.208    0         +0.075     --         0    both levels SIGNOFF PASS, flat setup -0.069, 56 min
 F3   2026-12-25  ff36d7a  release runs, hand-off  --        --        --         --         0    --release SIGNOFF PASS at both levels; views built
+R6   2026-12-25  9eb226b  partition routed        +1.062    0         +0.084     0          0    chain ends beside the pins, port loads, clk entry
+R7   2026-12-25  2207dc8  partition sign-off      +1.363    0         +0.062     --         --   0.25 ns output edges, each corner's RC; part
+R8   2026-12-25  2207dc8  partition sign-off      +1.363    0         +0.099     --         --   hold repaired on the extracted wires; part
+R9   2026-12-25  2459c93  partition sign-off      +1.363    0         +0.099     0          0    51.58%, views on sign-off's extraction, SIGNOFF PASS
+K1   2026-12-25  --       top sign-off, part      +0.767    0         +0.077     --         --   planned distribution; flat +0.343, hold +0.032
+K2   2026-12-25  --       top sign-off, part      +0.645    0         +0.077     --         --   shared pads, output later; flat +0.194, +0.047
+K3   2026-12-25  --       top sign-off, part      +0.748    0         +0.079     --         --   corner RC, ECO rounds; flat +0.246, +0.047
+K4   2026-12-25  --       top sign-off, part      +0.793    0         +0.081     --         --   trunk layers, fences; flat +0.348, +0.047
+K5   2026-12-25  --       top sign-off, part      +0.605    0         +0.077     --         --   partition R8, ECO by load group; flat +0.266, +0.064
+K6   2026-12-25  --       top sign-off, part      +0.784    0         +0.075     --         --   views of R9, no added hold; flat +0.401, +0.060
+K7   2026-12-25  --       top sign-off, part      +0.760    0         +0.075     --         --   routed hold margin 0.07; flat +0.397, +0.075
+T40  2026-12-25  2459c93  top sign-off            +0.643    0         +0.075     --         0    44.6%, whole deck, SIGNOFF PASS; flat +0.397, +0.075
+F4   2026-12-25  b637df4  make signoff, clean     +0.643    0         +0.075     --         0    both levels SIGNOFF PASS; view check failed, 59 min
+F5   2026-12-25  b637df4  release runs            --        --        --         --         0    --release SIGNOFF PASS at both levels on F4's build
+F6   2026-12-25  4bfa74d  make signoff, clean     +0.643    0         +0.075     --         0    both levels SIGNOFF PASS, every own step, 57 min
+F7   2026-12-25  4bfa74d  hand-off                --        --        --         --         --   make handoff on F6's build, every view
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -110,6 +126,13 @@ stage that they reached, T28 to T37 sign-off's slack, electrical and clocks
 checks alone, and T39 sign-off's whole run but the deck. All of them but T39
 ran on flow files that were not committed in that form.
 
+R6 gives the flow's routed figures, R7 and R8 sign-off's slack, electrical
+and clocks checks alone, and R9 and T40 sign-off's whole run. K1 to K7 give
+sign-off's slack, electrical and clocks checks on the top alone, and the
+project's flat timing (setup at slow, hold at fast) in the note. They ran on
+flow files that were not committed in that form; T40 is K7's layout from the
+committed flow.
+
 2. Records
 ==========
 
@@ -127,6 +150,9 @@ ran on flow files that were not committed in that form.
 - ``signoff_release.rst``: F2 and F3, release 1.0 and the hand-off.
 - ``closure_top.rst``: D1, R4, R5 and T16 to T39, the transition limits, the
   top's repair after routing and the flat setup miss.
+- ``closure_flat.rst``: R6 to R9, K1 to K7, T40 and F4 to F7, the flat setup miss
+  closed at its causes (the top's clock distribution, the chain tails and the
+  views' extraction), and release 1.1.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
