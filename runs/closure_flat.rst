@@ -239,8 +239,9 @@ Views against flat, worst unsafe (ns)       +0.275 (scan_out)      +0.001 (scan_
 Run F5 is ``signoff run --release`` of both levels on F4's build, each into a
 folder of its own, with four cores each while F6 ran: SIGNOFF PASS for
 ``tlc_slice`` (30 checks) and ``tlc`` (31 checks), 32 minutes for the two.
-Run F7 is ``make handoff`` on F6's build, with the manifest naming the
-commit.
+Run F7 is ``make handoff`` on F6's build from a clean checkout of commit
+88e50b7, which records these runs and changes no layout: every view was built
+in 26 s, and the manifest names that commit with no change in the work tree.
 
 The insertion delay is the mean late arrival over every ``clk`` register of
 the design. The views' worst difference of each port group, flat less view,

@@ -99,7 +99,7 @@ T40  2026-12-25  2459c93  top sign-off            +0.643    0         +0.075    
 F4   2026-12-25  b637df4  make signoff, clean     +0.643    0         +0.075     --         0    both levels SIGNOFF PASS; view check failed, 59 min
 F5   2026-12-25  b637df4  release runs            --        --        --         --         0    --release SIGNOFF PASS at both levels on F4's build
 F6   2026-12-25  4bfa74d  make signoff, clean     +0.643    0         +0.075     --         0    both levels SIGNOFF PASS, every own step, 57 min
-F7   2026-12-25  4bfa74d  hand-off                --        --        --         --         --   make handoff on F6's build, every view
+F7   2026-12-25  88e50b7  hand-off                --        --        --         --         --   make handoff on F6's build, every view
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the

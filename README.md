@@ -30,7 +30,8 @@ but the view check, which judged the earliest partition register against the
 view's single insertion delay and missed by 2 ps; that row is now shown and
 not judged, as the latest register's already was. `signoff run --release`
 passes at both levels on F4's build (run F5), whose layouts F6 rebuilt line
-for line, and `make handoff` builds every view from F6's build (run F7).
+for line, and `make handoff` builds every view from F6's build (run F7,
+manifest naming commit 88e50b7).
 Later commits record these runs and change no layout. Release 1.0 is commit
 ff36d7a (runs F2 and F3); it stays in the history and rebuilds as it did.
 Runs, their commits and records are in [runs/runs.rst](runs/runs.rst),
