@@ -17,3 +17,18 @@ proc routed_repair {rounds setup_margin hold_margin electrical_margin rules bott
         -design_args [list -slew_margin $electrical_margin -cap_margin $electrical_margin] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# Registers of a gatesyn netlist and their reset values. gatesyn names each
+# flop after its register, with a suffix such as $_DFFE_PP1P_ whose digit
+# is the value that the reset gives; a register that resets to 1 is kept as
+# its complement in a flop that resets to 0.
+proc synthesized_reset_values {netlist} {
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    set values [dict create]
+    foreach {- name value} [regexp -all -inline {\n\s*sg13g2_\w+\s+\\?(\S+?)\$_S?DFFE?_[PN][PN]([01])[PN]?_\s*\(} $text] {
+        dict set values $name $value
+    }
+    return $values
+}
