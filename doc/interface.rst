@@ -83,9 +83,9 @@ Address     Name                 Access  Fields                                 
 0x001       ``CONTROL``          RW      [0] adapt, [7:4] mu_shift                        0
 0x002       ``CODE_DELAY``       RW      [7:0] code delay in cycles (acts as 12 if less)  12
 0x003       ``TX_ENABLE``        RW      [3:0] transmitter enables                        0
-0x004       ``FRAME_LENGTH`` RW          [15:0] active chips per frame, 0 = unlimited     0
+0x004       ``FRAME_LENGTH``     RW      [15:0] active chips per frame, 0 = unlimited     0
 0x008       ``STATUS``           RW1C    [0] tap_error (sticky, write 1 to clear)         0
-0x009       ``BIST_CONTROL`` WO          [0] start (write 1)                              0
+0x009       ``BIST_CONTROL``     WO      [0] start (write 1)                              0
 0x00A       ``BIST_STATUS``      RO      [15:0] fail per macro, [16] done, [17] busy      0
 0x00B       ``BIST_CYCLES``      RO      [15:0] length of the last run in cycles          0
 0x00C       ``TAP_ADDR``         RW      [11:10] partition, [9:8] lane, [7:4] profile,    0

@@ -880,7 +880,14 @@ the nearest of 6 to 8 to the estimate of 19,000, so ``TAPS`` is 8 and the
 planned partition size is corrected to about 17,200 cells. The top came to
 about 17,700 cells against an estimate of 12,000, because every partition port
 is registered on both sides (2,100 spine registers) and the junction holds
-962 registers; its planned size is corrected to about 18,000 cells. The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
+962 registers; its planned size is corrected to about 18,000 cells.
+
+The specification's cell limits of 38,000 for ``tlc_slice`` and 24,000 for
+``tlc`` are ceilings on each level's growth, not planned sizes. They are twice
+the estimates, because synthesis settings alone move a cell count by half.
+Both levels lie under them (17,186 and 17,688 cells at synthesis).
+
+The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
 8 taps) and about 3,100 named registers at 8 taps, so five scan chains of
 about 740 stay under 800.
 

@@ -159,8 +159,8 @@ the parts below it are shorter still, and the path keeps +0.515 ns flat.
 
 The worst ten flat paths of the new layout at slow and the three endpoints of
 F2 were timed in both ways, with the kit's Liberty on both sides, by
-``runs/path_compare.tcl`` (one session a side) and compared pin by pin by
-``runs/path_compare.py``. The table gives each path's slack and the first
+``tests/flat/path_compare.tcl`` (one session a side) and compared pin by pin by
+``tests/flat/path_compare.py``. The table gives each path's slack and the first
 top-level pin where the two arrivals part by more than 5 ps.
 
 ::
