@@ -89,16 +89,16 @@ proc repair_edges {limit resized_name buffered_name {net_names ""}} {
     upvar 1 $resized_name resized $buffered_name buffered
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    if {$net_names eq ""} {
-        set nets [$block getNets]
-    } else {
-        set nets [lmap name $net_names { $block findNet $name }]
-    }
     # Four passes, since a larger driver loads the net before it. A driver at
     # its largest size, or a partition's port, gets a buffer halfway to its
     # loads instead.
     for {set pass 1} {$pass <= 4} {incr pass} {
         set changed 0
+        if {$net_names eq ""} {
+            set nets [$block getNets]
+        } else {
+            set nets [lmap name $net_names { $block findNet $name }]
+        }
         foreach net $nets {
             if {[$net getSigType] ne "SIGNAL"} continue
             set driver ""
