@@ -39,28 +39,40 @@ $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
 synth-top: $(TLC_DIR)/synth.v
 
 # Floorplan: outline from the partitions, notch, pins and regions
-$(TLC_DIR)/1_floorplan.odb: $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SLICE_FAST_LIB) $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/floorplan.tcl
+$(TLC_DIR)/1_floorplan.stamp: $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SLICE_FAST_LIB) FORCE
+	@flow/lib/stamp.sh $@ $(TLC_NETLIST) $(TLC_SLICE_LEF) $(TLC_SLICE_LIB) $(TLC_SLICE_FAST_LIB) $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/floorplan.tcl
+
+$(TLC_DIR)/1_floorplan.odb: $(TLC_DIR)/1_floorplan.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/floorplan.tcl,$(TLC_DIR)/1_floorplan.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/1_floorplan.log
 
 floorplan-top: $(TLC_DIR)/1_floorplan.odb
 
 # Power grid on TopMetal1 and TopMetal2
-$(TLC_DIR)/2_grid.odb: $(TLC_DIR)/1_floorplan.odb $(TLC_FLOW)/grid.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/2_grid.stamp: $(TLC_DIR)/1_floorplan.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/1_floorplan.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/grid.tcl
+
+$(TLC_DIR)/2_grid.odb: $(TLC_DIR)/2_grid.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/grid.tcl,$(TLC_DIR)/2_grid.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/2_grid.log
 
 grid-top: $(TLC_DIR)/2_grid.odb
 
 # Port buffers and global placement
-$(TLC_DIR)/3_global.odb: $(TLC_DIR)/2_grid.odb $(TLC_FLOW)/global_place.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/3_global.stamp: $(TLC_DIR)/2_grid.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/2_grid.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/global_place.tcl
+
+$(TLC_DIR)/3_global.odb: $(TLC_DIR)/3_global.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/global_place.tcl,$(TLC_DIR)/3_global.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/3_global.log
 
 place-top: $(TLC_DIR)/3_global.odb
 
 # Repair and detailed placement
-$(TLC_DIR)/4_detail.odb: $(TLC_DIR)/3_global.odb $(TLC_FLOW)/detail_place.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/4_detail.stamp: $(TLC_DIR)/3_global.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/3_global.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/detail_place.tcl
+
+$(TLC_DIR)/4_detail.odb: $(TLC_DIR)/4_detail.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/detail_place.tcl,$(TLC_DIR)/4_detail.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/4_detail.log
 
@@ -83,7 +95,10 @@ clean-top:
 	rm -f $(TLC_DIR)/*.odb $(TLC_DIR)/*.def $(TLC_DIR)/*.log $(TLC_DIR)/*.rpt $(TLC_DIR)/*.png
 
 # Clock trees and repair after them
-$(TLC_DIR)/5_clock.odb: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/clock.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/5_clock.stamp: $(TLC_DIR)/4_detail.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/4_detail.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/clock.tcl tools/pnr_hooks.tcl
+
+$(TLC_DIR)/5_clock.odb: $(TLC_DIR)/5_clock.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/clock.tcl,$(TLC_DIR)/5_clock.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/5_clock.log
 
@@ -104,21 +119,30 @@ doc/images/tlc_placed.png: $(TLC_DIR)/4_detail.odb $(TLC_FLOW)/image.tcl
 doc-image-top: doc/images/tlc_placed.png
 
 # Global route, repair on its wires and antenna diodes
-$(TLC_DIR)/6_groute.odb: $(TLC_DIR)/5_clock.odb $(TLC_FLOW)/groute.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/6_groute.stamp: $(TLC_DIR)/5_clock.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/5_clock.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/groute.tcl
+
+$(TLC_DIR)/6_groute.odb: $(TLC_DIR)/6_groute.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/groute.tcl,$(TLC_DIR)/6_groute.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/6_groute.log
 
 groute-top: $(TLC_DIR)/6_groute.odb
 
 # Detailed route and fill
-$(TLC_DIR)/7_route.odb: $(TLC_DIR)/6_groute.odb $(TLC_FLOW)/route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/7_route.stamp: $(TLC_DIR)/6_groute.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/6_groute.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/route.tcl $(TLC_FLOW)/route_steps.tcl tools/pnr_hooks.tcl
+
+$(TLC_DIR)/7_route.odb: $(TLC_DIR)/7_route.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/route.tcl,$(TLC_DIR)/7_route.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/7_route.log
 
 route-top: $(TLC_DIR)/7_route.odb
 
 # ECO on the routed database: weak drivers on near-critical paths upsized
-$(TLC_DIR)/8_eco.odb: $(TLC_DIR)/7_route.odb $(TLC_FLOW)/eco_route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_SCRIPTS) $(TLC_SDCS)
+$(TLC_DIR)/8_eco.stamp: $(TLC_DIR)/7_route.odb FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/7_route.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/eco_route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_FLOW)/eco_steps.tcl
+
+$(TLC_DIR)/8_eco.odb: $(TLC_DIR)/8_eco.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/eco_route.tcl,$(TLC_DIR)/8_eco.log)
 	$(PNR_LOG_CHECK) $(TLC_DIR)/8_eco.log
 
@@ -131,7 +155,10 @@ TLC_FINAL := 8_eco
 # the partition flow has written it
 TLC_SLICE_GDS ?= $(wildcard build/tlc_slice/tlc_slice.gds)
 
-$(TLC_DIR)/tlc.gds: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+$(TLC_DIR)/gds.stamp: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_SLICE_GDS) FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+
+$(TLC_DIR)/tlc.gds: $(TLC_DIR)/gds.stamp
 	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(TLC_DIR)/$(TLC_FINAL).def -rd layout_gds=$@ \
 	    -rd partition_lef=$(TLC_SLICE_LEF) -rd partition_gds="$(TLC_SLICE_GDS)" > $(TLC_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/gds.log; exit 1; }
@@ -181,3 +208,71 @@ doc/images/tlc_routed.png: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/image.tcl
 	    || { tail -20 $(TLC_DIR)/image_routed.log; exit 1; }
 
 doc-image-routed-top: doc/images/tlc_routed.png
+
+# ===== Reset-seed ECO on the routed top =====
+# The patched RTL (eco/eco.mk) is synthesized as the top was; the ECO stage
+# brings the registers whose reset value changed into the final database.
+SEEDS_DIR     := build/tlc_seeds
+SEEDS_SOURCES  = $(addprefix $(ECO_DIR)/,$(TLC_SOURCES))
+
+.PHONY: synth-seeds eco-seeds gds-seeds
+
+$(SEEDS_DIR)/files.txt: $(ECO_DIR)/applied
+	@mkdir -p $(SEEDS_DIR)
+	@printf '%s\n' $(SEEDS_SOURCES) > $@
+
+$(SEEDS_DIR)/synth.stamp: $(SEEDS_DIR)/files.txt FORCE
+	@flow/lib/stamp.sh $@ $(SEEDS_DIR)/files.txt $(SEEDS_SOURCES) tools/synth.tcl $(TLC_SDCS)
+
+$(SEEDS_DIR)/synth.v: $(SEEDS_DIR)/synth.stamp
+	SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(SEEDS_DIR)/files.txt,$(TLC_SDC),$(SEEDS_DIR)) > $(SEEDS_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SEEDS_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(SEEDS_DIR)/synth.log)
+
+synth-seeds: $(SEEDS_DIR)/synth.v
+
+# The ECO stage on the top's final routed database
+SEEDS_ENV = TLC_BUILD=$(SEEDS_DIR) TLC_NETLIST=$(SEEDS_DIR)/synth.v TLC_START_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
+            TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB) TLC_SLICE_FAST_LIB=$(TLC_SLICE_FAST_LIB)
+
+$(SEEDS_DIR)/start.odb: $(TLC_DIR)/$(TLC_FINAL).odb
+	@mkdir -p $(SEEDS_DIR)
+	cp $< $@
+
+$(SEEDS_DIR)/eco.stamp: $(SEEDS_DIR)/start.odb $(SEEDS_DIR)/synth.v FORCE
+	@flow/lib/stamp.sh $@ $(SEEDS_DIR)/start.odb $(SEEDS_DIR)/synth.v $(TLC_NETLIST) $(TLC_SDCS) $(TLC_SCRIPTS) \
+	    tools/pnr_hooks.tcl $(addprefix $(TLC_FLOW)/,eco_seeds.tcl eco_steps.tcl route_steps.tcl)
+
+$(SEEDS_DIR)/eco.odb: $(SEEDS_DIR)/eco.stamp
+	$(SEEDS_ENV) $(call PNR,$(TLC_FLOW)/eco_seeds.tcl,$(SEEDS_DIR)/eco.log)
+	$(PNR_LOG_CHECK) $(SEEDS_DIR)/eco.log
+
+eco-seeds: $(SEEDS_DIR)/eco.odb
+
+$(SEEDS_DIR)/gds.stamp: $(SEEDS_DIR)/eco.odb $(TLC_SLICE_GDS) FORCE
+	@flow/lib/stamp.sh $@ $(SEEDS_DIR)/eco.odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+
+$(SEEDS_DIR)/tlc.gds: $(SEEDS_DIR)/gds.stamp
+	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(SEEDS_DIR)/eco.def -rd layout_gds=$@ \
+	    -rd partition_lef=$(TLC_SLICE_LEF) -rd partition_gds="$(TLC_SLICE_GDS)" > $(SEEDS_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(SEEDS_DIR)/gds.log; exit 1; }
+	@tail -1 $(SEEDS_DIR)/gds.log
+
+gds-seeds: $(SEEDS_DIR)/tlc.gds
+
+# Checks of the changed top that sign-off does not make
+SEEDS_REPORT := build/signoff/tlc_seeds/report.json
+
+.PHONY: check-routed-seeds signoff-top-base
+
+check-routed-seeds: $(SEEDS_DIR)/tlc.gds
+	klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$(SEEDS_DIR)/tlc.gds
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(SEEDS_DIR)/eco.def \
+	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
+	tclsh tests/floorplan_top/check_ir_split.tcl $(SEEDS_REPORT) $(SEEDS_DIR)/eco.def $(TLC_SLICE_REPORT) \
+	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
+
+# Sign-off of the unchanged top of release 1.1, outside make signoff
+signoff-top-base: gds-top
+	signoff run signoff/tlc.toml
+	$(MAKE) check-routed-top
