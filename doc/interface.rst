@@ -92,20 +92,23 @@ Address     Name                 Access  Fields                                 
                                          [3:0] slot
 0x00D       ``TAP_DATA``         RW      [15:0] I tap, [31:16] Q tap; access performs     --
                                          the SRAM read or write at ``TAP_ADDR``
-0x010 + 4t  ``SEED_A<t>``        RW      [22:0] seed of LFSR A of transmitter t           t + 1
-0x011 + 4t  ``SEED_B<t>``        RW      [28:0] seed of LFSR B                            t + 1
-0x012 + 4t  ``SEED_C<t>``        RW      [30:0] seed of LFSR C                            t + 1
-0x013 + 4t  ``SEED_S<t>``        RW      [5:0] seed of the selector LFSR                  t + 1
+0x010 + 4t  ``SEED_A<t>``        RW      [22:0] seed of LFSR A of transmitter t           see below
+0x011 + 4t  ``SEED_B<t>``        RW      [28:0] seed of LFSR B                            see below
+0x012 + 4t  ``SEED_C<t>``        RW      [30:0] seed of LFSR C                            see below
+0x013 + 4t  ``SEED_S<t>``        RW      [5:0] seed of the selector LFSR                  see below
 ==========  ===================  ======  ===============================================  ===========
 
 ``BIST_STATUS.fail`` bit ``4t + m`` belongs to macro ``m`` (lane ``m``) of
 partition ``t``. ``done`` is set at the end of a run and cleared at the start
 of the next. ``busy`` is high during a run.
 
-With the reset seeds, transmitters 1 and 3 send the code of transmitter 0
-delayed by one and two chips, because seeds 2 and 4 are the states that follow
-seed 1. Their couplings then cannot be told apart, so software must write seeds
-that give unrelated codes before enabling the transmitters.
+The seed registers reset to the values of the specification, Section 3.4.
+Each is the state that its LFSR reaches ``floor((t + 1) * P / 5)`` shifts
+after state 1, with ``P`` its period, so the four codes out of reset are
+unrelated and the transmitters can be enabled without writing seeds. In
+release 1.1 every seed of transmitter ``t`` reset to ``t + 1``, which made
+transmitters 1 and 3 send the code of transmitter 0 delayed by one and two
+chips.
 
 Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the

@@ -190,6 +190,101 @@ was set at the reload and either ``FRAME_LENGTH`` is 0 or ``j`` is less than
 ``FRAME_LENGTH``. An inactive chip contributes zero to the replica and gives no
 tap update. Before the first reload after a core reset every chip is inactive.
 
+3.4 Reset seeds
+---------------
+
+The seed registers reset to values for which the four codes are unrelated, so
+the transmitters can be enabled without writing seeds and every coupling path
+still adapts to its own taps. Register ``X`` of transmitter ``t`` resets to
+the state that ``X`` reaches ``floor((t + 1) * P / 5)`` shifts after state 1,
+where ``P = 2^n - 1`` is its period. The four starts are spread evenly over
+each period, no two transmitters run within a fifth of a period of each other
+on any register, and no start is the all-zero state. The reset values are
+given in the following table.
+
+===========  ============  ==============  ==============  ============
+Transmitter  ``SEED_A``    ``SEED_B``      ``SEED_C``      ``SEED_S``
+===========  ============  ==============  ==============  ============
+0            0x5D_E9E1     0x00ED_D1A2     0x0781_6A04     0x05
+1            0x37_A3B9     0x1109_6CA4     0x153A_8003     0x23
+2            0x2E_C8FD     0x01AC_0E8D     0x1870_5043     0x2D
+3            0x14_7D90     0x1C78_4E3A     0x2664_BD93     0x35
+===========  ============  ==============  ==============  ============
+
+The shift counts behind them are given in the following table.
+
+===========  ===========  =============  =============  ====
+Transmitter  A            B              C              S
+===========  ===========  =============  =============  ====
+0            1,677,721    107,374,182    429,496,729    12
+1            3,355,442    214,748,364    858,993,458    25
+2            5,033,164    322,122,546    1,288,490,188  37
+3            6,710,885    429,496,728    1,717,986,917  50
+===========  ===========  =============  =============  ====
+
+Release 1.1 reset every register of transmitter ``t`` to ``t + 1``. States 2
+and 4 follow state 1 by one and two shifts, so transmitters 1 and 3 sent the
+code of transmitter 0 delayed by one and two chips, and a system that enabled
+the transmitters before writing seeds got taps that mixed the paths of
+transmitters 0, 1 and 3. Release 1.2 changes the reset values as a functional
+ECO (Section 17).
+
+With chips taken as +1 and -1, the correlation of codes ``c_t`` and ``c_u``
+over a frame of ``N`` active chips at lag ``d`` is::
+
+    R_tu(d) = (1 / N) * sum over j of c_t(j) * c_u(j + d)
+
+Tap ``k`` of transmitter ``t`` adapts with chip ``n - k`` of ``t`` and meets
+the leakage of tap ``k'`` of transmitter ``u`` at the relative lag ``k - k'``,
+so the cross-correlation counts for ``d`` from ``-(TAPS - 1)`` to
+``TAPS - 1`` for each of the six pairs, and each code's own sidelobes for
+``d`` from 1 to ``TAPS - 1``. The code delay adds no relative lag, because one
+``CODE_DELAY`` serves every transmitter and the four generators reload
+together. For unrelated codes each value is close to normal with standard
+deviation at most ``1 / sqrt(N)``. The values are taken at ``N`` of 256 to
+32,768 in powers of two and at 65,535, the largest ``FRAME_LENGTH``, which
+gives 9 x (6 x 15 + 4 x 7) = 1,062 values. The bound is ``4.91 / sqrt(N)``,
+since ``1,062 x erfc(4.91 / sqrt(2)) = 0.00097`` keeps the chance that
+unrelated codes cross it anywhere under 0.001. Frames under 256 chips are not
+bounded: the bound there exceeds 0.31, and each of a receiver's 32 taps then
+adapts from fewer than eight chips. A frame with ``FRAME_LENGTH`` 0 is covered
+up to 65,535 chips.
+
+The largest values of the reset seeds of releases 1.2 and 1.1 are given in
+the following table. The model's correlation command gives them, passes on
+the new seeds and fails on the former ones.
+
+======  ======  ===============  ===============  ===============  ===============
+N       Bound   Cross, 1.2       Sidelobe, 1.2    Cross, 1.1       Sidelobe, 1.1
+======  ======  ===============  ===============  ===============  ===============
+256     0.3069  0.1836           0.1523           0.9961           0.1211
+512     0.2170  0.1113           0.0918           0.9980           0.0938
+1,024   0.1534  0.0703           0.0664           0.9990           0.0635
+2,048   0.1085  0.0483           0.0518           0.9995           0.0425
+4,096   0.0767  0.0442           0.0410           0.9998           0.0334
+8,192   0.0542  0.0360           0.0248           0.9999           0.0243
+16,384  0.0384  0.0230           0.0143           0.9999           0.0171
+32,768  0.0271  0.0143           0.0169           1.0000           0.0143
+65,535  0.0192  0.0082           0.0059           1.0000           0.0086
+======  ======  ===============  ===============  ===============  ===============
+
+On a workload of four transmitters on the reset seeds, with a distinct
+coupling on each of the 32 paths, adaptation from ``mu_shift`` 0 and 10,000
+cycles, each path's taps approach its own coupling with the new seeds. With
+the former seeds the cleaned power falls as far, because the taps of
+transmitters 0, 1 and 3 form the right replica as a group, but each of those
+paths ends with a mix of the three couplings at shifted lags. The tap error
+of a transmitter is the sum of ``|w - h|^2`` over its paths and taps, over the
+sum of ``|h|^2``, with ``w`` the working tap at the end and ``h`` the
+coupling. The figures are given in the following table, in dB.
+
+=======  =======  =======  =======  =======  ==============
+Seeds    Tx 0     Tx 1     Tx 2     Tx 3     Cleaned to raw
+=======  =======  =======  =======  =======  ==============
+1.2      -42.7    -42.0    -37.8    -41.6    -35.9
+1.1      -1.8     -0.7     -42.9    -3.1     -34.9
+=======  =======  =======  =======  =======  ==============
+
 4. Sample Pipeline
 ==================
 
@@ -905,3 +1000,77 @@ The BIST lasts 8 + 2 + 2,560 + 2 + 2 + 2,560 + 2 + 10 = 5,146 cycles.
 The RTL is frozen. Routing and sign-off of both levels asked for no RTL
 change. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
+
+17. Reset-Seed ECO
+==================
+
+Release 1.2 changes the reset values of the seed registers (Section 3.4) as a
+functional ECO on the signed-off top of release 1.1. The partitions are not
+touched, so their databases, views and sign-off stay those of release 1.1.
+
+17.1 Patch
+----------
+
+Release 1.1's RTL, model and testbench stay as they are, so make still
+rebuilds its databases. The change to them is the patch
+``eco/reset_seeds.patch``, which make applies to a copy in ``build/eco``. The
+patched copy is the RTL, model and testbench of release 1.2. It changes the
+reset values in the register file, the model's reset state, and the cases
+and testbench checks that read them, and adds the model's correlation and
+workload commands and two testbench runs, ``reset_codes`` and
+``reset_seeds`` (see ``tb/README.rst`` in the copy).
+
+17.2 Netlist change
+-------------------
+
+The patched RTL is synthesized as the top is. Register by register against
+the start's synthesis, 162 registers change their reset value, all of them
+seed registers (53 of LFSR A, 54 of B, 45 of C and 10 of S), and every other
+register keeps its name and reset. The kit's flops with an asynchronous
+control have a reset and no set, so synthesis keeps a register that resets to
+1 as its complement in a flop that resets to 0. A register whose reset value
+changes therefore holds the complement of what its flop held before. The ECO
+gives each such flop an inverter ahead of D and one after Q, which drives the
+functional loads. The scan path keeps the flop's own output, so every chain
+shifts as before.
+
+17.3 Layout change
+------------------
+
+The ECO stage works on the top's final routed database. The new cells are
+placed in free sites within 20 um of their registers, with fill taken out of
+that window and every other cell locked, and the gaps are filled again. Only
+the nets whose pins changed are routed again. The edge and weak-driver repair
+of the top's own ECO then runs on a fresh extraction, on the nets of the new
+cells only, since the start database passed sign-off.
+
+The ECO's sign-off holds the layout to the start database: the ports, pin
+shapes and order, the outline, the place of every start cell and the clock
+tree. Its ceilings are derived from the patch's synthesis. With R = 162
+changed registers, the inverters add 2R = 324 cells and touch 4R = 648 nets.
+The edge repair may add or resize one cell for every ten registers, and the
+router may reroute one neighbouring net for each new cell. The ceilings are
+given in the following table.
+
+==============  =======  ===========================
+Figure          Ceiling  Derivation
+==============  =======  ===========================
+cells_added     340      2R + R / 10
+cells_removed   0        none
+cells_resized   16       R / 10
+cells_moved     16       resized cells only, R / 10
+nets_rerouted   972      4R + 2R
+==============  =======  ===========================
+
+17.4 Metal-only ECO
+-------------------
+
+Release 1.1 holds no spare cells, so this ECO adds cells and changes the
+device and Metal1 layers as well as the routing. A later change of this kind
+could be made in metal and via layers alone if the top held spare cells
+placed before routing, with their inputs tied and kept from repair. For
+reset values, that means about one spare inverter for each seed register bit
+that may change (up to 356) beside the register file, or spare flops of both
+reset polarities. Logic changes need spare gates of a few kinds (NAND2,
+NOR2, inverter, multiplexer and flop) spread through the control corner and
+the junction.
