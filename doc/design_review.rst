@@ -16,7 +16,8 @@ and mode changes, and the budgets. A second reading of the plan added cases S1
 to S3, and the closure of both layouts after their first sign-off added L1 to
 L5. The planned clock distribution and the partition's views (specification,
 sections 14.1, 14.2 and 14.4) were read by a reviewer given only the
-requirements and the plan, which added V1 to V11. Each finding gives the
+requirements and the plan, which added V1 to V11. Reading release 1.1 added E1, which release 1.2 fixes
+by a functional ECO. Each finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -118,6 +119,12 @@ V10  low       the register groups' parting point and the      text and tables c
 V11  low       cfg_clk has no distribution, latency or edge    its tree and figures given (14.1); its      own clock-tree and clock-slew checks;
                figures                                         crossings keep the constraints' maximum     sign-off crossing and constraint checks
                                                                delays
+E1   medium    with the reset seeds of release 1.1 (``t +      reset seeds a fifth of each register's      model: correlation command passes on the
+               1``), transmitters 1 and 3 send transmitter     period apart (3.4), by functional ECO       new seeds and fails on the old, workload
+               0's code one and two chips late, so taps of     (17); correlation bound 4.91 / sqrt(N)      test; patched bench ``reset_codes``,
+               transmitters 0, 1 and 3 mix (tap error -0.7                                                 ``reset_seeds``, seed reads in ``host``,
+               to -3.1 dB on the model's workload)                                                         ``resets``, ``workload``; sign-off of the
+                                                                                                           changed top (gatesim, equiv)
 ===  ========  ==============================================  ==========================================  ==========================================
 
 3. Checked and Closed
