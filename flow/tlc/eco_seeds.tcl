@@ -52,7 +52,13 @@ dict for {name value} $old_values {
     if {![dict exists $new_values $name]} {
         stop_flow "register $name is not in the patched synthesis"
     }
-    if {[dict get $new_values $name] != $value} { lappend changed $name }
+    if {[dict get $new_values $name] ne $value} {
+        # only an asynchronous reset keeps a changed value as a complement
+        if {[string index $value 0] ne "a" || [string index [dict get $new_values $name] 0] ne "a"} {
+            stop_flow "register $name changes a synchronous reset value"
+        }
+        lappend changed $name
+    }
 }
 puts "registers whose reset value changed: [llength $changed]"
 puts $report "registers whose reset value changed: [llength $changed]"
@@ -68,6 +74,7 @@ foreach inst [$block getInsts] {
     if {$cut > 0} { dict set flops [string range $plain 0 [expr {$cut - 1}]] $inst }
 }
 set index 0
+set pairs {}
 foreach name $changed {
     if {![dict exists $flops $name]} { stop_flow "no flop of register $name in the start database" }
     set flop [dict get $flops $name]
@@ -94,6 +101,9 @@ foreach name $changed {
         expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
     }]
     if {[llength [$q_net getBTerms]]} { stop_flow "register $name drives a port" }
+    if {[llength $scan_loads] != 1} {
+        stop_flow "register $name reaches the next scan flop through [llength $scan_loads] direct pins, not one"
+    }
     $q_pin disconnect
     $q_pin connect $q_new
     [$q_inverter findITerm A] connect $q_new
@@ -110,6 +120,7 @@ foreach name $changed {
         lappend new_cells $cell
     }
     lappend touched_nets $d_net $d_new $q_net $q_new
+    lappend pairs $flop $d_inverter $flop $q_inverter
     puts $report [format "%-48s D %-16s Q %-16s scan loads %d" $name [$d_inverter getName] [$q_inverter getName] [llength $scan_loads]]
     incr index
 }
@@ -162,6 +173,20 @@ proc place_new_cells {cells} {
 
 set removed [place_new_cells $new_cells]
 puts "fill cells taken out for the new cells: $removed"
+
+# Each new cell must stand within the window of its register.
+set farthest 0.0
+foreach {flop cell} $pairs {
+    lassign [$flop getLocation] x0 y0
+    lassign [$cell getLocation] x1 y1
+    set distance [expr {max(abs($x1 - $x0), abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $eco_seed_window} {
+        stop_flow [format "%s stands %.2f um from its register" [$cell getName] $distance]
+    }
+}
+puts [format "farthest new cell from its register: %.2f um" $farthest]
+puts $report [format "farthest new cell from its register: %.2f um" $farthest]
 
 # Wires of the nets whose pins changed are routed again.
 foreach net $touched_nets {
