@@ -121,7 +121,7 @@ V11  low       cfg_clk has no distribution, latency or edge    its tree and figu
                                                                delays
 E1   medium    with the reset seeds of release 1.1 (``t +      reset seeds a fifth of each register's      model: correlation command passes on the
                1``), transmitters 1 and 3 send transmitter     period apart (3.4), by functional ECO       new seeds and fails on the old, workload
-               0's code one and two chips late, so taps of     (17); correlation bound 4.91 / sqrt(N)      test; patched bench ``reset_codes``,
+               0's code one and two chips ahead, so taps of    (17); correlation bound 4.91 / sqrt(N)      test; patched bench ``reset_codes``,
                transmitters 0, 1 and 3 mix (tap error -0.7                                                 ``reset_seeds``, seed reads in ``host``,
                to -3.1 dB on the model's workload)                                                         ``resets``, ``workload``; sign-off of the
                                                                                                            changed top (gatesim, equiv)

@@ -107,8 +107,8 @@ Each is the state that its LFSR reaches ``floor((t + 1) * P / 5)`` shifts
 after state 1, with ``P`` its period, so the four codes out of reset are
 unrelated and the transmitters can be enabled without writing seeds. In
 release 1.1 every seed of transmitter ``t`` reset to ``t + 1``, which made
-transmitters 1 and 3 send the code of transmitter 0 delayed by one and two
-chips.
+transmitters 1 and 3 send the code of transmitter 0 one and two chips ahead
+of it.
 
 Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the

@@ -197,9 +197,9 @@ The seed registers reset to values for which the four codes are unrelated, so
 the transmitters can be enabled without writing seeds and every coupling path
 still adapts to its own taps. Register ``X`` of transmitter ``t`` resets to
 the state that ``X`` reaches ``floor((t + 1) * P / 5)`` shifts after state 1,
-where ``P = 2^n - 1`` is its period. The four starts are spread evenly over
-each period, no two transmitters run within a fifth of a period of each other
-on any register, and no start is the all-zero state. The reset values are
+where ``P = 2^n - 1`` is its period. Neighbouring starts lie a fifth of a
+period apart (rounded down, so 12 or 13 shifts on S, more than the largest
+relative lag of 7), and no start is the all-zero state. The reset values are
 given in the following table.
 
 ===========  ============  ==============  ==============  ============
@@ -224,7 +224,7 @@ Transmitter  A            B              C              S
 
 Release 1.1 reset every register of transmitter ``t`` to ``t + 1``. States 2
 and 4 follow state 1 by one and two shifts, so transmitters 1 and 3 sent the
-code of transmitter 0 delayed by one and two chips, and a system that enabled
+code of transmitter 0 one and two chips ahead of it, and a system that enabled
 the transmitters before writing seeds got taps that mixed the paths of
 transmitters 0, 1 and 3. Release 1.2 changes the reset values as a functional
 ECO (Section 17).
@@ -246,9 +246,9 @@ deviation at most ``1 / sqrt(N)``. The values are taken at ``N`` of 256 to
 gives 9 x (6 x 15 + 4 x 7) = 1,062 values. The bound is ``4.91 / sqrt(N)``,
 since ``1,062 x erfc(4.91 / sqrt(2)) = 0.00097`` keeps the chance that
 unrelated codes cross it anywhere under 0.001. Frames under 256 chips are not
-bounded: the bound there exceeds 0.31, and each of a receiver's 32 taps then
-adapts from fewer than eight chips. A frame with ``FRAME_LENGTH`` 0 is covered
-up to 65,535 chips.
+bounded: the bound there is 0.307 or more, and each of a receiver's 32 taps
+then adapts from fewer than eight chips. A frame with ``FRAME_LENGTH`` 0 is
+bounded up to 65,535 chips, and the bound makes no claim on longer frames.
 
 The largest values of the reset seeds of releases 1.2 and 1.1 are given in
 the following table. The model's correlation command gives them, passes on
@@ -1026,13 +1026,18 @@ workload commands and two testbench runs, ``reset_codes`` and
 The patched RTL is synthesized as the top is. Register by register against
 the start's synthesis, 162 registers change their reset value, all of them
 seed registers (53 of LFSR A, 54 of B, 45 of C and 10 of S), and every other
-register keeps its name and reset. The kit's flops with an asynchronous
-control have a reset and no set, so synthesis keeps a register that resets to
-1 as its complement in a flop that resets to 0. A register whose reset value
+register keeps its name and reset. Synthesis maps plain flops, whose only
+asynchronous control is a reset (the kit's one flop with a set is a scan
+flop, which synthesis does not use), so it keeps a register that resets to 1
+as its complement in a flop that resets to 0. A register whose reset value
 changes therefore holds the complement of what its flop held before. The ECO
 gives each such flop an inverter ahead of D and one after Q, which drives the
 functional loads. The scan path keeps the flop's own output, so every chain
-shifts as before.
+shifts as before. The flops keep their instance names, whose synthesis
+suffix still gives the reset value of release 1.1. The ECO stops where a
+synchronous reset value changes, where a changed flop reaches the next scan
+flop other than by one direct pin, and where a new cell would stand outside
+its register's window.
 
 17.3 Layout change
 ------------------
@@ -1049,7 +1054,8 @@ shapes and order, the outline, the place of every start cell and the clock
 tree. Its ceilings are derived from the patch's synthesis. With R = 162
 changed registers, the inverters add 2R = 324 cells and touch 4R = 648 nets.
 The edge repair may add or resize one cell for every ten registers, and the
-router may reroute one neighbouring net for each new cell. The ceilings are
+router may reroute one neighbouring net for each new cell. The nets of repair
+cells count within that last share. The ceilings are
 given in the following table.
 
 ==============  =======  ===========================

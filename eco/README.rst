@@ -14,8 +14,9 @@ Release 1.2 changes the reset values of the seed registers so that the four
 codes out of reset are unrelated (specification, Sections 3.4 and 17). The
 release 1.1 sources stay as they are. ``reset_seeds.patch`` holds the change
 to the RTL, the reference model and the testbench, and make applies it to a
-copy of ``rtl/``, ``model/``, ``tb/``, ``tests/model`` and ``tests/sim`` in
-``build/eco``, where the patched model writes the cases. The build steps are
+copy of ``rtl/``, ``model/``, ``tb/``, ``tests/model``, ``tests/sim`` and
+the cases' ``README.rst`` in ``build/eco``, where the patched model writes the
+cases. The build steps are
 given in the following table.
 
 ==========================  ===================================================

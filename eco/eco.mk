@@ -6,7 +6,7 @@
 
 ECO_DIR     := build/eco
 ECO_PATCH   := eco/reset_seeds.patch
-ECO_SOURCES := rtl model tb tests/model tests/sim
+ECO_SOURCES := rtl model tb tests/model tests/sim tests/cases/README.rst
 ECO_FILES   := $(shell find $(ECO_SOURCES) -type f -not -name '*.pyc' | sort)
 
 # The release's sources stay as they are; the patch applies to a copy, and
@@ -16,9 +16,10 @@ $(ECO_DIR)/tree.stamp: FORCE
 
 $(ECO_DIR)/applied: $(ECO_DIR)/tree.stamp
 	rm -rf $(addprefix $(ECO_DIR)/,rtl model tb tests)
-	mkdir -p $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests/cases
 	cp -r rtl model tb $(ECO_DIR)/
 	cp -r tests/model tests/sim $(ECO_DIR)/tests/
+	cp tests/cases/README.rst $(ECO_DIR)/tests/cases/
 	find $(ECO_DIR) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 -s -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 $(ECO_DIR)/model/gen_cases.py > $(ECO_DIR)/cases.log

@@ -777,3 +777,19 @@
 +
  if __name__ == "__main__":
      unittest.main(verbosity=2)
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -66,6 +66,13 @@
+                                   written as +32,704 against a leakage of the opposite sign, so that
+                                   the error magnitude mean settles between about 2,000 and 36,000
+                                   by receiver and every normalization shift from 0 to 8 is used
++reset_codes     6,000    624,877  no seed written: the seed registers read their reset values, and
++                                  one host-written tap per transmitter with adaptation off and zero
++                                  raw samples shows every chip of the four codes on the cleaned
++                                  output, over two frames
++reset_seeds    10,000  1,046,968  no seed written: every transmitter enabled, a distinct coupling
++                                  on all 32 paths, taps adapting from 0, every stored tap of the
++                                  profile read back
+ =============  ======  =========  ==================================================================
+ 
+ 3. File Format
