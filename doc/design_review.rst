@@ -17,7 +17,8 @@ to S3, and the closure of both layouts after their first sign-off added L1 to
 L5. The planned clock distribution and the partition's views (specification,
 sections 14.1, 14.2 and 14.4) were read by a reviewer given only the
 requirements and the plan, which added V1 to V11. Reading release 1.1 added E1, which release 1.2 fixes
-by a functional ECO. Each finding gives the
+by a functional ECO, and a reviewer given the specification, the patch and
+the ECO's scripts added E2 to E7. Each finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -125,6 +126,24 @@ E1   medium    with the reset seeds of release 1.1 (``t +      reset seeds a fif
                transmitters 0, 1 and 3 mix (tap error -0.7                                                 ``reset_seeds``, seed reads in ``host``,
                to -3.1 dB on the model's workload)                                                         ``resets``, ``workload``; sign-off of the
                                                                                                            changed top (gatesim, equiv)
+E2   low       3.4 said transmitters 1 and 3 ran behind        text corrected: they ran one and two        model: 1.1 correlation peak at lag -1
+               transmitter 0; the model shows them one and     chips ahead
+               two chips ahead
+E3   low       3.4 said the starts lie evenly and never        text corrected: a fifth of a period         none, a fault of the text
+               within a fifth of a period; S's starts lie 12   rounded down, 12 or 13 shifts on S, over
+               apart, under 63 / 5                             the largest relative lag of 7
+E4   low       3.4 said the bound exceeds 0.31 under 256       text corrected: 0.307 or more; frames over  none, a fault of the text
+               chips (0.3075 at 255), and was silent on        65,535 chips are stated as not bounded
+               frames over 65,535 chips
+E5   low       the reset-value reader skipped unknown flop     unknown suffixes stop the read; a changed   reader seen failing on a set-reset flop's
+               kinds and took a synchronous reset to 1 as      synchronous reset value stops the ECO       name
+               kept as a complement
+E6   low       nothing held the new cells to the 20 um         window checked after placement; a changed   ECO stage seen stopping with a 5 um
+               window, and a scan path through a buffer        flop must reach the next scan flop by one   window; farthest cell 9.12 um
+               would have been inverted                        direct pin
+E7   low       17.2 said the kit has no flop with a set, and   text corrected (the one set flop is a scan  none, a fault of the text
+               left out that the flops keep 1.1's names and    flop); names and repair nets stated
+               that repair nets count in the ceiling
 ===  ========  ==============================================  ==========================================  ==========================================
 
 3. Checked and Closed
