@@ -8,7 +8,9 @@ anabranch-tlc: Layouts
 =======================
 
 The pictures below are drawn by ``make doc-images``, ``make image-slice`` and
-``make doc-image-routed-top`` from the layouts of the release run F2.
+``make doc-image-routed-top`` from the layouts of the release run F2, and by
+``make doc-image-seeds`` from the changed top of release 1.2 (run X3, whose
+layout run F8 rebuilt).
 
 1. Partition
 ============
@@ -39,3 +41,8 @@ and ``u_slice2`` and ``u_slice3`` on the long arm.
 .. figure:: images/tlc_routed.png
 
    Routed top ``tlc``.
+
+.. figure:: images/tlc_seeds_eco.png
+
+   The control corner of the top after the reset-seed ECO of release 1.2,
+   with the 324 inverters that it added highlighted.

@@ -215,7 +215,7 @@ doc-image-routed-top: doc/images/tlc_routed.png
 SEEDS_DIR     := build/tlc_seeds
 SEEDS_SOURCES  = $(addprefix $(ECO_DIR)/,$(TLC_SOURCES))
 
-.PHONY: synth-seeds eco-seeds gds-seeds
+.PHONY: synth-seeds eco-seeds gds-seeds doc-image-seeds
 
 $(SEEDS_DIR)/files.txt: $(ECO_DIR)/applied
 	@mkdir -p $(SEEDS_DIR)
@@ -276,3 +276,13 @@ check-routed-seeds: $(SEEDS_DIR)/tlc.gds
 signoff-top-base: gds-top
 	signoff run signoff/tlc.toml
 	$(MAKE) check-routed-top
+
+# Picture of the ECO's cells for the documents (generated, committed); the
+# highlight needs the GUI's session, drawn offscreen
+doc/images/tlc_seeds_eco.png: $(SEEDS_DIR)/eco.odb $(TLC_FLOW)/image_eco.tcl
+	@mkdir -p doc/images
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(SEEDS_DIR)/eco.def TLC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit $(TLC_FLOW)/image_eco.tcl > $(SEEDS_DIR)/image.log 2>&1 \
+	    || { tail -20 $(SEEDS_DIR)/image.log; exit 1; }
+
+doc-image-seeds: doc/images/tlc_seeds_eco.png
