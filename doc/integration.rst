@@ -14,7 +14,9 @@ anabranch-tlc: Integration Notes
 ---------
 
 The block is handed to chip integration as the top, ``tlc``, with four
-instances of the hardened partition ``tlc_slice`` inside. ``make handoff``
+instances of the hardened partition ``tlc_slice`` inside. From release 1.2 the
+top is the one that the reset-seed ECO changed (``eco/README.rst``), and the
+partition is unchanged from release 1.1. ``make handoff``
 builds the views from the routed layouts and the sign-off runs as it finds
 them, checks them and collects them in ``build/handoff/``, one folder a level.
 It reruns no placement or routing, and it stops if an input is missing or
@@ -42,7 +44,7 @@ Scan chains        both       ``scan_chains.rst``                          \-   
 
 ``MANIFEST.txt`` gives every file with its level, kind, corner and mode and
 the commit that it was built from, with ``-dirty`` appended where the work tree
-had changes. The corners are those of the following table.
+had changes, and its first line names the ECO's patch and its SHA-256 digest. The corners are those of the following table.
 
 ======  ==========================  =====================
 Corner  Cells                       SRAM
@@ -56,7 +58,7 @@ The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
 partition, and agree with flat timing of both levels within 0.001 ns in every
-port group at slow and fast (run F6), against the specification's 0.02 ns (section
+port group at slow and fast (runs F6 and F8), against the specification's 0.02 ns (section
 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
@@ -181,7 +183,8 @@ input.
 After both resets have been released, software should:
 
 1. run BIST once (``BIST_CONTROL.start``) and check ``BIST_STATUS``,
-2. write distinct seeds for the four transmitters (``SEED_*``),
+2. keep the reset seeds, whose four codes are unrelated (specification,
+   Section 3.4), or write other distinct seeds (``SEED_*``),
 3. write the stored taps of the profiles in use through ``TAP_ADDR`` and
    ``TAP_DATA``, or leave them at zero after BIST and let adaptation learn,
 4. write ``CODE_DELAY``, ``FRAME_LENGTH`` and ``TX_ENABLE``,
@@ -245,7 +248,8 @@ equal wire length to the four partition ``clk`` pins, and a second tree from
 the root for the top's registers, balanced to the partitions' insertion
 delay. The insertion delay of each clock from its pin to the registers,
 measured flat on the final layouts of both levels (run T40, the project's
-clock-tree check; the clean run F6 rebuilds the same layouts), is given in
+clock-tree check; the clean runs F6 and F8 rebuild the same clock trees, which
+the ECO of release 1.2 leaves as they are), is given in
 the following table. Figures are late arrivals with the constraints' 5%
 derate, in ns, and skew is the spread over the set.
 
@@ -272,15 +276,16 @@ against the 0.30 ns limit.
 =====================
 
 The power on the sustained workload of the testbench at the typical corner
-(run T40 and the partition's run R9, sign-off's power check, switching
-activity from the simulation of each level) is given in the following table.
+(run F8 of release 1.2, sign-off's power check on the kit's Liberty revision
+0.1.4, switching activity from the simulation of each level) is given in the
+following table.
 
 ==============================  ==========  ======================================
 Level                           Power (mW)  Note
 ==============================  ==========  ======================================
-``tlc_slice``, one instance     43.2        13.0 of it in the four SRAMs
-``tlc``, the top's own cells    85.4        12.7 of it in the clock tree
-``tlc``, with four partitions   258.4       the partitions by their own reports
+``tlc_slice``, one instance     43.7        13.0 of it in the four SRAMs
+``tlc``, the top's own cells    86.3        13.0 of it in the clock tree
+``tlc``, with four partitions   261.1       the partitions by their own reports
 ==============================  ==========  ======================================
 
 The top's figure for the partitions rests on their own runs, whose activity
@@ -288,7 +293,7 @@ comes from the partition's testbench rather than from the top's, so it is an
 estimate. The supplies are ``VDD`` (1.2 V) and ``VSS``, on 65 and 66
 TopMetal2 lines of the top's grid, which chip assembly joins to its own
 grid or bumps. The static drop was fed over every one of those lines, not
-from bumps: 0.122% of the supply at the top and 0.030% in a partition, against
+from bumps: 0.123% of the supply at the top and 0.030% in a partition, against
 shares of 1.5% each.
 
 7. Fill and Density
@@ -298,4 +303,4 @@ Neither level carries metal or active fill, and the kit's density rules were
 not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
 die at once. The kit's other DRC rules, the extra ones included, pass on both
-levels (runs T40 and R9).
+levels (runs T40, R9 and F8).

@@ -999,7 +999,9 @@ The BIST lasts 8 + 2 + 2,560 + 2 + 2 + 2,560 + 2 + 10 = 5,146 cycles.
 
 The RTL is frozen. Routing and sign-off of both levels asked for no RTL
 change. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, given in its commit.
+review or a failing test, given in its commit. The reset seeds of release 1.2
+(Section 3.4) are such a change, made as a functional ECO (Section 17), so
+``rtl/`` stays that of release 1.1.
 
 17. Reset-Seed ECO
 ==================

@@ -19,16 +19,17 @@ the cases' ``README.rst`` in ``build/eco``, where the patched model writes the
 cases. The build steps are
 given in the following table.
 
-==========================  ===================================================
-Target                      Result
-==========================  ===================================================
-``make eco-tree``           patched copy and its cases in ``build/eco``
-``make eco-model-tests``    the patched model's self-tests
-``make synth-seeds``        synthesis of the patched RTL, ``build/tlc_seeds``
-``make eco-seeds``          the ECO stage on the top's final routed database
-``make gds-seeds``          GDS of the changed top
-``make check-routed-seeds`` own layout checks of the changed top
-==========================  ===================================================
+==============================  ===================================================
+Target                          Result
+==============================  ===================================================
+``make eco-tree``               patched copy and its cases in ``build/eco``
+``make eco-model-tests``        the patched model's self-tests
+``make synth-seeds``            synthesis of the patched RTL, ``build/tlc_seeds``
+``make eco-seeds``              the ECO stage on the top's final routed database
+``make gds-seeds``              GDS of the changed top
+``make check-routed-seeds``     own layout checks of the changed top
+``make doc-image-seeds``        picture of the ECO's cells for the documents
+==============================  ===================================================
 
 The sign-off configuration of the changed top is
 ``signoff/tlc_seeds.toml``, with the same locked limits as the top, the

@@ -100,6 +100,15 @@ F4   2026-12-25  b637df4  make signoff, clean     +0.643    0         +0.075    
 F5   2026-12-25  b637df4  release runs            --        --        --         --         0    --release SIGNOFF PASS at both levels on F4's build
 F6   2026-12-25  4bfa74d  make signoff, clean     +0.643    0         +0.075     --         0    both levels SIGNOFF PASS, every own step, 57 min
 F7   2026-12-25  88e50b7  hand-off                --        --        --         --         --   make handoff on F6's build, every view
+L1   2026-12-25  1b61861  partition sign-off      +1.146    0         +0.086     0          0    kit Liberty 0.1.4 on release 1.1; record failed
+L2   2026-12-25  1b61861  partition sign-off      +1.146    0         +0.086     0          0    kit Liberty 0.1.4, recorded, SIGNOFF PASS
+L3   2026-12-25  8869cc6  top sign-off            +0.397    0         +0.074     --         0    release 1.1's top on 0.1.4, SIGNOFF PASS
+X1   2026-12-25  --       top ECO, reset seeds    +0.320    0         +0.075     --         0    324 cells, repair on every net moved a flop
+X2   2026-12-25  --       top ECO, reset seeds    +0.320    0         +0.075     --         0    repair on the ECO's nets; frozen, equiv pass
+X3   2026-12-25  f421665  changed top sign-off    +0.397    0         +0.075     --         0    30 checks pass; mutants run over, then pass
+F8   2026-12-25  0812775  make signoff, clean     +0.397    0         +0.075     --         0    release 1.2: partition and changed top PASS
+F9   2026-12-25  0812775  release runs            --        --        --         --         0    --release at both levels on F8's build
+F10  2026-12-25  0812775  hand-off                --        --        --         --         --   make handoff on F8's build, changed top
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -126,7 +135,8 @@ stage that they reached, T28 to T37 sign-off's slack, electrical and clocks
 checks alone, and T39 sign-off's whole run but the deck. All of them but T39
 ran on flow files that were not committed in that form.
 
-R6 gives the flow's routed figures, R7 and R8 sign-off's slack, electrical
+X1 and X2 give the ECO stage's own figures on the flow's extraction (top
+alone, functional setup); X3 and F8 give sign-off's. R6 gives the flow's routed figures, R7 and R8 sign-off's slack, electrical
 and clocks checks alone, and R9 and T40 sign-off's whole run. K1 to K7 give
 sign-off's slack, electrical and clocks checks on the top alone, and the
 project's flat timing (setup at slow, hold at fast) in the note. They ran on
@@ -153,6 +163,9 @@ committed flow.
 - ``closure_flat.rst``: R6 to R9, K1 to K7, T40 and F4 to F7, the flat setup miss
   closed at its causes (the top's clock distribution, the chain tails and the
   views' extraction), and release 1.1.
+- ``library.rst``: L1 to L3, sign-off on the kit's current cell Liberty.
+- ``eco_seeds.rst``: X1 to X3 and F8 to F10, the reset-seed ECO and release
+  1.2.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
