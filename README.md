@@ -28,7 +28,8 @@ script passes on the changed layout, flat timing of both levels in every mode
 at slow and fast included. Every figure below is F8's unless the table says
 otherwise. `signoff run --release` passes at both levels on F8's build (run
 F9), and `make handoff` builds the views of the changed top and the partition,
-the manifest naming the commit and the ECO's patch (run F10).
+the manifest naming the commit and the ECO's patch (run F10). Later commits
+record these runs and draw the ECO's picture, and change no layout.
 
 Changed from release 1.1 (commit 4bfa74d, run F6):
 
