@@ -115,6 +115,13 @@ bist   slow    +0.397         +0.397         +0.246        +0.246
 bist   fast    +2.463         +2.430         +0.075        +0.075
 =====  ======  =============  =============  ============  ============
 
+The edges did not move: the worst clock edge at any pin of both trees is
+0.171 ns before and after (the project's clock-slew check, limit 0.30 ns),
+and the worst data edge at the top 0.619 ns at slow before (run L3) and after
+(run F8), on ``clean_valid`` (sign-off, limit 0.75 ns). The new inverters'
+own edges stay under the repair's share of 0.45 ns, so the repair added and
+resized nothing.
+
 The code correlation of the reset seeds, from the model's correlation
 command, is given in the following table for three of the nine frame
 lengths (all nine are in the specification, Section 3.4). The bound is
