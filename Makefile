@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
-include eco/eco.mk
 -include flow/tlc/tlc.mk
 include tests/sim/sim.mk
 include tests/scan/scan.mk

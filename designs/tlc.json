@@ -71,7 +71,9 @@
       "+test=normalization",
       "+test=bist",
       "+test=host",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_seeds",
+      "+test=reset_codes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,6 +23,9 @@ OP_END   = 0xF
 # invalid samples and no frame at the end of every stream
 TAIL_CYCLES = 64
 
+# (I, Q) of the one tap of each transmitter in reset_codes
+RESET_CODE_TAPS = ((150, -90), (210, -130), (270, -170), (330, -210))
+
 
 # ---------------------------------------------------------------------------
 # Pseudo-random numbers (splitmix64, so the files do not depend on Python)
@@ -137,7 +140,7 @@ class Case:
         self.code_delay = 12
         self.tx_enable = 0
         self.frame_length = 0
-        self.seeds = [[t + 1] * 4 for t in range(TRANSMITTERS)]
+        self.seeds = [list(seeds) for seeds in model.RESET_SEEDS]
         self.cycles = 0
         self.frames = []
         self.spurious_frames = []
@@ -461,9 +464,7 @@ def register_checks(case):
                     model.ADDR_BIST_STATUS, model.ADDR_BIST_CYCLES, model.ADDR_TAP_ADDR):
         case.read(address, 0)
     case.read(model.ADDR_CODE_DELAY, 12)
-    for transmitter in range(TRANSMITTERS):
-        for which in range(4):
-            case.read(model.ADDR_SEED_BASE + 4 * transmitter + which, transmitter + 1)
+    read_reset_seeds(case)
     for address in (0x005, 0x00E, 0x020, 0x7FF, 0xFFF):
         case.read(address, 0)
 
@@ -483,6 +484,12 @@ def register_checks(case):
     case.read(0x005, 0)
     case.write(model.ADDR_CONTROL, 0)
     case.write(model.ADDR_TAP_ADDR, 0)
+
+
+def read_reset_seeds(case, ops=None):
+    for transmitter in range(TRANSMITTERS):
+        for which in range(4):
+            case.read(model.ADDR_SEED_BASE + 4 * transmitter + which, model.RESET_SEEDS[transmitter][which], ops)
 
 
 def distinct_seeds(sequence):
@@ -722,8 +729,49 @@ def valid_gaps_case():
     return case
 
 
+def reset_codes_case():
+    case = Case("reset_codes", "codes of the reset seeds, each on its own receiver through one host-written "
+                "tap, with adaptation off and zero raw samples", 0x5EED0008)
+    read_reset_seeds(case)
+    case.bist()
+    case.tx_enable = 0xF
+    case.write(model.ADDR_TX_ENABLE, case.tx_enable)
+
+    # tap 0 of receiver 2t (lane t, slot 0) carries transmitter t alone, so
+    # that receiver's cleaned sample is minus the tap times the chip
+    profile = 11
+    words = {}
+    for transmitter, (value_i, value_q) in enumerate(RESET_CODE_TAPS):
+        words[(transmitter, transmitter, 0)] = model.join_word(64 * value_i, 64 * value_q)
+    case.write_taps(profile, words, read_back=len(words))
+
+    case.noise = 0
+    case.cycles = 6000
+    case.frames = [(10, profile), (3000, profile)]
+    read_reset_seeds(case, case.post)
+    return case
+
+
+def reset_seeds_case(reset_seeds=model.RESET_SEEDS):
+    case = Case("reset_seeds", "adaptation of all 32 paths from cleared taps on the reset seeds, with every "
+                "transmitter enabled and no seed written", 0x5EED0009)
+    case.seeds = [list(seeds) for seeds in reset_seeds]
+    case.bist()
+    case.tx_enable = 0xF
+    case.write(model.ADDR_TX_ENABLE, case.tx_enable)
+    profile = 0
+    case.profiles[profile] = dense_coupling(case.sequence, 40, 120)
+    case.write(model.ADDR_CONTROL, 1)
+    case.read(model.ADDR_CONTROL, 1)
+    case.cycles = 10000
+    case.frames = [(cycle, profile) for cycle in range(16, 9000, 2000)]
+    case.stop_adaptation()
+    case.read_taps(profile, all_places())
+    return case
+
+
 CASES = (workload_case, profiles_case, delay_min_case, delay_max_case, saturation_case, valid_gaps_case,
-         normalization_case)
+         normalization_case, reset_codes_case, reset_seeds_case)
 
 
 def main():

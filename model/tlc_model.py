@@ -48,6 +48,18 @@ LFSR_C = (31, 28)
 LFSR_S = (6, 5)
 SEED_MASKS = ((1 << 23) - 1, (1 << 29) - 1, (1 << 31) - 1, (1 << 6) - 1)
 
+# reset seeds (A, B, C, S) of each transmitter
+RESET_SEEDS = (
+    (0x5DE9E1, 0x00EDD1A2, 0x07816A04, 0x05),
+    (0x37A3B9, 0x11096CA4, 0x153A8003, 0x23),
+    (0x2EC8FD, 0x01AC0E8D, 0x18705043, 0x2D),
+    (0x147D90, 0x1C784E3A, 0x2664BD93, 0x35),
+)
+
+# Release 1.1 reset every register of transmitter t to t + 1. Kept to show
+# why it was replaced: seeds 2 and 4 are the states that follow seed 1.
+FORMER_RESET_SEEDS = tuple((t + 1,) * 4 for t in range(4))
+
 # encoded majority functions 0 to 63, truth table T[{a, b, c}]
 MAJORITY_TABLE = (
     0x0F, 0x17, 0x1B, 0x1D, 0x1E, 0x27, 0x2B, 0x2D,
@@ -135,6 +147,34 @@ def chip_sequence(seeds, count):
     return chips
 
 
+def lfsr_advance(state, shape, steps):
+    # The shift is linear over GF(2), so a jump of any length is a matrix
+    # power. columns[i] is the image of state bit i.
+    length, _ = shape
+    columns = [lfsr_shift(1 << bit, shape) for bit in range(length)]
+
+    def apply(matrix, vector):
+        result = 0
+        for bit in range(length):
+            if (vector >> bit) & 1:
+                result ^= matrix[bit]
+        return result
+
+    while steps:
+        if steps & 1:
+            state = apply(columns, state)
+        columns = [apply(columns, column) for column in columns]
+        steps >>= 1
+    return state
+
+
+def reset_seed(transmitter, shape):
+    # (t + 1) fifths of the period after state 1, so that no two transmitters
+    # start within about a fifth of a period of each other on any register
+    period = (1 << shape[0]) - 1
+    return lfsr_advance(1, shape, (transmitter + 1) * period // 5)
+
+
 class CodeGenerator:
 
     def __init__(self):
@@ -180,8 +220,9 @@ class CodeGenerator:
 
 class Canceller:
 
-    def __init__(self):
+    def __init__(self, reset_seeds=RESET_SEEDS):
         self.edge = 0
+        self.reset_seeds = reset_seeds
         self.reset_registers()
 
         # stored taps: stored[partition][lane][address] is one 32-bit word
@@ -248,7 +289,7 @@ class Canceller:
         self.bist_status = 0
         self.bist_cycles = 0
         self.tap_addr = 0
-        self.seeds = [[t + 1] * 4 for t in range(TRANSMITTERS)]
+        self.seeds = [list(seeds) for seeds in self.reset_seeds]
 
     @property
     def adapt(self):

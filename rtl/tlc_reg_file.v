@@ -224,8 +224,15 @@ module tlc_reg_file (
     assign bist_start = register_write & (request_addr == ADDR_BIST_CONTROL) & request_wdata[0];
 
     // ------------------------------------------------------------------------
-    // Seeds, reset to t + 1
+    // Seeds
     // ------------------------------------------------------------------------
+    // Transmitter t resets each register to the state that it reaches (t + 1)
+    // fifths of its period after state 1, so that the four codes are unrelated.
+    localparam [91:0]  RESET_SEED_A = {23'h147D90, 23'h2EC8FD, 23'h37A3B9, 23'h5DE9E1};
+    localparam [115:0] RESET_SEED_B = {29'h1C784E3A, 29'h01AC0E8D, 29'h11096CA4, 29'h00EDD1A2};
+    localparam [123:0] RESET_SEED_C = {31'h2664BD93, 31'h18705043, 31'h153A8003, 31'h07816A04};
+    localparam [23:0]  RESET_SEED_S = {6'h35, 6'h2D, 6'h23, 6'h05};
+
     genvar t;
 
     generate
@@ -239,10 +246,10 @@ module tlc_reg_file (
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    seed_a_reg <= t + 1;
-                    seed_b_reg <= t + 1;
-                    seed_c_reg <= t + 1;
-                    seed_s_reg <= t + 1;
+                    seed_a_reg <= RESET_SEED_A[23 * t +: 23];
+                    seed_b_reg <= RESET_SEED_B[29 * t +: 29];
+                    seed_c_reg <= RESET_SEED_C[31 * t +: 31];
+                    seed_s_reg <= RESET_SEED_S[6 * t +: 6];
                 end else begin
                     if (register_write && request_addr == BASE) begin
                         seed_a_reg <= request_wdata[22:0];

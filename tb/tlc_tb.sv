@@ -405,7 +405,7 @@ module tlc_tb;
         case (index)
             1:       return 32'd12;
             0, 2, 3, 4: return 32'd0;
-            default: return 32'((index - 5) / 4 + 1);
+            default: return RESET_SEEDS[index - 5];
         endcase
     endfunction
 
@@ -1180,7 +1180,7 @@ module tlc_tb;
         reg_wr(REG_FRAME_LENGTH, 32'h1234);
         reg_expect(REG_FRAME_LENGTH, 32'h1234, "write just after a core reset");
         pulse_core_reset(6);
-        reg_expect(REG_SEED_BASE + 12'd4, 32'd2, "read just after a core reset");
+        reg_expect(REG_SEED_BASE + 12'd4, RESET_SEEDS[4], "read just after a core reset");
 
         // core reset of minimum length, alone
         scramble_registers();
@@ -1230,7 +1230,7 @@ module tlc_tb;
         // lost but never replaced by another value. The requester's fields
         // return to 0 with the reset. The first cycles are tried at each of
         // the three phases of cfg_clk against clk.
-        last_seed = 32'd2;
+        last_seed = RESET_SEEDS[5];
         seen      = 0;
         landed    = 0;
         trials    = 0;

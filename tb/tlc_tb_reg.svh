@@ -21,6 +21,13 @@ localparam logic [11:0] REG_SEED_BASE    = 12'h010;
 localparam logic [31:0] ID_VALUE         = 32'h544C_4301;
 localparam int          REG_TIMEOUT      = 400;
 
+// reset values of SEED_A<t>, SEED_B<t>, SEED_C<t>, SEED_S<t>, by address
+localparam logic [31:0] RESET_SEEDS [0:15] = '{
+    32'h005D_E9E1, 32'h00ED_D1A2, 32'h0781_6A04, 32'h0000_0005,
+    32'h0037_A3B9, 32'h1109_6CA4, 32'h153A_8003, 32'h0000_0023,
+    32'h002E_C8FD, 32'h01AC_0E8D, 32'h1870_5043, 32'h0000_002D,
+    32'h0014_7D90, 32'h1C78_4E3A, 32'h2664_BD93, 32'h0000_0035};
+
 // ===========================================================================
 // Failure count
 // ===========================================================================

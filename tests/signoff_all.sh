@@ -35,25 +35,21 @@ step slice_layout make gds-slice views-slice
 step slice_signoff signoff run signoff/tlc_slice.toml
 step slice_checks make check-routed-slice check-ir-slice
 
-# top of release 1.1 on the partition's views, then the reset-seed ECO on
-# its routed database, sign-off of the changed top and its own checks
+# top on the partition's views, its sign-off and its own checks
 step top_layout make gds-top
-step eco_model make eco-model-tests
-step eco_layout make gds-seeds
-step eco_signoff signoff run signoff/tlc_seeds.toml
-step eco_checks make check-routed-seeds
+step top_signoff signoff run signoff/tlc.toml
+step top_checks make check-routed-top
 
-# both levels, with the changed top
-changed="build/signoff/tlc_seeds"
-step flat_timing make flat-timing FLAT_TOP_DIR=$changed
-step clock_slew make clock-slew CLOCK_TOP_DIR=$changed
-step clock_slew_negative make clock-slew-negative CLOCK_TOP_DIR=$changed
-step clock_tree make clock-tree CLOCK_TOP_DIR=$changed
-step view_compare make view-compare VIEW_TOP_DIR=$changed
-step view_compare_negative make view-compare-negative VIEW_TOP_DIR=$changed
+# both levels
+step flat_timing make flat-timing
+step clock_slew make clock-slew
+step clock_slew_negative make clock-slew-negative
+step clock_tree make clock-tree
+step view_compare make view-compare
+step view_compare_negative make view-compare-negative
 step scan_slice make scan-sim-slice
-step scan_top make scan-sim-top SCAN_TOP_NETLIST=build/tlc_seeds/eco.v
-step own_simulation make sim-tests RTL_DIR=build/eco/rtl SIM_DIR=build/tb/sim_seeds
+step scan_top make scan-sim-top
+step own_simulation make sim-tests
 
 echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"

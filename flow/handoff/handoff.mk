@@ -17,12 +17,10 @@ HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 # =============================================================================
 # Inputs, as the last build left them
 # =============================================================================
-# The top is the one that the reset-seed ECO changed (eco/README.rst).
-HANDOFF_TOP_DB        := build/tlc_seeds/eco.odb
-HANDOFF_TOP_GDS       := build/tlc_seeds/tlc.gds
+HANDOFF_TOP_DB        := build/tlc/8_eco.odb
+HANDOFF_TOP_GDS       := build/tlc/tlc.gds
 HANDOFF_TOP_SCAN      := build/tlc/scan_chains.rpt
-HANDOFF_TOP_SIGNOFF   := build/signoff/tlc_seeds
-HANDOFF_ECO           := eco/reset_seeds.patch
+HANDOFF_TOP_SIGNOFF   := build/signoff/tlc
 HANDOFF_SLICE_DB      := build/tlc_slice/route.odb
 HANDOFF_SLICE_GDS     := build/tlc_slice/tlc_slice.gds
 HANDOFF_SLICE_SCAN    := build/tlc_slice/scan_chains.rpt
@@ -39,7 +37,7 @@ HANDOFF_INPUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SCAN) $(HAN
 # Views made from another view or layout must be as new as it, and the
 # sign-off netlists must be those of the routed databases.
 HANDOFF_BUILD_RULES := \
-    same:$(HANDOFF_TOP_SIGNOFF)/layout/final.v:build/tlc_seeds/eco.v \
+    same:$(HANDOFF_TOP_SIGNOFF)/layout/final.v:build/tlc/8_eco.v \
     same:$(HANDOFF_SLICE_SIGNOFF)/layout/final.v:build/tlc_slice/route.final.v \
     after:$(HANDOFF_SLICE_GDS):$(HANDOFF_SLICE_DB) \
     $(foreach view,tlc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tlc_slice_$(corner).lib), \
@@ -82,7 +80,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-timing
 	$(MAKE) --no-print-directory handoff-scan
-	HANDOFF_ECO=$(HANDOFF_ECO) sh $(HANDOFF_FLOW)/manifest.sh $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_DIR) $(HANDOFF_PRODUCT)
+	sh $(HANDOFF_FLOW)/manifest.sh $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_DIR) $(HANDOFF_PRODUCT)
 
 # Nothing upstream is rebuilt: a missing input, or one left from an earlier
 # build, stops the hand-off.

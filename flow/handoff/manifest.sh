@@ -57,10 +57,6 @@ done
 [ $missing -eq 0 ] || exit 1
 
 {
-    if [ -n "${HANDOFF_ECO:-}" ]; then
-        printf '# functional ECO %s, sha256 %s, on the routed top of release 1.1\n' \
-            "$HANDOFF_ECO" "$(sha256sum "$HANDOFF_ECO" | cut -d' ' -f1)"
-    fi
     printf '%-34s %-9s %-14s %-6s %-5s %s\n' "# file" level kind corner mode commit
     for file in "$@"; do
         describe "$file"

@@ -8,6 +8,7 @@
 # outside the repository and are not kept.
 
 import os
+import subprocess
 import sys
 import unittest
 
@@ -15,7 +16,13 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import tlc_model as model
-from tlc_model import Canceller, TAPS, RECEIVERS
+import code_correlation
+import gen_cases
+import reset_workload
+from tlc_model import Canceller, TAPS, TRANSMITTERS, RECEIVERS
+
+MODEL_DIR = os.path.dirname(os.path.abspath(model.__file__))
+LFSRS = (model.LFSR_A, model.LFSR_B, model.LFSR_C, model.LFSR_S)
 
 CODE_DELAY = 20
 
@@ -327,8 +334,7 @@ class AdaptationTest(unittest.TestCase):
 
     # fails with the sign of the step inverted
     def test_convergence(self):
-        # The reset seeds (t + 1) make the codes of transmitters 0 and 1 one
-        # chip apart, so their taps could not be told apart. Use others.
+        # written seeds, so that the test does not rest on the reset values
         canceller = configured(tx_enable=0x3)
         for which, seed in enumerate((0x1D2C3B, 0x0BADCAFE, 0x31415926, 0x17, 0x4A4A4A, 0x13572468, 0x2468ACE, 0x2B)):
             canceller.write_register(model.ADDR_SEED_BASE + which, seed)
@@ -371,7 +377,7 @@ class RegisterTest(unittest.TestCase):
         canceller = Canceller()
         self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4301)
         self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 12)
-        self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * 3 + 2), 4)
+        self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * 3 + 2), 0x2664BD93)
         self.assertEqual(canceller.read_register(model.ADDR_BIST_STATUS), 0)
         write_tap(canceller, 2, 1, 15, 15, 0xDEADBEEF)
         self.assertEqual(read_tap(canceller, 2, 1, 15, 15), 0xDEADBEEF)
@@ -392,6 +398,96 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(canceller.read_register(model.ADDR_STATUS), 0)
         canceller.write_register(model.ADDR_CONTROL, 0)
         self.assertEqual(read_tap(canceller, 0, 0, 0, 0), 0x00010002)
+
+
+# ---------------------------------------------------------------------------
+# Reset seeds
+# ---------------------------------------------------------------------------
+
+class ResetSeedTest(unittest.TestCase):
+
+    # fails with SEED_C of transmitter 2 one step later (0x30E0A087)
+    def test_seed_table(self):
+        # jumps against plain shifts, and a whole period back to state 1
+        for shape in LFSRS:
+            state = 1
+            for steps in range(1, 300):
+                state = model.lfsr_shift(state, shape)
+                self.assertEqual(model.lfsr_advance(1, shape, steps), state)
+            self.assertEqual(model.lfsr_advance(1, shape, (1 << shape[0]) - 1), 1)
+
+        # each seed lies (t + 1) fifths of the period after state 1
+        for transmitter in range(TRANSMITTERS):
+            expected = tuple(model.reset_seed(transmitter, shape) for shape in LFSRS)
+            self.assertEqual(model.RESET_SEEDS[transmitter], expected)
+            self.assertNotIn(0, expected)
+        canceller = Canceller()
+        for transmitter in range(TRANSMITTERS):
+            for which in range(4):
+                self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * transmitter + which),
+                                 model.RESET_SEEDS[transmitter][which])
+
+    # fails with the former seeds as the model's reset seeds
+    def test_chips_from_reset(self):
+        canceller = configured(tx_enable=0xF, adapt=0)
+        canceller.step(frame_start=1)
+        reload_edge = 1 + CODE_DELAY - 11
+        for _ in range(reload_edge + 70):
+            canceller.step()
+        for transmitter in range(TRANSMITTERS):
+            seeds = tuple(model.reset_seed(transmitter, shape) for shape in LFSRS)
+            chips = model.chip_sequence(seeds, 64)
+            signs = [canceller.sign_log[canceller.index(reload_edge + 1 + chip)][transmitter] for chip in range(64)]
+            self.assertEqual(signs, [-1 if chip else 1 for chip in chips], transmitter)
+
+    # fails with the chips correlated as 1 and 0 instead of -1 and +1
+    def test_code_correlation(self):
+        # k for 1,062 values at a false-alarm probability of 0.001
+        factor = code_correlation.bound_factor()
+        self.assertEqual(factor, 4.91)
+
+        _, rows = code_correlation.correlation_table(model.RESET_SEEDS)
+        self.assertTrue(all(row["pass"] for row in rows), rows)
+        _, rows = code_correlation.correlation_table(model.FORMER_RESET_SEEDS)
+        self.assertFalse(any(row["pass"] for row in rows))
+        self.assertGreater(min(row["cross"] for row in rows), 0.99)
+
+        # the command: exit 0 on the reset seeds, 1 on the former ones
+        command = [sys.executable, os.path.join(MODEL_DIR, "code_correlation.py")]
+        result = subprocess.run(command, capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        former = ["%d,%d,%d,%d" % seeds for seeds in model.FORMER_RESET_SEEDS]
+        result = subprocess.run(command + former, capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL", result.stdout)
+
+    # fails with the tap of each transmitter in slot 1
+    def test_reset_codes_case(self):
+        # receiver 2t shows minus the tap of transmitter t times its chip,
+        # from sample 0 of the first frame, in the cycle that the case expects
+        _, _, expected, _, _ = gen_cases.run_case(gen_cases.reset_codes_case())
+        first_output = 10 + 12 + 4
+        for transmitter, (value_i, value_q) in enumerate(gen_cases.RESET_CODE_TAPS):
+            chips = model.chip_sequence(model.RESET_SEEDS[transmitter], 2000)
+            receiver = 2 * transmitter
+            for sample, chip in enumerate(chips):
+                sign = -1 if chip else 1
+                _, valid, out_i, out_q = expected[first_output + sample]
+                self.assertEqual((valid, out_i[receiver], out_q[receiver]), (1, -sign * value_i, -sign * value_q))
+            _, _, out_i, out_q = expected[first_output - 1]
+            self.assertEqual((out_i[receiver], out_q[receiver]), (0, 0))
+
+    # fails with the former seeds as the model's reset seeds
+    def test_reset_workload(self):
+        # New seeds: every transmitter's taps within -30 dB of its coupling
+        # and the cleaned power 30 dB under the raw. Former seeds: the taps
+        # of transmitters 0, 1 and 3 are off by more than -10 dB.
+        new = reset_workload.run(model.RESET_SEEDS)
+        self.assertLess(max(new["tap_error"]), 1e-3, new["tap_error"])
+        self.assertLess(new["clean_to_raw"], 1e-3)
+        former = reset_workload.run(model.FORMER_RESET_SEEDS)
+        for transmitter in (0, 1, 3):
+            self.assertGreater(former["tap_error"][transmitter], 0.1, former["tap_error"])
 
 
 if __name__ == "__main__":
