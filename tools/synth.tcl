@@ -47,6 +47,16 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_rtl -top $top {*}$boxes {*}$files
 
+# Cells that stay with an open output, such as the revision byte's unused
+# tie cells, named by SYNTH_DONT_TOUCH patterns
+if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
+    foreach pattern $::env(SYNTH_DONT_TOUCH) {
+        set cells [get_cells -hierarchical $pattern]
+        if {![llength $cells]} { error "SYNTH_DONT_TOUCH: no cell matches $pattern" }
+        set_dont_touch $cells
+    }
+}
+
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
