@@ -6,6 +6,7 @@
     "rtl/tlc_sync.v",
     "rtl/tlc_reg_port.v",
     "rtl/tlc_reg_file.v",
+    "rtl/tlc_revision.v",
     "rtl/tlc_frame_ctrl.v",
     "rtl/tlc_code_gen.v",
     "rtl/tlc_spine.v",
@@ -52,6 +53,8 @@
   "bench": {
     "top": "tlc_tb",
     "files": [
+      "tb/cells/sg13g2_tiehi.v",
+      "tb/cells/sg13g2_tielo.v",
       "tb/tlc_tb.sv"
     ],
     "inc": [

@@ -32,6 +32,7 @@
       "rtl/tlc_sync.v",
       "rtl/tlc_reg_port.v",
       "rtl/tlc_reg_file.v",
+      "rtl/tlc_revision.v",
       "rtl/tlc_frame_ctrl.v",
       "rtl/tlc_code_gen.v",
       "rtl/tlc_spine.v",
@@ -40,6 +41,8 @@
       "rtl/tlc_junction.v",
       "rtl/tlc_sample_out.v",
       "rtl/tlc_bist_ctrl.v",
+      "tb/cells/sg13g2_tiehi.v",
+      "tb/cells/sg13g2_tielo.v",
       "tb/tlc_tb.sv"
     ],
     "inc": [

@@ -79,7 +79,7 @@ Fields not listed read as 0. The registers are given in the following table.
 ==========  ===================  ======  ===============================================  ===========
 Address     Name                 Access  Fields                                           Reset
 ==========  ===================  ======  ===============================================  ===========
-0x000       ``ID``               RO      [31:0] 0x544C_4301                               0x544C_4301
+0x000       ``ID``               RO      [31:8] 0x544C43, [7:0] revision                  see below
 0x001       ``CONTROL``          RW      [0] adapt, [7:4] mu_shift                        0
 0x002       ``CODE_DELAY``       RW      [7:0] code delay in cycles (acts as 12 if less)  12
 0x003       ``TX_ENABLE``        RW      [3:0] transmitter enables                        0
@@ -109,6 +109,21 @@ unrelated and the transmitters can be enabled without writing seeds. In
 release 1.1 every seed of transmitter ``t`` reset to ``t + 1``, which made
 transmitters 1 and 3 send the code of transmitter 0 one and two chips ahead
 of it.
+
+``ID`` reads 0x544C43 in its upper bits and the layout's revision in its
+low byte, given for each release in the following table. Every revision bit
+comes from a tie cell beside the register file that has a tie cell of the
+other value next to it, so a later revision can be set by a change of metal
+and via layers alone (specification, Section 17).
+
+=========  ===========  ========  ========================================
+Release    Commit       Revision  ``ID``
+=========  ===========  ========  ========================================
+1.0        ff36d7a      0x01      0x544C_4301
+1.1        4bfa74d      0x01      0x544C_4301
+1.2        0812775      0x01      0x544C_4301 (seed registers tell it apart)
+1.3        --           0x02      0x544C_4302
+=========  ===========  ========  ========================================
 
 Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the

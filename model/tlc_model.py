@@ -25,7 +25,7 @@ SAMPLE_MIN    = -2048
 SAMPLE_MAX    = 2047
 
 BIST_LENGTH = 5146
-ID_VALUE    = 0x544C4301
+ID_VALUE    = 0x544C4302
 
 # register addresses
 ADDR_ID           = 0x000

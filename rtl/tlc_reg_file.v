@@ -58,7 +58,16 @@ module tlc_reg_file (
     localparam [11:0] ADDR_TAP_ADDR     = 12'h00C;
     localparam [11:0] ADDR_TAP_DATA     = 12'h00D;
 
-    localparam [31:0] ID_VALUE          = 32'h544C4301;
+    localparam [23:0] ID_PREFIX         = 24'h544C43;
+
+    // Revision of the layout, in ID's low byte
+    wire [7:0] revision;
+
+    tlc_revision #(
+        .REVISION (8'h02)
+    ) u_revision (
+        .revision (revision)
+    );
 
     // ------------------------------------------------------------------------
     // Request flag and start of an access
@@ -281,7 +290,7 @@ module tlc_reg_file (
     // ------------------------------------------------------------------------
     always @(*) begin
         case (request_addr)
-            ADDR_ID:           read_value = ID_VALUE;
+            ADDR_ID:           read_value = {ID_PREFIX, revision};
             ADDR_CONTROL:      read_value = {24'd0, mu_shift, 3'd0, adapt};
             ADDR_CODE_DELAY:   read_value = {24'd0, code_delay};
             ADDR_TX_ENABLE:    read_value = {28'd0, tx_enable};

@@ -410,7 +410,7 @@ module tlc_tb;
     endfunction
 
     task automatic check_reset_values(input string what, input bit skip_code_delay = 1'b0);
-        reg_expect(REG_ID, ID_VALUE, what);
+        reg_expect(REG_ID, id_value, what);
         for (int i = 0; i < RW_COUNT; i++)
             if (!(skip_code_delay && i == 1))
                 reg_expect(rw_address(i), rw_reset(i), what);
@@ -1204,8 +1204,8 @@ module tlc_tb;
         #1;
         cfg_rst_n = 1'b1;
         reg_transfer(1'b0, REG_ID, 32'd0, value, 1'b1);
-        if (value !== ID_VALUE)
-            fail($sformatf("ID reads 0x%08h just after a register-port reset", value));
+        if (value !== id_value)
+            fail($sformatf("ID reads 0x%08h just after a register-port reset, expected 0x%08h", value, id_value));
         reg_expect(REG_CONTROL, 32'h31, "CONTROL kept through a register-port reset");
 
         // both resets together at minimum length
@@ -1219,8 +1219,8 @@ module tlc_tb;
                 #1;
                 cfg_rst_n = 1'b1;
                 reg_transfer(1'b0, REG_ID, 32'd0, value, 1'b1);
-                if (value !== ID_VALUE)
-                    fail($sformatf("ID reads 0x%08h just after both resets", value));
+                if (value !== id_value)
+                    fail($sformatf("ID reads 0x%08h just after both resets, expected 0x%08h", value, id_value));
             end
         join
         check_reset_values("after both resets of minimum length");
@@ -1324,8 +1324,52 @@ module tlc_tb;
         end
         $display("INFO register-port reset loop: %0d of %0d tap writes acknowledged before the reset, %0d landed",
                  seen, trials, landed);
-        reg_expect(REG_ID, ID_VALUE, "ID after the register-port reset loops");
+        reg_expect(REG_ID, id_value, "ID after the register-port reset loops");
         reg_expect(REG_STATUS, 32'd0, "STATUS after the register-port reset loops");
+    endtask
+
+    // =======================================================================
+    // Run revision
+    // =======================================================================
+    task automatic check_id(input string what, input bit start_now = 1'b0);
+        logic [31:0] value;
+        reg_transfer(1'b0, REG_ID, 32'd0, value, start_now);
+        if (value !== id_value)
+            fail($sformatf("ID %s reads 0x%08h (revision 0x%02h), expected 0x%08h (revision 0x%02h)",
+                           what, value, value[7:0], id_value, id_value[7:0]));
+    endtask
+
+    task automatic run_revision();
+        watchdog_cycles = clk_cycle + 5000;
+        reset_all();
+        $display("INFO expected ID 0x%08h", id_value);
+
+        // reads after reset
+        for (int n = 0; n < 4; n++)
+            check_id($sformatf("read %0d after reset", n + 1));
+        wait_cycles(100);
+        check_id("100 cycles later");
+
+        // writes ignored
+        reg_wr(REG_ID, 32'hFFFF_FFFF);
+        check_id("after a write of 0xFFFFFFFF");
+        reg_wr(REG_ID, 32'h0000_0000);
+        check_id("after a write of 0");
+
+        // register-port reset, read at once and again
+        @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        repeat (4) @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b1;
+        check_id("just after a register-port reset", 1'b1);
+        check_id("after a register-port reset");
+
+        // core reset
+        pulse_core_reset(4);
+        wait_cycles(8);
+        check_id("after a core reset");
     endtask
 
     // =======================================================================
@@ -1350,10 +1394,14 @@ module tlc_tb;
         void'($value$plusargs("test=%s", test));
         $display("INFO test %s, clk %0.3f ns, cfg_clk %0.3f ns", test, clk_period, cfg_period);
         case (test)
-            "bist":   run_bist();
-            "host":   run_host();
-            "resets": run_resets();
-            default:  run_case(test);
+            "bist":     run_bist();
+            "host":     begin
+                            run_host();
+                            run_revision();
+                        end
+            "resets":   run_resets();
+            "revision": run_revision();
+            default:    run_case(test);
         endcase
 
         $display("INFO run ends at cycle %0d", clk_cycle);

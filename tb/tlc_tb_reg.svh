@@ -18,7 +18,8 @@ localparam logic [11:0] REG_TAP_ADDR     = 12'h00C;
 localparam logic [11:0] REG_TAP_DATA     = 12'h00D;
 localparam logic [11:0] REG_SEED_BASE    = 12'h010;
 
-localparam logic [31:0] ID_VALUE         = 32'h544C_4301;
+localparam logic [23:0] ID_PREFIX        = 24'h544C43;
+localparam logic [7:0]  ID_REVISION      = 8'h02;
 localparam int          REG_TIMEOUT      = 400;
 
 // reset values of SEED_A<t>, SEED_B<t>, SEED_C<t>, SEED_S<t>, by address
@@ -40,6 +41,27 @@ task automatic fail(input string what);
     if (errors == 30)
         $display("ERROR further errors are only counted");
 endtask
+
+// ===========================================================================
+// Expected ID
+// ===========================================================================
+// +revision=HH replaces the release's revision byte, so that a layout-only
+// revision runs the same checks without a change of the bench.
+logic [31:0] id_value = {ID_PREFIX, ID_REVISION};
+
+initial begin
+    string      text;
+    logic [7:0] revision;
+
+    if ($value$plusargs("revision=%s", text)) begin
+        revision = 8'hxx;
+        void'($sscanf(text, "%h", revision));
+        if (text.len() != 2 || $isunknown(revision) || $sformatf("%02h", revision) != text.tolower())
+            fail($sformatf("+revision=%s is not two hex digits", text));
+        else
+            id_value = {ID_PREFIX, revision};
+    end
+end
 
 // ===========================================================================
 // Four-phase transfer on cfg_clk

@@ -12,7 +12,7 @@ endif
 SIM_DIR      ?= build/tb/sim
 RTL_DIR      ?= rtl
 SRAM_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-DESIGN_FILES  = tb/cells/sg13g2_slgcp_1.v $(wildcard $(RTL_DIR)/*.v)
+DESIGN_FILES  = $(wildcard tb/cells/*.v) $(wildcard $(RTL_DIR)/*.v)
 KIT_MEMORY    = -DFUNCTIONAL \
                 $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

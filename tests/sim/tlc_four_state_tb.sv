@@ -53,7 +53,7 @@ module tlc_four_state_tb;
         traffic  = 1'b1;
 
         repeat (100) @(negedge clk);
-        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_expect(REG_ID, id_value, "ID");
         reg_wr(REG_CONTROL, 32'h31);
         reg_expect(REG_CONTROL, 32'h31, "CONTROL");
         reg_wr(REG_CONTROL, 32'h00);
