@@ -11,7 +11,7 @@ include tests/clock/clock.mk
 include tests/views/views.mk
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice gds-slice check-floorplan-slice equiv-slice views-slice clean-slice \
-        check-utilization-slice check-macro-slack-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice
+        check-spares-slice check-utilization-slice check-macro-slack-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice
 .DELETE_ON_ERROR:
 
 # ===== tlc_slice =====
@@ -155,6 +155,12 @@ check-scan-routed-slice: $(SLICE_DIR)/route.odb
 check-ir-slice:
 	tclsh tests/layout/check_ir_share.tcl $(SLICE_REPORT) $(SLICE_DIR)/route.def $(SLICE_IR_SHARE)
 
+# Spare groups: kinds, ties, open outputs and the distance to every engine
+# register
+check-spares-slice: $(SLICE_DIR)/route.odb
+	DEF=$(SLICE_DIR)/route.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
+	    openroad -no_init -no_splash -exit tests/layout/check_spares.tcl
+
 check-routed-slice: check-utilization-slice check-macro-slack-slice check-scan-routed-slice
 
 # Whole sign-off of the partition, then its own checks
@@ -214,7 +220,14 @@ doc/images/tlc_slice_placed.png: build/tlc_slice/placed.odb flow/lib/image.tcl
 	    openroad -no_init -no_splash -exit flow/lib/image.tcl > build/tlc_slice/image_doc.log 2>&1 \
 	    || { tail -20 build/tlc_slice/image_doc.log; exit 1; }
 
-doc-images: doc/images/tlc_slice_placed.png doc/images/tlc_placed.png
+# Spare groups of the routed partition
+doc/images/tlc_slice_spares.png: build/tlc_slice/route.odb flow/lib/image_spares.tcl
+	@mkdir -p doc/images
+	IMAGE_LEFS="$(KIT_LEFS)" IMAGE_DEF=build/tlc_slice/route.def IMAGE_PNG=$@ IMAGE_RES=3 IMAGE_CELLS='spare_*' \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/lib/image_spares.tcl \
+	    > build/tlc_slice/image_spares.log 2>&1 || { tail -20 build/tlc_slice/image_spares.log; exit 1; }
+
+doc-images: doc/images/tlc_slice_placed.png doc/images/tlc_placed.png doc/images/tlc_slice_spares.png doc/images/tlc_spares.png
 
 # ===== sign-off of both levels, outside CI =====
 .PHONY: signoff handoff

@@ -287,6 +287,7 @@ proc scan_remove_idle_ties {} {
         set removed 0
         foreach inst [$block getInsts] {
             if {![regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
             set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
             set net [$output getNet]
             if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue

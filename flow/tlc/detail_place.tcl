@@ -5,6 +5,8 @@ set stage_input 3_global
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] trees.tcl]
+source [file join [file dirname [info script]] ties.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 if {$constraint_warnings} {
     stop_flow "$constraint_warnings constraint(s) matched nothing"
 }
@@ -22,6 +24,10 @@ foreach net [wide_nets $tree_threshold] {
 global_connect
 adopt_into_regions $region_adopt_margin
 detailed_placement
+
+# spares and revision sources stay where they were legalized
+fix_spares $spare_prefix
+foreach inst [hold_revision_sources $revision_sources] { $inst setPlacementStatus FIRM }
 
 # ===========================================================================
 # Repair

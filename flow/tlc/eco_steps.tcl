@@ -154,8 +154,13 @@ proc repair_edges {limit resized_name buffered_name {net_names ""}} {
                     lassign [pin_middle $cluster] x1 y1
                     set location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
                     set pins [get_pins [lmap iterm $cluster { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+                    # Tree buffers are held only against sizing for area; a
+                    # repeater may still drive them.
+                    set held [lmap iterm $cluster { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
+                    foreach load $held { $load setDoNotTouch 0 }
                     lappend buffered [get_full_name [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
                         -location $location -buffer_name eco_repeater -net_name eco_repeater_net]]
+                    foreach load $held { $load setDoNotTouch 1 }
                 }
                 puts [format "ECO: repeater on %s after %s for %d groups of loads, edge %.3f ns" \
                     [$net getName] [$inst getName] [llength [load_clusters $loads $eco_cluster_radius]] $worst]

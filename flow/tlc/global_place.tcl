@@ -7,11 +7,15 @@ source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] spine.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] .. .. constraints tlc scan_chains.tcl]
 if {$constraint_warnings} {
     stop_flow "$constraint_warnings constraint(s) matched nothing"
 }
 require_legal_blocks
+
+# The revision byte's tie cells, the open ones too, stay as they are.
+hold_revision_sources $revision_sources
 
 # ===========================================================================
 # Scan flops
@@ -101,6 +105,29 @@ estimate_parasitics -placement
 report_design_area
 functional_setup { report_worst_slack -max }
 report_tns
+
+# ===========================================================================
+# Spare cells and revision sources
+# ===========================================================================
+# Placed on the global placement, for the legalizer to settle; they join the
+# region they stand in.
+foreach area $spare_areas {
+    lassign $area area_name patterns radius clock
+    set clock_net [[$block findBTerm $clock] getNet]
+    set sites [spare_sites [spare_register_locations $patterns] $radius]
+    set site_index 0
+    foreach site $sites {
+        set cells [spare_group ${spare_prefix}${area_name}_[format %02d $site_index] $spare_kinds {*}$site \
+            $clock_net $spare_tie $spare_tie_fanout]
+        join_region_at $cells {*}$site
+        incr site_index
+    }
+    puts [format "spare groups %-8s %3d, radius %.0f um, on %s" $area_name [llength $sites] $radius $clock]
+}
+report_spares $spare_prefix
+set revision_cells [place_revision_sources $revision_sources]
+lassign [[lindex $revision_cells 0] getLocation] revision_x revision_y
+join_region_at $revision_cells $revision_x $revision_y
 
 release_spine_registers
 save_stage 3_global

@@ -163,3 +163,26 @@ proc rehome_strays {limit} {
     puts "stray buffers moved back to their pins: $moved"
     return $moved
 }
+
+# Cells placed by the flow at a point join the region that holds it, or the
+# nearest one, so that legalization keeps them there.
+proc join_region_at {insts x y} {
+    set block [ord::get_db_block]
+    set nearest ""
+    set nearest_distance 0
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            set dx [expr {max([$area xMin] - $x, 0, $x - [$area xMax])}]
+            set dy [expr {max([$area yMin] - $y, 0, $y - [$area yMax])}]
+            if {$nearest eq "" || $dx + $dy < $nearest_distance} {
+                set nearest $region
+                set nearest_distance [expr {$dx + $dy}]
+            }
+        }
+    }
+    if {$nearest eq ""} return
+    foreach inst $insts {
+        if {[$inst getGroup] eq "NULL"} { [lindex [$nearest getGroups] 0] addInst $inst }
+    }
+    return [$nearest getName]
+}

@@ -71,6 +71,24 @@ set tree_leaf_cell     sg13g2_buf_4
 set tree_upper_cell    sg13g2_buf_16
 
 # ===========================================================================
+# Spare cells and revision sources
+# ===========================================================================
+# Every register of the top has a spare group within its area's radius (um).
+# The control corner's groups stand closer, so that its inverters carry a
+# reset-value change as wide as release 1.2's (162 registers, 324 inverters).
+set spare_prefix     spare_
+set spare_kinds      {{sg13g2_inv_1 8} {sg13g2_nand2_1 2} {sg13g2_nor2_1 2} {sg13g2_mux2_1 1}
+                      {sg13g2_buf_8 1} {sg13g2_dfrbpq_1 1}}
+set spare_tie        {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+#                    area    registers                                                  radius  clock
+set spare_areas      {{corner {u_reg_file.* u_code_gen*.* u_frame.* u_bist.* u_reset.*}      50.0  clk}
+                      {path   {u_junction.* u_spine*.* u_arm_*.* u_sample_in.* u_sample_out.*} 100.0  clk}
+                      {port   {u_reg_port.*}                                                  100.0  cfg_clk}}
+# tie cells of the revision byte, both values of every bit
+set revision_sources u_reg_file.u_revision.*
+
+# ===========================================================================
 # Clock tree
 # ===========================================================================
 set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -113,6 +131,12 @@ set routed_hold_margin       0.07 ;# ns, for sign-off's extraction at fast
 set routed_electrical_margin 30   ;# percent of the slew and capacitance limits
 # Plain fill alone: the kit's decap cells break rule M1.b.
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ===========================================================================
+# Metal-only ECO by spare cells
+# ===========================================================================
+set eco_spare_inverter       sg13g2_inv_1
+set eco_spare_reach        100.0 ;# um, farthest spare that a changed register may take
 
 # ===========================================================================
 # ECO on the routed database

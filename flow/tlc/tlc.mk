@@ -32,8 +32,11 @@ $(TLC_DIR)/files.txt: FORCE
 $(TLC_DIR)/synth.stamp: $(TLC_DIR)/files.txt FORCE
 	@flow/lib/stamp.sh $@ $(TLC_DIR)/files.txt $(TLC_SOURCES) tools/synth.tcl $(TLC_SDCS)
 
+# The revision byte's tie cells stay, the open ones too.
+TLC_SYNTH_KEEP := *u_revision*u_high *u_revision*u_low
+
 $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
-	SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
+	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/synth.log; exit 1; }
 
 synth-top: $(TLC_DIR)/synth.v
@@ -172,7 +175,7 @@ TLC_SLICE_REPORT := build/signoff/tlc_slice/report.json
 TLC_IR_LEVEL     := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc.limits.toml)
 TLC_IR_TOTAL     := 3.0
 
-.PHONY: gds-top groute-top route-top eco-route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top
+.PHONY: gds-top groute-top route-top eco-route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top check-spares-top check-spares-negative
 
 # TopMetal2 lines wider than 5 um keep 5 um where they run side by side
 check-topmetal2-top: $(TLC_DIR)/tlc.gds
@@ -189,6 +192,19 @@ check-ir-split-top:
 	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
 
 check-routed-top: check-topmetal2-top check-channels-top check-ir-split-top
+
+# Spare groups and their distance to every register of the top
+check-spares-top: $(TLC_DIR)/$(TLC_FINAL).odb
+	DEF=$(TLC_DIR)/$(TLC_FINAL).def SETTINGS=$(TLC_FLOW)/settings.tcl LEFS=$(TLC_SLICE_LEF) \
+	    openroad -no_init -no_splash -exit tests/layout/check_spares.tcl
+
+# The spare check must fail where a group stands farther than the plan
+# allows: here every bound is 60 um short.
+check-spares-negative: $(TLC_DIR)/$(TLC_FINAL).odb
+	! DEF=$(TLC_DIR)/$(TLC_FINAL).def SETTINGS=$(TLC_FLOW)/settings.tcl LEFS=$(TLC_SLICE_LEF) SPARE_ALLOWANCE=-60 \
+	    openroad -no_init -no_splash -exit tests/layout/check_spares.tcl > $(TLC_DIR)/negative_spares.log 2>&1
+	@grep -m3 '^FAIL' $(TLC_DIR)/negative_spares.log
+	@echo "negative case: the spare check failed as it must"
 
 # Each check must fail on a bad input.
 check-negative-top:
@@ -208,3 +224,13 @@ doc/images/tlc_routed.png: $(TLC_DIR)/$(TLC_FINAL).odb $(TLC_FLOW)/image.tcl
 	    || { tail -20 $(TLC_DIR)/image_routed.log; exit 1; }
 
 doc-image-routed-top: doc/images/tlc_routed.png
+
+# Spare groups of the routed top for the documents (generated, committed)
+doc/images/tlc_spares.png: $(TLC_DIR)/$(TLC_FINAL).odb flow/lib/image_spares.tcl
+	@mkdir -p doc/images
+	IMAGE_LEFS="$(KIT_LEFS) $(TLC_SLICE_LEF)" IMAGE_DEF=$(TLC_DIR)/$(TLC_FINAL).def IMAGE_PNG=$@ IMAGE_RES=6 \
+	    IMAGE_CELLS='spare_*' QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit flow/lib/image_spares.tcl > $(TLC_DIR)/image_spares.log 2>&1 \
+	    || { tail -20 $(TLC_DIR)/image_spares.log; exit 1; }
+
+doc-image-spares-top: doc/images/tlc_spares.png

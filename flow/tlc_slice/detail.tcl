@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/../lib/spares.tcl
 
 load_stage global
 read_sdc $::env(SDC)
@@ -18,6 +19,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spares $spare_prefix
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 detailed_placement

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/scan.tcl
+source $flow_dir/../lib/spares.tcl
 
 load_stage floorplan
 read_sdc $::env(SDC)
@@ -26,6 +27,21 @@ close $chains
 puts [exec cat $build_dir/scan_chains.rpt]
 
 global_placement -timing_driven -incremental -density $place_density
+
+# ===== Spare cells =====
+foreach area $spare_areas {
+    lassign $area area_name patterns radius clock
+    set clock_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set sites [spare_sites [spare_register_locations $patterns] $radius]
+    set site_index 0
+    foreach site $sites {
+        spare_group ${spare_prefix}${area_name}_[format %02d $site_index] $spare_kinds {*}$site \
+            $clock_net $spare_tie $spare_tie_fanout
+        incr site_index
+    }
+    puts [format "spare groups %-8s %3d, radius %.0f um, on %s" $area_name [llength $sites] $radius $clock]
+}
+report_spares $spare_prefix
 
 # Electrical repair
 # Slew, capacitance and fanout are mended on the global placement, as the

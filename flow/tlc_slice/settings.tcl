@@ -58,6 +58,18 @@ set sync_first_stage {*sync*.stage1*}
 # ===== Placement =====
 set place_density 0.60
 
+# ===== Spare cells =====
+# A group within the radius (um) of every register of the update engines,
+# which hold the BIST path too. Inputs are tied low by the group's own tie
+# cells; the flop sits on the clock.
+set spare_prefix     spare_
+#                    area    registers          radius  clock
+set spare_areas      {{engine {u_lane*.u_engine.*} 200.0  clk}}
+set spare_kinds      {{sg13g2_inv_1 4} {sg13g2_nand2_1 1} {sg13g2_nor2_1 1} {sg13g2_mux2_1 1}
+                      {sg13g2_buf_8 1} {sg13g2_dfrbpq_1 1}}
+set spare_tie        {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+
 # ===== Clock tree =====
 # Skew of the whole tree in ns, which the tree builder would otherwise spend
 # on timing
