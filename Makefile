@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+include eco/eco.mk
 -include flow/tlc/tlc.mk
 include tests/sim/sim.mk
 include tests/scan/scan.mk

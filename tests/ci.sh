@@ -38,6 +38,10 @@ step cases_current bash -c 'python3 model/gen_cases.py && git diff --exit-code -
 step signoff_slice_bench signoff run signoff/tlc_slice.toml --only lock,design,bench,coverage --out build/ci/signoff_slice
 step signoff_top_bench signoff run signoff/tlc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# the metal-only ECO rehearsal's patched copy: model, testbench, coverage
+step eco_model make eco-model-tests
+step signoff_eco_bench signoff run signoff/tlc_rehearsal.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_rehearsal
+
 # partition through placement, its floorplan and scan targets, and equivalence
 step slice_place make place-slice detail-slice
 step slice_floorplan make check-floorplan-slice

@@ -33,12 +33,12 @@ mkdir -p build/signoff_all
 # partition: layout, views, sign-off and its own checks
 step slice_layout make gds-slice views-slice
 step slice_signoff signoff run signoff/tlc_slice.toml
-step slice_checks make check-routed-slice check-ir-slice
+step slice_checks make check-routed-slice check-ir-slice check-spares-slice
 
 # top on the partition's views, its sign-off and its own checks
 step top_layout make gds-top
 step top_signoff signoff run signoff/tlc.toml
-step top_checks make check-routed-top
+step top_checks make check-routed-top check-spares-top
 
 # both levels
 step flat_timing make flat-timing
@@ -50,6 +50,14 @@ step view_compare_negative make view-compare-negative
 step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests
+step spares_negative make check-spares-negative
+
+# the metal-only ECO rehearsal on the routed top, its sign-off and checks;
+# the release does not rest on it
+step rehearsal_model make eco-model-tests
+step rehearsal_layout make gds-rehearsal
+step rehearsal_signoff signoff run signoff/tlc_rehearsal.toml
+step rehearsal_checks make check-routed-rehearsal
 
 echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"

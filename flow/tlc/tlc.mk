@@ -234,3 +234,76 @@ doc/images/tlc_spares.png: $(TLC_DIR)/$(TLC_FINAL).odb flow/lib/image_spares.tcl
 	    || { tail -20 $(TLC_DIR)/image_spares.log; exit 1; }
 
 doc-image-spares-top: doc/images/tlc_spares.png
+
+# ===== Metal-only ECO rehearsal on the routed top =====
+# The patched RTL (eco/eco.mk) is synthesized as the top was; the ECO stage
+# carries the change into the final database by spare cells and revision
+# sources, in metal and via layers alone.
+REHEARSAL_DIR     := build/tlc_rehearsal
+REHEARSAL_SOURCES  = $(addprefix $(ECO_DIR)/,$(TLC_SOURCES))
+
+.PHONY: synth-rehearsal eco-rehearsal gds-rehearsal check-routed-rehearsal doc-image-rehearsal
+
+$(REHEARSAL_DIR)/files.txt: $(ECO_DIR)/applied
+	@mkdir -p $(REHEARSAL_DIR)
+	@printf '%s\n' $(REHEARSAL_SOURCES) > $@
+
+$(REHEARSAL_DIR)/synth.stamp: $(REHEARSAL_DIR)/files.txt FORCE
+	@flow/lib/stamp.sh $@ $(REHEARSAL_DIR)/files.txt $(REHEARSAL_SOURCES) tools/synth.tcl $(TLC_SDCS)
+
+$(REHEARSAL_DIR)/synth.v: $(REHEARSAL_DIR)/synth.stamp
+	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high \
+	    $(call SYNTH,tlc,$(REHEARSAL_DIR)/files.txt,$(TLC_SDC),$(REHEARSAL_DIR)) > $(REHEARSAL_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(REHEARSAL_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(REHEARSAL_DIR)/synth.log)
+
+synth-rehearsal: $(REHEARSAL_DIR)/synth.v
+
+# The ECO stage on the top's final routed database
+REHEARSAL_ENV = TLC_BUILD=$(REHEARSAL_DIR) TLC_NETLIST=$(REHEARSAL_DIR)/synth.v TLC_START_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
+                TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB) TLC_SLICE_FAST_LIB=$(TLC_SLICE_FAST_LIB)
+
+$(REHEARSAL_DIR)/start.odb: $(TLC_DIR)/$(TLC_FINAL).odb
+	@mkdir -p $(REHEARSAL_DIR)
+	cp $< $@
+
+$(REHEARSAL_DIR)/eco.stamp: $(REHEARSAL_DIR)/start.odb $(REHEARSAL_DIR)/synth.v FORCE
+	@flow/lib/stamp.sh $@ $(REHEARSAL_DIR)/start.odb $(REHEARSAL_DIR)/synth.v $(TLC_NETLIST) $(TLC_SDCS) $(TLC_SCRIPTS) \
+	    tools/pnr_hooks.tcl $(addprefix $(TLC_FLOW)/,eco_metal.tcl route_steps.tcl)
+
+$(REHEARSAL_DIR)/eco.odb: $(REHEARSAL_DIR)/eco.stamp
+	$(REHEARSAL_ENV) $(call PNR,$(TLC_FLOW)/eco_metal.tcl,$(REHEARSAL_DIR)/eco.log)
+	$(PNR_LOG_CHECK) $(REHEARSAL_DIR)/eco.log
+
+eco-rehearsal: $(REHEARSAL_DIR)/eco.odb
+
+$(REHEARSAL_DIR)/gds.stamp: $(REHEARSAL_DIR)/eco.odb $(TLC_SLICE_GDS) FORCE
+	@flow/lib/stamp.sh $@ $(REHEARSAL_DIR)/eco.odb $(TLC_FLOW)/gds.py $(TLC_SLICE_GDS)
+
+$(REHEARSAL_DIR)/tlc.gds: $(REHEARSAL_DIR)/gds.stamp
+	klayout -zz -r $(TLC_FLOW)/gds.py -rd layout_def=$(REHEARSAL_DIR)/eco.def -rd layout_gds=$@ \
+	    -rd partition_lef=$(TLC_SLICE_LEF) -rd partition_gds="$(TLC_SLICE_GDS)" > $(REHEARSAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(REHEARSAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(REHEARSAL_DIR)/gds.log
+
+gds-rehearsal: $(REHEARSAL_DIR)/tlc.gds
+
+# Checks of the changed top that sign-off does not make
+REHEARSAL_REPORT := build/signoff/tlc_rehearsal/report.json
+
+check-routed-rehearsal: $(REHEARSAL_DIR)/tlc.gds
+	klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$(REHEARSAL_DIR)/tlc.gds
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(REHEARSAL_DIR)/eco.def \
+	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
+	tclsh tests/floorplan_top/check_ir_split.tcl $(REHEARSAL_REPORT) $(REHEARSAL_DIR)/eco.def $(TLC_SLICE_REPORT) \
+	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
+
+# Picture of the rehearsal's spares for the documents (generated,
+# committed); the highlight needs the GUI's session, drawn offscreen
+doc/images/tlc_rehearsal_eco.png: $(REHEARSAL_DIR)/eco.odb $(TLC_FLOW)/image_eco.tcl
+	@mkdir -p doc/images
+	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(REHEARSAL_DIR)/eco.def TLC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit $(TLC_FLOW)/image_eco.tcl > $(REHEARSAL_DIR)/image.log 2>&1 \
+	    || { tail -20 $(REHEARSAL_DIR)/image.log; exit 1; }
+
+doc-image-rehearsal: doc/images/tlc_rehearsal_eco.png
