@@ -82,11 +82,13 @@
  // reset values of SEED_A<t>, SEED_B<t>, SEED_C<t>, SEED_S<t>, by address
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
-@@ -376,7 +376,7 @@
+@@ -375,8 +375,8 @@
+     # fails with BIST_LENGTH = 5160
      def test_reset_values_and_bist(self):
          canceller = Canceller()
-         self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4301)
+-        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4302)
 -        self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 12)
++        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4303)
 +        self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 13)
          self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * 3 + 2), 0x2664BD93)
          self.assertEqual(canceller.read_register(model.ADDR_BIST_STATUS), 0)

@@ -375,7 +375,7 @@ class RegisterTest(unittest.TestCase):
     # fails with BIST_LENGTH = 5160
     def test_reset_values_and_bist(self):
         canceller = Canceller()
-        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4301)
+        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4302)
         self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 12)
         self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * 3 + 2), 0x2664BD93)
         self.assertEqual(canceller.read_register(model.ADDR_BIST_STATUS), 0)
