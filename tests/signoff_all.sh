@@ -38,7 +38,7 @@ step slice_checks make check-routed-slice check-ir-slice check-spares-slice
 # top on the partition's views, its sign-off and its own checks
 step top_layout make gds-top
 step top_signoff signoff run signoff/tlc.toml
-step top_checks make check-routed-top check-spares-top
+step top_checks make check-routed-top check-spares-top check-spare-capacity-top
 
 # both levels
 step flat_timing make flat-timing

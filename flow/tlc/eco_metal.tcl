@@ -16,6 +16,8 @@ source [file join [file dirname [info script]] route_steps.tcl]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+# a shorter reach, to see the stage stop
+if {[info exists ::env(ECO_SPARE_REACH)]} { set eco_spare_reach $::env(ECO_SPARE_REACH) }
 set report [open $build/eco_changes.rpt w]
 
 read_extraction metal_before
@@ -142,23 +144,36 @@ foreach inst [$block getInsts] {
     if {$cut > 0} { dict set flops [string range $plain 0 [expr {$cut - 1}]] $inst }
 }
 
+# Registers with the fewest free spares in reach are served first, so that
+# one in a sparse corner does not lose its spares to a neighbour that had
+# others to choose from.
 set free [free_spares $eco_spare_inverter]
-set used [dict create]
-set touched_nets {}
-set assignments {}
-set farthest 0.0
-foreach name $changed {
-    if {![dict exists $flops $name]} { stop_flow "no flop of register $name in the start database" }
-    set flop [dict get $flops $name]
+proc spares_in_reach {flop free used} {
+    global eco_spare_reach micron
     lassign [centre $flop] x y
-    set candidates {}
+    set found {}
     foreach spare $free {
         if {[dict exists $used [$spare getName]]} continue
         lassign [centre $spare] sx sy
         set distance [expr {hypot($sx - $x, $sy - $y) / $micron}]
-        if {$distance <= $eco_spare_reach} { lappend candidates [list $distance $spare] }
+        if {$distance <= $eco_spare_reach} { lappend found [list $distance $spare] }
     }
-    set candidates [lsort -real -index 0 $candidates]
+    lsort -real -index 0 $found
+}
+set order {}
+foreach name $changed {
+    if {![dict exists $flops $name]} { stop_flow "no flop of register $name in the start database" }
+    lappend order [list $name [llength [spares_in_reach [dict get $flops $name] $free {}]]]
+}
+set order [lmap entry [lsort -integer -index 1 $order] { lindex $entry 0 }]
+
+set used [dict create]
+set touched_nets {}
+set assignments {}
+set farthest 0.0
+foreach name $order {
+    set flop [dict get $flops $name]
+    set candidates [spares_in_reach $flop $free $used]
     if {[llength $candidates] < 2} {
         stop_flow [format "register %s needs 2 spare %s within %.0f um, and %d are free there" \
             $name $eco_spare_inverter $eco_spare_reach [llength $candidates]]

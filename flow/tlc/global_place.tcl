@@ -112,12 +112,13 @@ report_tns
 # Placed on the global placement, for the legalizer to settle; they join the
 # region they stand in.
 foreach area $spare_areas {
-    lassign $area area_name patterns radius clock
+    lassign $area area_name patterns radius clock kinds
+    if {$kinds eq ""} { set kinds $spare_kinds }
     set clock_net [[$block findBTerm $clock] getNet]
     set sites [spare_sites [spare_register_locations $patterns] $radius]
     set site_index 0
     foreach site $sites {
-        set cells [spare_group ${spare_prefix}${area_name}_[format %02d $site_index] $spare_kinds {*}$site \
+        set cells [spare_group ${spare_prefix}${area_name}_[format %02d $site_index] $kinds {*}$site \
             $clock_net $spare_tie $spare_tie_fanout]
         join_region_at $cells {*}$site
         incr site_index

@@ -74,17 +74,21 @@ set tree_upper_cell    sg13g2_buf_16
 # Spare cells and revision sources
 # ===========================================================================
 # Every register of the top has a spare group within its area's radius (um).
-# The control corner's groups stand closer, so that its inverters carry a
-# reset-value change as wide as release 1.2's (162 registers, 324 inverters).
+# The control corner's groups stand closer, and the seed registers get
+# groups of inverters alone besides, so that a reset-value change as wide as
+# release 1.2's (162 registers, 324 inverters) finds two free inverters
+# within the ECO's reach of every register.
 set spare_prefix     spare_
 set spare_kinds      {{sg13g2_inv_1 8} {sg13g2_nand2_1 2} {sg13g2_nor2_1 2} {sg13g2_mux2_1 1}
                       {sg13g2_buf_8 1} {sg13g2_dfrbpq_1 1}}
 set spare_tie        {sg13g2_tielo L_LO}
 set spare_tie_fanout 8
-#                    area    registers                                                  radius  clock
+#                    area    registers                                                  radius  clock    kinds
 set spare_areas      {{corner {u_reg_file.* u_code_gen*.* u_frame.* u_bist.* u_reset.*}      50.0  clk}
+                      {seeds  {u_reg_file.g_seed*}                                           60.0  clk     {{sg13g2_inv_1 8}}}
                       {path   {u_junction.* u_spine*.* u_arm_*.* u_sample_in.* u_sample_out.*} 100.0  clk}
                       {port   {u_reg_port.*}                                                  100.0  cfg_clk}}
+
 # tie cells of the revision byte, both values of every bit
 set revision_sources u_reg_file.u_revision.*
 
@@ -143,7 +147,10 @@ set eco_spare_reach        100.0 ;# um, farthest spare that a changed register m
 # ===========================================================================
 # Weak drivers with slow edges on paths within this slack are upsized.
 set eco_slack_limit          0.50 ;# ns, on the flow's extraction
-set eco_slew_limit           0.60 ;# ns, output slew of a driver to upsize
+# A drive-1 buffer at the start of the 2.9 mm path from u_spine3 to the long
+# arm's sum read 0.35 ns at sign-off and cost that path its slack; the
+# flow's extraction reads such edges about 1.3 times faster.
+set eco_slew_limit           0.25 ;# ns, output slew of a driver to upsize
 set eco_path_count           400
 set eco_transition_share     0.60 ;# of the data transition limit, on the flow's extraction
 set eco_rounds               3    ;# extraction, passes and incremental route

@@ -175,7 +175,7 @@ TLC_SLICE_REPORT := build/signoff/tlc_slice/report.json
 TLC_IR_LEVEL     := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc.limits.toml)
 TLC_IR_TOTAL     := 3.0
 
-.PHONY: gds-top groute-top route-top eco-route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top check-spares-top check-spares-negative
+.PHONY: gds-top groute-top route-top eco-route-top doc-image-top doc-image-routed-top check-topmetal2-top check-channels-top check-ir-split-top check-routed-top check-negative-top check-spares-top check-spares-negative check-spare-capacity-top
 
 # TopMetal2 lines wider than 5 um keep 5 um where they run side by side
 check-topmetal2-top: $(TLC_DIR)/tlc.gds
@@ -197,6 +197,15 @@ check-routed-top: check-topmetal2-top check-channels-top check-ir-split-top
 check-spares-top: $(TLC_DIR)/$(TLC_FINAL).odb
 	DEF=$(TLC_DIR)/$(TLC_FINAL).def SETTINGS=$(TLC_FLOW)/settings.tcl LEFS=$(TLC_SLICE_LEF) \
 	    openroad -no_init -no_splash -exit tests/layout/check_spares.tcl
+
+# Release 1.2's seed change (162 registers) run through the ECO stage's
+# choice of spares on the routed top, and once with a reach of 40 um, where
+# it must fail
+check-spare-capacity-top: $(TLC_DIR)/$(TLC_FINAL).odb
+	python3 tests/layout/check_spare_capacity.py $(TLC_DIR)/$(TLC_FINAL).def $(TLC_FLOW)/settings.tcl
+	! python3 tests/layout/check_spare_capacity.py $(TLC_DIR)/$(TLC_FINAL).def $(TLC_FLOW)/settings.tcl 40 \
+	    > $(TLC_DIR)/negative_capacity.log
+	@echo "negative case: the capacity check failed with a 40 um reach, as it must"
 
 # The spare check must fail where a group stands farther than the plan
 # allows: here every bound is 60 um short.

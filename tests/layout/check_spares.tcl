@@ -28,11 +28,6 @@ proc fail {message} {
 set allowance [expr {[info exists ::env(SPARE_ALLOWANCE)] ? $::env(SPARE_ALLOWANCE) : 10.0}]
 
 # ===== Groups and their cells =====
-set planned [dict create]
-foreach kind $spare_kinds {
-    lassign $kind master count
-    dict set planned $master $count
-}
 set groups [dict create]
 set kinds [dict create]
 set area 0.0
@@ -77,8 +72,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# every group holds the planned kinds and counts
+# every group holds its area's kinds and counts
 dict for {group cells} $groups {
+    set planned [dict create]
+    set group_kinds $spare_kinds
+    foreach area_plan $spare_areas {
+        if {[string match "${spare_prefix}[lindex $area_plan 0]_*" $group] && [lindex $area_plan 4] ne ""} {
+            set group_kinds [lindex $area_plan 4]
+        }
+    }
+    foreach kind $group_kinds {
+        lassign $kind master count
+        dict set planned $master $count
+    }
     set counts [dict create]
     foreach inst $cells {
         set master [[$inst getMaster] getName]
