@@ -102,9 +102,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "bas
 # Ceilings from the patch, before the stage runs: one register changes its
 # reset value (R = 1) and one revision bit its value (B = 1). Spares carry
 # both, so no cell is added, removed, resized or moved. Each register
-# reroutes its D and Q nets, the two new ones and its spares' tie net (5R),
-# each revision bit its own net (B); the router may take up to four
-# neighbours for each of those nets.
+# reroutes its D and Q nets, the two new ones and the tie nets of its two
+# spares (6R), each revision bit its own net (B); the router may take up to
+# four neighbours for each of those nets.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -123,4 +123,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 35

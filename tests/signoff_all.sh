@@ -56,6 +56,7 @@ step spares_negative make check-spares-negative
 # the release does not rest on it
 step rehearsal_model make eco-model-tests
 step rehearsal_layout make gds-rehearsal
+step rehearsal_negative make eco-rehearsal-negative
 step rehearsal_signoff signoff run signoff/tlc_rehearsal.toml
 step rehearsal_checks make check-routed-rehearsal
 

@@ -251,7 +251,7 @@ doc-image-spares-top: doc/images/tlc_spares.png
 REHEARSAL_DIR     := build/tlc_rehearsal
 REHEARSAL_SOURCES  = $(addprefix $(ECO_DIR)/,$(TLC_SOURCES))
 
-.PHONY: synth-rehearsal eco-rehearsal gds-rehearsal check-routed-rehearsal doc-image-rehearsal
+.PHONY: synth-rehearsal eco-rehearsal eco-rehearsal-negative gds-rehearsal check-routed-rehearsal doc-image-rehearsal
 
 $(REHEARSAL_DIR)/files.txt: $(ECO_DIR)/applied
 	@mkdir -p $(REHEARSAL_DIR)
@@ -296,6 +296,15 @@ $(REHEARSAL_DIR)/tlc.gds: $(REHEARSAL_DIR)/gds.stamp
 	@tail -1 $(REHEARSAL_DIR)/gds.log
 
 gds-rehearsal: $(REHEARSAL_DIR)/tlc.gds
+
+# The stage must stop where the spares lie out of reach: here 5 um.
+eco-rehearsal-negative: $(REHEARSAL_DIR)/start.odb $(REHEARSAL_DIR)/synth.v
+	@mkdir -p $(REHEARSAL_DIR)/negative
+	ln -sfn ../start.odb $(REHEARSAL_DIR)/negative/start.odb
+	! ECO_SPARE_REACH=5 $(subst TLC_BUILD=$(REHEARSAL_DIR),TLC_BUILD=$(REHEARSAL_DIR)/negative,$(REHEARSAL_ENV)) \
+	    $(call PNR,$(TLC_FLOW)/eco_metal.tcl,$(REHEARSAL_DIR)/negative/eco.log)
+	@grep -m1 'FLOW STOP' $(REHEARSAL_DIR)/negative/eco.log
+	@echo "negative case: the ECO stage stopped, as it must"
 
 # Checks of the changed top that sign-off does not make
 REHEARSAL_REPORT := build/signoff/tlc_rehearsal/report.json
