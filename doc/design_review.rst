@@ -18,7 +18,10 @@ L5. The planned clock distribution and the partition's views (specification,
 sections 14.1, 14.2 and 14.4) were read by a reviewer given only the
 requirements and the plan, which added V1 to V11. Reading release 1.1 added E1, which release 1.2 fixes
 by a functional ECO, and a reviewer given the specification, the patch and
-the ECO's scripts added E2 to E7. Each finding gives the
+the ECO's scripts added E2 to E7. Reading release 1.2 as a block that goes
+to tape-out added E8 to E10, which release 1.3 fixes, and a reviewer given
+only the requirements and the plan of release 1.3 added E11 to E18. Each
+finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -144,6 +147,41 @@ E6   low       nothing held the new cells to the 20 um         window checked af
 E7   low       17.2 said the kit has no flop with a set, and   text corrected (the one set flop is a scan  none, a fault of the text
                left out that the flops keep 1.1's names and    flop); names and repair nets stated
                that repair nets count in the ceiling
+E8   medium    release 1.2 holds the seed change as a patch    the change folded into ``rtl/``, model,     base bench ``reset_codes``,
+               over release 1.1's RTL, and its top carries     bench and cases (16); the base layout       ``reset_seeds`` and seed reads in
+               324 inverters that only complement old flops,   holds no inverter pairs                     ``host``, ``resets``, ``workload``;
+               so the next base would start from the old                                                   coverage and mutants on the base RTL;
+               sources                                                                                     sign-off of both levels
+E9   medium    ``ID`` reads 0x544C_4301 in releases 1.0 to     revision byte in ``ID[7:0]``, a tie-high    bench ``revision`` (in ``host``) against
+               1.2, so a driver tells them apart only by the   and a tie-low cell for every bit, held in   the interface's table, seen failing with
+               seed registers, and a metal-only change could   the layout (17.1); revision table in the    ``+revision=03``; rehearsal bench reads
+               not set a new value, since synthesis folds the  interface                                   0x03 on its layout; equiv and gatesim
+               constant into the read logic                                                                of both layouts
+E10  medium    the block holds no spare cells, so any change   spare groups in both levels, planned from   own spare check on both levels (seen
+               of logic after tape-out adds cells and changes  the changes to carry, each register within  failing 60 um short); utilization check;
+               the device layers, a full mask set              a stated distance of one (17.2); metal-     metal-only ECO rehearsal and its
+                                                               only ECO stage (17.3)                       sign-off (frozen base layers)
+E11  high      the corner's 384 inverters were counted, not    inverter groups over the seed registers;    own capacity check (162 registers, 324
+               placed against the change: release 1.2's 162    the plan held to release 1.2's change       of 1,128 inverters, farthest 88.2 um),
+               bits left 12 registers at the edge of the       itself (17.2)                               seen failing with a 40 um reach
+               seed area without two inverters in reach
+E12  medium    the stage served registers in list order, so    registers with the fewest spares in reach   capacity check uses the same order
+               one in a sparse corner could lose its spares    are served first (17.3)
+               to a neighbour with others to choose
+E13  medium    the rehearsal's ceiling counted one tie net     two tie nets per register, ceiling 35       rehearsal sign-off, goals
+               per register, but two spares can sit on two     (17.4)
+               tie nets
+E14  medium    only asynchronous reset values and revision     stated as the stage's scope; every corner   ECO stage seen stopping on a 5 um reach
+               bits have a stage; a synchronous reset value,   register has an asynchronous reset; other   (``eco-rehearsal-negative``)
+               a gate change and the partition have none       changes need a script of their own (17.3)
+E15  low       a rerouted net that breaks the antenna rule     stated; no spare diode is held (17.3)       stage checks antennas after routing
+               stops the stage, with no metal-only remedy
+E16  low       17.3 did not say where the inverter ahead of    the scan multiplexer is inside the scan     rehearsal's scan shift on its netlist is
+               D sits with respect to the scan multiplexer     flop, so the inverter is on functional D    not run; base chains shifted
+E17  low       none of the stage's stops was seen to fail      stop on reach seen failing                  ``eco-rehearsal-negative`` in make
+                                                                                                           signoff
+E18  low       15 gave about 3,100 registers and chains of     measured figures given (3,523 scan flops,   own scan checks
+               about 740                                       5 x 704 to 705)
 ===  ========  ==============================================  ==========================================  ==========================================
 
 3. Checked and Closed

@@ -14,9 +14,8 @@ anabranch-tlc: Integration Notes
 ---------
 
 The block is handed to chip integration as the top, ``tlc``, with four
-instances of the hardened partition ``tlc_slice`` inside. From release 1.2 the
-top is the one that the reset-seed ECO changed (``eco/README.rst``), and the
-partition is unchanged from release 1.1. ``make handoff``
+instances of the hardened partition ``tlc_slice`` inside. Both levels of
+release 1.3 are new layouts with spare cells (Section 8). ``make handoff``
 builds the views from the routed layouts and the sign-off runs as it finds
 them, checks them and collects them in ``build/handoff/``, one folder a level.
 It reruns no placement or routing, and it stops if an input is missing or
@@ -44,7 +43,7 @@ Scan chains        both       ``scan_chains.rst``                          \-   
 
 ``MANIFEST.txt`` gives every file with its level, kind, corner and mode and
 the commit that it was built from, with ``-dirty`` appended where the work tree
-had changes, and its first line names the ECO's patch and its SHA-256 digest. The corners are those of the following table.
+had changes. The corners are those of the following table.
 
 ======  ==========================  =====================
 Corner  Cells                       SRAM
@@ -304,3 +303,59 @@ not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
 die at once. The kit's other DRC rules, the extra ones included, pass on both
 levels (runs T40, R9 and F8).
+
+8. Revisions and Spare Cells
+============================
+
+8.1 Revision
+------------
+
+``ID`` reads 0x544C43 in its upper bits and the layout's revision in bits
+[7:0]. The revision of each release is given in the following table.
+
+=========  ===========  ========  ================================================
+Release    Commit       Revision  Told apart by
+=========  ===========  ========  ================================================
+1.0, 1.1   ff36d7a,     0x01      seed registers reset to ``t + 1``
+           4bfa74d
+1.2        0812775      0x01      seed registers reset a fifth of a period apart
+1.3        see README   0x02      ``ID``
+=========  ===========  ========  ================================================
+
+Every revision bit has a tie-high and a tie-low cell beside the register
+file (``u_reg_file.u_revision.bit_source[b].u_high`` and ``.u_low``), so a
+later revision is set by a change of metal and via layers alone
+(specification, Section 17.1).
+
+8.2 Spare cells
+---------------
+
+Both levels hold groups of spare cells for changes after tape-out, placed
+before routing, with inputs tied low by the group's own tie cells and
+outputs open (specification, Section 17.2). Cells are named
+``spare_<area>_<group>_<kind>_<n>``, ties ``spare_<area>_<group>_tie_<n>``.
+The groups are given in the following table.
+
+==========  =============  ======  ===========================================  =====
+Level       Area           Groups  Cells of a group                             Bound
+==========  =============  ======  ===========================================  =====
+tlc         ``corner``     48      8 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``,    60 um
+                                   2 ``sg13g2_nor2_1``, ``sg13g2_mux2_1``,
+                                   ``sg13g2_buf_8``, ``sg13g2_dfrbpq_1``
+                                   on ``clk``, 3 ``sg13g2_tielo``
+tlc         ``seeds``      23      8 ``sg13g2_inv_1``, 1 ``sg13g2_tielo``       70 um
+tlc         ``path``       64      as ``corner``                                110 um
+tlc         ``port``       6       as ``corner``, the flop on ``cfg_clk``       110 um
+tlc_slice   ``engine``     16      4 ``sg13g2_inv_1``, one each of NAND2,       210 um
+                                   NOR2, MUX2, BUF8 and the flop on ``clk``,
+                                   2 ``sg13g2_tielo``
+==========  =============  ======  ===========================================  =====
+
+Bound is the farthest that any register of the area lies from the centre of
+its nearest group on the routed layout (own check). The spare flops are in
+no scan chain. The groups of the top are shown in the following picture, in
+green, and those of the partition in ``doc/layout.rst``.
+
+.. image:: images/tlc_spares.png
+   :alt: Spare groups of the routed top
+

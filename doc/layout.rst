@@ -8,9 +8,10 @@ anabranch-tlc: Layouts
 =======================
 
 The pictures below are drawn by ``make doc-images``, ``make image-slice`` and
-``make doc-image-routed-top`` from the layouts of the release run F2, and by
-``make doc-image-seeds`` from the changed top of release 1.2 (run X3, whose
-layout run F8 rebuilt).
+``make doc-image-routed-top`` from the layouts of release 1.3 (runs N1 and N2,
+which the release run rebuilds), and by ``make doc-image-rehearsal`` from the
+top after the metal-only ECO rehearsal (run V1). Spare cells are drawn in
+green.
 
 1. Partition
 ============
@@ -27,6 +28,10 @@ between the rows and the central gap between the columns.
 
    Routed partition ``tlc_slice``.
 
+.. figure:: images/tlc_slice_spares.png
+
+   Spare groups of the partition, 16 over the update engines.
+
 2. Top
 ======
 
@@ -42,7 +47,13 @@ and ``u_slice2`` and ``u_slice3`` on the long arm.
 
    Routed top ``tlc``.
 
-.. figure:: images/tlc_seeds_eco.png
+.. figure:: images/tlc_spares.png
 
-   The control corner of the top after the reset-seed ECO of release 1.2,
-   with the 324 inverters that it added highlighted.
+   Spare groups of the top: 48 in the control corner, 23 of inverters over
+   the seed registers, 64 along the spines, the arms and the junction, and 6
+   beside the register port.
+
+.. figure:: images/tlc_rehearsal_eco.png
+
+   The control corner after the metal-only ECO rehearsal, with the two spare
+   inverters that it used and the revision sources highlighted.

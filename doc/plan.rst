@@ -226,8 +226,9 @@ Release 1.1 reset every register of transmitter ``t`` to ``t + 1``. States 2
 and 4 follow state 1 by one and two shifts, so transmitters 1 and 3 sent the
 code of transmitter 0 one and two chips ahead of it, and a system that enabled
 the transmitters before writing seeds got taps that mixed the paths of
-transmitters 0, 1 and 3. Release 1.2 changes the reset values as a functional
-ECO (Section 17).
+transmitters 0, 1 and 3. Release 1.2 changed the reset values as a
+functional ECO on release 1.1's routed top, and release 1.3 holds them in the
+RTL (Section 16).
 
 With chips taken as +1 and -1, the correlation of codes ``c_t`` and ``c_u``
 over a frame of ``N`` active chips at lag ``d`` is::
@@ -982,9 +983,9 @@ The specification's cell limits of 38,000 for ``tlc_slice`` and 24,000 for
 the estimates, because synthesis settings alone move a cell count by half.
 Both levels lie under them (17,186 and 17,688 cells at synthesis).
 
-The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at
-8 taps) and about 3,100 named registers at 8 taps, so five scan chains of
-about 740 stay under 800.
+The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at 8 taps)
+among its 3,523 scan flops, so five scan chains of 704 or 705 stay under
+800.
 
 The SRAM read access at the slow corner is 5.3 to 5.5 ns, up to 5.8 ns with the
 5% derate. With 225 ps uncertainty and the 300 ps macro-path slack, about 1 ns
@@ -999,86 +1000,155 @@ The BIST lasts 8 + 2 + 2,560 + 2 + 2 + 2,560 + 2 + 10 = 5,146 cycles.
 
 The RTL is frozen. Routing and sign-off of both levels asked for no RTL
 change. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, given in its commit. The reset seeds of release 1.2
-(Section 3.4) are such a change, made as a functional ECO (Section 17), so
-``rtl/`` stays that of release 1.1.
+review or a failing test, given in its commit. Two such changes stand in
+release 1.3. The reset seeds (Section 3.4) were made in release 1.2 as a
+functional ECO on release 1.1's routed top, with the RTL change as a patch
+applied to a copy; release 1.3 holds them in ``rtl/``, since the ECO's
+inverter pairs existed only to complement the old flops (review findings E1
+and E8). The revision byte of ``ID`` (Section 17.1) answers finding E9.
 
-17. Reset-Seed ECO
-==================
+17. Revisions and Metal-only ECOs
+=================================
 
-Release 1.2 changes the reset values of the seed registers (Section 3.4) as a
-functional ECO on the signed-off top of release 1.1. The partitions are not
-touched, so their databases, views and sign-off stay those of release 1.1.
+A fix after tape-out should cost metal masks only. Release 1.3 therefore
+carries a revision byte that metal can set, spare cells in both levels and
+an ECO stage that uses them (findings E9 and E10).
 
-17.1 Patch
-----------
-
-Release 1.1's RTL, model and testbench stay as they are, so make still
-rebuilds its databases. The change to them is the patch
-``eco/reset_seeds.patch``, which make applies to a copy in ``build/eco``. The
-patched copy is the RTL, model and testbench of release 1.2. It changes the
-reset values in the register file, the model's reset state, and the cases
-and testbench checks that read them, and adds the model's correlation and
-workload commands and two testbench runs, ``reset_codes`` and
-``reset_seeds`` (see ``tb/README.rst`` in the copy).
-
-17.2 Netlist change
--------------------
-
-The patched RTL is synthesized as the top is. Register by register against
-the start's synthesis, 162 registers change their reset value, all of them
-seed registers (53 of LFSR A, 54 of B, 45 of C and 10 of S), and every other
-register keeps its name and reset. Synthesis maps plain flops, whose only
-asynchronous control is a reset (the kit's one flop with a set is a scan
-flop, which synthesis does not use), so it keeps a register that resets to 1
-as its complement in a flop that resets to 0. A register whose reset value
-changes therefore holds the complement of what its flop held before. The ECO
-gives each such flop an inverter ahead of D and one after Q, which drives the
-functional loads. The scan path keeps the flop's own output, so every chain
-shifts as before. The flops keep their instance names, whose synthesis
-suffix still gives the reset value of release 1.1. The ECO stops where a
-synchronous reset value changes, where a changed flop reaches the next scan
-flop other than by one direct pin, and where a new cell would stand outside
-its register's window.
-
-17.3 Layout change
+17.1 Revision byte
 ------------------
 
-The ECO stage works on the top's final routed database. The new cells are
-placed in free sites within 20 um of their registers, with fill taken out of
-that window and every other cell locked, and the gaps are filled again. Only
-the nets whose pins changed are routed again. The edge and weak-driver repair
-of the top's own ECO then runs on a fresh extraction, on the nets of the new
-cells only, since the start database passed sign-off.
+``ID`` reads 0x544C43 in bits [31:8] and the revision in bits [7:0] (the
+interface document, Section 2.2, gives the value of each release). Each
+revision bit comes from ``tlc_revision``, which holds a tie-high and a
+tie-low cell for every bit. The bit's net reaches one of them, and the other
+stands beside it with an open output. Synthesis keeps all 16 cells, the flow
+holds them and their nets against tie handling, repair and buffering, places
+them in two rows at the middle of the register file's read logic, and holds
+them there through the clock tree, routing and fill. A later layout sets a
+bit to the other value by moving its net to the neighbouring cell, which
+changes metal and via layers only.
 
-The ECO's sign-off holds the layout to the start database: the ports, pin
-shapes and order, the outline, the place of every start cell and the clock
-tree. Its ceilings are derived from the patch's synthesis. With R = 162
-changed registers, the inverters add 2R = 324 cells and touch 4R = 648 nets.
-The edge repair may add or resize one cell for every ten registers, and the
-router may reroute one neighbouring net for each new cell. The nets of repair
-cells count within that last share. The ceilings are
-given in the following table.
+17.2 Spare cells
+----------------
 
-==============  =======  ===========================
+The spares are planned from the changes that they must carry, given in the
+following table.
+
+=====================================  =====================================================
+Change                                 Spares needed
+=====================================  =====================================================
+reset value of a register (control     two inverters for each changed bit, beside the
+corner: register file, code            register (Section 17.3); release 1.2's change of
+generators, frame control, BIST        162 bits took 324
+controller, reset synchronizers)
+a gate or two of control logic in the  a NAND2, a NOR2, a multiplexer or an inverter within
+control corner, junction or spine      reach of any register; a drive-8 buffer for a net
+                                       that the change lengthens; a flop for a new state bit
+the same in the partition's update     as above, fewer, since the engines hold the only
+engine and BIST path                   control logic of the partition
+=====================================  =====================================================
+
+Every register of a planned area has a spare group within the area's
+radius, measured from the register's centre to the centre of the group's
+cells at global placement. Legalization may move both, so the project's
+spare check (``tests/layout/check_spares.tcl``) allows 10 um more on the
+routed layout. The groups, their contents and the areas are given in the
+following table.
+
+==========  ========================================  ======  ======  ======  ===============
+Level       Area (registers)                          Radius  Bound   Groups  Cells per group
+==========  ========================================  ======  ======  ======  ===============
+tlc         control corner (1,006)                    50 um   60 um   48      8 INV, 2 NAND2,
+                                                                              2 NOR2, MUX2,
+                                                                              BUF8, flop
+tlc         seed registers (356)                      60 um   70 um   23      8 INV
+tlc         junction, spines, arms, sample registers  100 um  110 um  64      same
+            (3,928)
+tlc         register port, on ``cfg_clk`` (81)        100 um  110 um  6       same
+tlc_slice   update engines (1,292)                    200 um  210 um  16      4 INV, NAND2,
+                                                                              NOR2, MUX2,
+                                                                              BUF8, flop
+==========  ========================================  ======  ======  ======  ===============
+
+A total count of inverters does not show that a change finds them within
+reach, so the plan is held to release 1.2's change itself: its 162 seed bits,
+run through the ECO stage's choice of spares (Section 17.3) on the routed
+top, must each find two free inverters within 100 um (the project's capacity
+check, ``tests/layout/check_spare_capacity.py``). The corner's groups alone
+left 12 registers at the edge of the seed area short, so the seed registers
+have groups of inverters alone besides, and the change then takes 324 of the
+control corner's 568 inverters, the farthest 88.2 um away.
+
+Inputs are tied low by tie cells of the group, at most eight pins each (the
+library's fanout limit), and outputs stay open. Gates, ties and tie nets are kept from repair, buffering, resizing
+and removal, and every spare is held in place once legalized. The spares of
+the top take 2,331 cells (377 of them ties) and 23,007 um2; those of the
+partition 176 cells (32 ties) and 2,264 um2, the same in every instance. The
+partition's routed utilization, spares counted, is 51.92% against 52% (its
+outline is unchanged, 1,605,283 um2 of die).
+
+A spare flop (``sg13g2_dfrbpq_1``) has its clock pin on ``clk`` (``cfg_clk``
+for the register port's groups), so it is a sink of the clock tree from the
+start and a change that uses it leaves the tree as it is. Its data and reset
+are tied low, and it is in no scan chain: the chains stay 5 x 704 to 705
+flops in the partition, identical in every instance, and 8 x 615 to 616 and
+79 at the top. A change that uses a spare flop adds one register that scan
+does not reach and leaves every chain as it is.
+
+17.3 Metal-only ECO stage
+-------------------------
+
+``flow/tlc/eco_metal.tcl`` takes the final routed top and the synthesis of a
+patched RTL. It compares the two syntheses' registers, their reset values
+and the revision bits. Synthesis maps plain flops, whose only asynchronous
+control is a reset, so a register that resets to 1 is kept as its complement
+in a flop that resets to 0, and a register whose reset value changes holds
+the complement of what its flop held. The stage gives such a flop the two
+nearest free spare inverters within 100 um, one ahead of D and one after Q,
+which drives the functional loads, while the scan path keeps the flop's own
+output. The flops are scan flops with the scan multiplexer inside the cell,
+so the inverter ahead of D sits on the functional data alone. Registers with
+the fewest free spares in reach are served first. A changed revision bit moves its net to the other tie cell. Only the
+touched nets lose their wires and are routed again. No cell is added,
+removed, moved or resized, and fill stays, so the base layers are those of
+the start. The stage stops with a message where a synchronous reset value
+changes, where too few free spares lie within reach, where any cell changed
+kind, place or orientation, and where a rerouted net breaks the antenna rule
+(a diode would be a new cell). Synthesis builds the patched logic anew, so
+the stage does not compare gates; sign-off's equivalence of the result with
+the patched synthesis and with the patched RTL shows that nothing else
+changed.
+
+The stage carries these two kinds of change only. Every register of the
+control corner has an asynchronous reset, but a synchronous reset value
+would need a NAND2 or NOR2 as well, and a change of logic needs its gates
+mapped by hand onto the spares: the stage stops on both, and the spare gates,
+multiplexers, buffers and flops wait for a script written for the change. No
+spare diode is held, so a rerouted net that breaks the antenna rule stops
+the stage. The partition has no metal-only stage: a change there would be
+made on the partition's routed database and its views written again.
+
+17.4 Rehearsal
+--------------
+
+The rehearsal patch (``eco/rehearsal.patch``, not a release) sets the
+revision to 0x03 and the reset value of ``CODE_DELAY`` from 12 to 13, which
+changes one register bit (R = 1) and one revision bit (B = 1). Its sign-off
+holds the layout to release 1.3's final routed top: ports, pin shapes and
+order, outline, the place of every cell, the clock tree and the base layers.
+Its ceilings are derived from the patch before the stage runs. A changed
+register reroutes its D and Q nets, the two new nets and the tie nets of its
+two spares, which may be two (6R), a revision bit its own net (B), and the
+router may take up to four neighbours of each, an allowance rather than a
+figure derived from the router. The ceilings are given in the following
+table.
+
+==============  =======  ========================
 Figure          Ceiling  Derivation
-==============  =======  ===========================
-cells_added     340      2R + R / 10
+==============  =======  ========================
+cells_added     0        spares only
 cells_removed   0        none
-cells_resized   16       R / 10
-cells_moved     16       resized cells only, R / 10
-nets_rerouted   972      4R + 2R
-==============  =======  ===========================
-
-17.4 Metal-only ECO
--------------------
-
-Release 1.1 holds no spare cells, so this ECO adds cells and changes the
-device and Metal1 layers as well as the routing. A later change of this kind
-could be made in metal and via layers alone if the top held spare cells
-placed before routing, with their inputs tied and kept from repair. For
-reset values, that means about one spare inverter for each seed register bit
-that may change (up to 356) beside the register file, or spare flops of both
-reset polarities. Logic changes need spare gates of a few kinds (NAND2,
-NOR2, inverter, multiplexer and flop) spread through the control corner and
-the junction.
+cells_resized   0        none
+cells_moved     0        none
+nets_rerouted   35       (6R + B) x 5
+==============  =======  ========================
