@@ -1132,8 +1132,11 @@ made on the partition's routed database and its views written again.
 --------------
 
 The rehearsal patch (``eco/rehearsal.patch``, not a release) sets the
-revision to 0x03 and the reset value of ``CODE_DELAY`` from 12 to 13, which
-changes one register bit (R = 1) and one revision bit (B = 1). Its sign-off
+revision to 0x03 and the reset value of ``CODE_DELAY`` from 12 to 8, which
+changes one register bit (R = 1, bit 2) and one revision bit (B = 1). A
+delay under 12 acts as 12, so only a read of ``CODE_DELAY`` shows the change
+and the bench's cases keep their timing; 13 was tried first and moved every
+case that runs on the reset delay. Its sign-off
 holds the layout to release 1.3's final routed top: ports, pin shapes and
 order, outline, the place of every cell, the clock tree and the base layers.
 Its ceilings are derived from the patch before the stage runs. A changed

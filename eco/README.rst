@@ -10,8 +10,10 @@ Metal-only ECO Rehearsal
 The rehearsal shows that the spare cells and the flow can carry a change
 after tape-out in metal and via layers alone (specification, Section 17).
 It is not a release. ``rehearsal.patch`` sets the revision byte of ``ID`` to
-0x03 and the reset value of ``CODE_DELAY`` to 13, in the RTL, the reference
-model, the model tests and the testbench. Make applies it to a copy of
+0x03 and the reset value of ``CODE_DELAY`` to 8, in the RTL, the reference
+model, the model tests and the testbench. A delay under 12 acts as 12, so
+the change shows only where ``CODE_DELAY`` is read, and every case and run
+of the bench keeps its timing. Make applies it to a copy of
 ``rtl/``, ``model/``, ``tb/``, ``tests/model``, ``tests/sim`` and the cases'
 ``README.rst`` in ``build/eco``, where the patched model writes the cases and
 the copy's bench reads them. The build steps are given in the following

@@ -5,7 +5,7 @@
          self.config = []
          self.post = []
 -        self.code_delay = 12
-+        self.code_delay = 13
++        self.code_delay = 8
          self.tx_enable = 0
          self.frame_length = 0
          self.seeds = [list(seeds) for seeds in model.RESET_SEEDS]
@@ -14,7 +14,7 @@
                      model.ADDR_BIST_STATUS, model.ADDR_BIST_CYCLES, model.ADDR_TAP_ADDR):
          case.read(address, 0)
 -    case.read(model.ADDR_CODE_DELAY, 12)
-+    case.read(model.ADDR_CODE_DELAY, 13)
++    case.read(model.ADDR_CODE_DELAY, 8)
      read_reset_seeds(case)
      for address in (0x005, 0x00E, 0x020, 0x7FF, 0xFFF):
          case.read(address, 0)
@@ -34,7 +34,7 @@
      def reset_registers(self):
          self.control = 0
 -        self.code_delay = 12
-+        self.code_delay = 13
++        self.code_delay = 8
          self.tx_enable = 0
          self.frame_length = 0
          self.status = 0
@@ -54,7 +54,7 @@
              adapt        <= 1'b0;
              mu_shift     <= 4'd0;
 -            code_delay   <= 8'd12;
-+            code_delay   <= 8'd13;
++            code_delay   <= 8'd8;
              tx_enable    <= 4'd0;
              frame_length <= 16'd0;
              tap_addr     <= 12'd0;
@@ -65,7 +65,7 @@
      function automatic logic [31:0] rw_reset(input int index);
          case (index)
 -            1:       return 32'd12;
-+            1:       return 32'd13;
++            1:       return 32'd8;
              0, 2, 3, 4: return 32'd0;
              default: return RESET_SEEDS[index - 5];
          endcase
@@ -89,7 +89,7 @@
 -        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4302)
 -        self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 12)
 +        self.assertEqual(canceller.read_register(model.ADDR_ID), 0x544C4303)
-+        self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 13)
++        self.assertEqual(canceller.read_register(model.ADDR_CODE_DELAY), 8)
          self.assertEqual(canceller.read_register(model.ADDR_SEED_BASE + 4 * 3 + 2), 0x2664BD93)
          self.assertEqual(canceller.read_register(model.ADDR_BIST_STATUS), 0)
          write_tap(canceller, 2, 1, 15, 15, 0xDEADBEEF)
