@@ -248,17 +248,20 @@ foreach bit $revision_changes {
     set to_pin [$to findITerm [expr {$value ? "L_HI" : "L_LO"}]]
     set net [$from_pin getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] < 2} { stop_flow "revision bit $bit does not reach its old source" }
+    # The two cells swap nets, so the old source keeps an open net of its
+    # own, as the unused source had.
     set open [$to_pin getNet]
-    foreach held [list $from $to $net] { $held setDoNotTouch 0 }
-    if {$open ne "NULL"} {
-        if {[llength [$open getITerms]] > 1} { stop_flow "the spare source of revision bit $bit drives logic" }
-        $open setDoNotTouch 0
-        $to_pin disconnect
-        odb::dbNet_destroy $open
+    if {$open eq "NULL"} {
+        set open [odb::dbNet_create $block revision_open_$bit]
+    } elseif {[llength [$open getITerms]] > 1} {
+        stop_flow "the spare source of revision bit $bit drives logic"
     }
+    foreach held [list $from $to $net $open] { $held setDoNotTouch 0 }
+    $to_pin disconnect
     $from_pin disconnect
     $to_pin connect $net
-    foreach held [list $from $to $net] { $held setDoNotTouch 1 }
+    $from_pin connect $open
+    foreach held [list $from $to $net $open] { $held setDoNotTouch 1 }
     lappend touched_nets $net
     puts $report [format "revision bit %d: %s now from %s" $bit [$net getName] [$to getName]]
 }
