@@ -56,9 +56,9 @@ fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
 The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
-partition, and agree with flat timing of both levels within 0.001 ns in every
-port group at slow and fast (runs F6 and F8), against the specification's 0.02 ns (section
-14.4; the project's view check in ``make signoff``). Each
+partition, and agree with flat timing of both levels within 0.002 ns in every
+port group at slow and fast (run F11), against the specification's 0.02 ns
+(section 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
 written in functional mode and without the boundary drivers, so that the chip
@@ -246,45 +246,45 @@ buffered trunk from the pin to a root in front of ``u_slice2``, an H of
 equal wire length to the four partition ``clk`` pins, and a second tree from
 the root for the top's registers, balanced to the partitions' insertion
 delay. The insertion delay of each clock from its pin to the registers,
-measured flat on the final layouts of both levels (run T40, the project's
-clock-tree check; the clean runs F6 and F8 rebuild the same clock trees, which
-the ECO of release 1.2 leaves as they are), is given in
-the following table. Figures are late arrivals with the constraints' 5%
-derate, in ns, and skew is the spread over the set.
+measured flat on the final layouts of both levels of release 1.3 (run F11,
+the project's clock-tree check), is given in the following table. Figures
+are late arrivals with the constraints' 5% derate, in ns, and skew is the
+spread over the set.
 
 =======================  =====  ===========  ===========  ===========  ===========
 Set                      Pins   Slow mean    Slow skew    Fast mean    Fast skew
 =======================  =====  ===========  ===========  ===========  ===========
-``clk``, top registers   4932   2.505        0.182        1.128        0.145
-``clk``, partitions      14092  2.466-2.488  0.203 each   1.115-1.132  0.116 each
-``clk``, every register  19024  2.482        0.234        1.128        0.150
-``clk``, SRAM clocks     64     2.478        0.070        1.138        0.055
-``cfg_clk``              83     1.022        0.019        0.449        0.013
+``clk``, top registers   5044   2.599        0.207        1.172        0.136
+``clk``, partitions      14156  2.526-2.550  0.215 each   1.139-1.157  0.097 each
+``clk``, every register  19200  2.551        0.275        1.157        0.164
+``clk``, SRAM clocks     64     2.531        0.054        1.167        0.058
+``cfg_clk``              89     0.872        0.033        0.412        0.045
 =======================  =====  ===========  ===========  ===========  ===========
 
-The latest ``clk`` register lies 2.603 ns after the pin at slow and 1.217 ns
-at fast, within the specification's bound of 3.0 and 1.4 ns. The partition
-alone has an insertion delay of 1.203 ns at slow and 0.528 ns at fast from
-its ``clk`` pin, which drives one buffer beside it, with 0.203 and 0.116 ns of
-skew. Inside the top the four partitions' ``clk`` pins are reached 1.264 to
-1.276 ns after the top's ``clk`` pin at slow and 0.584 to 0.604 ns at fast.
-The clock edge is at most 0.171 ns at every pin of both trees at slow,
-against the 0.30 ns limit.
+The top's registers include its 118 spare flops, which sit on the trees
+from the start. The latest ``clk`` register lies 2.707 ns after the pin at
+slow and 1.255 ns at fast, within the specification's bound of 3.0 and 1.4
+ns. The partition alone has an insertion delay of 1.252 ns at slow and
+0.544 ns at fast from its ``clk`` pin, with 0.215 and 0.097 ns of skew, so
+the top reaches the partitions' ``clk`` pins about 1.27 to 1.30 ns after
+its own ``clk`` pin at slow and 0.60 to 0.61 ns at fast. The clock edge is
+at most 0.225 ns at every pin of both trees at slow, against the 0.30 ns
+limit.
 
 6. Power and Supplies
 =====================
 
 The power on the sustained workload of the testbench at the typical corner
-(run F8 of release 1.2, sign-off's power check on the kit's Liberty revision
-0.1.4, switching activity from the simulation of each level) is given in the
-following table.
+(run F11 of release 1.3, sign-off's power check on the kit's Liberty
+revision 0.1.4, switching activity from the simulation of each level) is
+given in the following table.
 
 ==============================  ==========  ======================================
 Level                           Power (mW)  Note
 ==============================  ==========  ======================================
-``tlc_slice``, one instance     43.7        13.0 of it in the four SRAMs
-``tlc``, the top's own cells    86.3        13.0 of it in the clock tree
-``tlc``, with four partitions   261.1       the partitions by their own reports
+``tlc_slice``, one instance     44.1        13.0 of it in the four SRAMs
+``tlc``, the top's own cells    87.8        13.3 of it in the clock tree
+``tlc``, with four partitions   264.2       the partitions by their own reports
 ==============================  ==========  ======================================
 
 The top's figure for the partitions rests on their own runs, whose activity
@@ -292,7 +292,7 @@ comes from the partition's testbench rather than from the top's, so it is an
 estimate. The supplies are ``VDD`` (1.2 V) and ``VSS``, on 65 and 66
 TopMetal2 lines of the top's grid, which chip assembly joins to its own
 grid or bumps. The static drop was fed over every one of those lines, not
-from bumps: 0.123% of the supply at the top and 0.030% in a partition, against
+from bumps: 0.132% of the supply at the top and 0.040% in a partition, against
 shares of 1.5% each.
 
 7. Fill and Density
@@ -302,7 +302,7 @@ Neither level carries metal or active fill, and the kit's density rules were
 not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
 die at once. The kit's other DRC rules, the extra ones included, pass on both
-levels (runs T40, R9 and F8).
+levels (run F11).
 
 8. Revisions and Spare Cells
 ============================

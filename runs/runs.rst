@@ -109,6 +109,17 @@ X3   2026-12-25  f421665  changed top sign-off    +0.397    0         +0.075    
 F8   2026-12-25  0812775  make signoff, clean     +0.397    0         +0.075     --         0    release 1.2: partition and changed top PASS
 F9   2026-12-25  0812775  release runs            --        --        --         --         0    --release at both levels on F8's build
 F10  2026-12-25  0812775  hand-off                --        --        --         --         --   make handoff on F8's build, changed top
+N1   2026-12-25  6825d8f  partition routed        +1.003    0         +0.087     --         0    16 spare groups, 51.92% utilization
+N2   2026-12-25  6825d8f  partition sign-off      +1.049    0         +0.081     0          0    SIGNOFF PASS, 30 checks, 44.1 mW
+N3   2026-12-25  6825d8f  top sign-off, part      +0.216    0         +0.073     --         --   118 spare groups; capacity check 12 short
+N4   2026-12-25  --       top sign-off, part      -0.107    --        +0.071     --         --   corner groups of 12 inverters
+N5   2026-12-26  --       top sign-off, part      -0.018    --        +0.059     --         --   seed groups; capacity pass; weak buffer
+N6   2026-12-26  04e1d6d  top sign-off, part      +0.239    0         +0.059     --         --   weak-driver rule from 0.25 ns
+N7   2026-12-26  04e1d6d  top sign-off            +0.239    0         +0.059     --         0    every check but the record, whole deck
+V1   2026-12-26  a6603aa  rehearsal ECO stage     --        --        --         --         0    CODE_DELAY 13: 2 spares, 6 nets
+V2   2026-12-26  6f8eff2  rehearsal ECO stage     --        --        --         --         0    CODE_DELAY 8: 2 spares, 6 nets, no cell
+V3   2026-12-26  6f8eff2  rehearsal sign-off      +0.239    0         +0.059     --         0    every check but goals: 1 cell counted removed
+V4   2026-12-26  8f55b56  rehearsal, 3 checks     --        --        --         --         --   frozen, goals, equiv: 0 cells, 19 nets
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
@@ -135,7 +146,9 @@ stage that they reached, T28 to T37 sign-off's slack, electrical and clocks
 checks alone, and T39 sign-off's whole run but the deck. All of them but T39
 ran on flow files that were not committed in that form.
 
-X1 and X2 give the ECO stage's own figures on the flow's extraction (top
+N1 gives the flow's routed figures, N3 to N6 sign-off's slack and electrical
+checks alone, N2, N7 and V3 sign-off's whole run and V4 three of its checks;
+V1 and V2 the ECO stage's own counts. X1 and X2 give the ECO stage's own figures on the flow's extraction (top
 alone, functional setup); X3 and F8 give sign-off's. R6 gives the flow's routed figures, R7 and R8 sign-off's slack, electrical
 and clocks checks alone, and R9 and T40 sign-off's whole run. K1 to K7 give
 sign-off's slack, electrical and clocks checks on the top alone, and the
@@ -166,6 +179,8 @@ committed flow.
 - ``library.rst``: L1 to L3, sign-off on the kit's current cell Liberty.
 - ``eco_seeds.rst``: X1 to X3 and F8 to F10, the reset-seed ECO and release
   1.2.
+- ``release13.rst``: N1 to N7, V1 to V4 and F11 to F13, the spare cells, the
+  revision byte, the metal-only ECO rehearsal and release 1.3.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
