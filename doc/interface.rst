@@ -219,4 +219,5 @@ Port                Dir  Width  Description
 ==================  ===  =====  =========================================================
 
 A host request is one cycle long, and the top raises no new one before the
-acknowledgement.
+acknowledgement. ``host_write``, ``host_lane``, ``host_addr`` and
+``host_wdata`` hold their values from the request to the acknowledgement.

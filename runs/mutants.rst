@@ -68,3 +68,35 @@ The four survivors change no output under legal inputs:
   the results unchanged. It breaks the macro's enable-edge rule, which the
   assertion in ``tlc_tap_ram`` checks; assertions are not part of the
   mutated RTL.
+
+M3: the partition's draw
+========================
+
+The partition's own draw (``signoff/tlc_slice.toml``) had four survivors
+through release 1.3's runs N2 and F11. Two are those of the top's draw in
+another instance (7 as 110, 104 as 13). The other two were analysed on a
+scratch copy with the mutation applied by hand to the named instance:
+
+- 29, ``~ctrl_bist_hold`` stuck at 1 in ``issue_load``: a gap in the bench.
+  A frame during BIST then issues the eight load reads, and the working taps
+  of the lane reload from the captured words, which the specification
+  (Sections 7.3 and 9.3) forbids. The ``bist`` run raised a frame during
+  BIST but read no output while the taps held. It now holds a known tap in
+  slots 0 and ``TAPS`` of every lane of every partition through the clean
+  BIST run and a frame to a zero profile, and compares every output for
+  5,146 cycles (1,440 more cycles). The mutant fails it in ``u_slice0``
+  lane 0 and ``u_slice2`` lane 3 (``working taps changed during BIST``), and
+  the partition's draw then kills it (M3, 29 of 30).
+- 105, ``host_take`` stuck at 1, so ``pend_addr`` loads ``host_addr`` in
+  every cycle: no output changes. The address is read only while a request
+  is pending, and the top changes ``host_addr`` only with a new request,
+  which it raises after the acknowledgement (interface, Section 5, now
+  states that the request fields hold).
+
+=============  ========================
+Figure         M3 (partition's draw)
+=============  ========================
+All modules    29 of 30
+Control logic  18 of 20
+=============  ========================
+

@@ -118,6 +118,9 @@ module tlc_tb;
     bit           monitors_on       = 1'b0;
     bit           passthrough_on    = 1'b0;
     longint       passthrough_count = 0;
+    bit           held_taps_on      = 1'b0;
+    longint       held_taps_count   = 0;
+    longint       held_taps_wrong   = 0;
     bit           frame_request     = 1'b0;
     logic [3:0]   frame_request_profile = 4'd0;
     longint       last_frame_cycle  = 0;
@@ -203,6 +206,8 @@ module tlc_tb;
         check_reset_outputs();
         if (passthrough_on)
             check_passthrough(slot);
+        if (held_taps_on)
+            check_held_taps();
 
         // inputs of this cycle
         frame_start = 1'b0;
@@ -629,6 +634,43 @@ module tlc_tb;
         reg_expect(REG_BIST_CYCLES, BIST_LENGTH, $sformatf("BIST_CYCLES after test mode during %s", what));
     endtask
 
+    // Held taps
+    localparam int HELD_PROFILE = 6;
+    localparam int ZERO_PROFILE = 7;
+    localparam int HELD_LOW     = 100;
+    localparam int HELD_HIGH    = 300;
+
+    // tap 0 of a path, on I in partitions 0 and 1 and on Q in 2 and 3
+    function automatic logic [31:0] held_word(input int partition);
+        logic [15:0] stored;
+        stored = 16'((partition % 2 == 0 ? HELD_LOW : HELD_HIGH) * 64);
+        return partition < 2 ? {16'd0, stored} : {stored, 16'd0};
+    endfunction
+
+    // Every cleaned component sums one tap of 100 and one of 300 with chip
+    // signs, so it is +-200 or +-400 while both hold. A tap that is lost or
+    // reloaded from a zero profile gives +-100, +-300 or 0.
+    task automatic check_held_taps();
+        int value;
+        int magnitude;
+
+        held_taps_count++;
+        for (int r = 0; r < 8; r++)
+            for (int q = 0; q < 2; q++) begin
+                value     = rx_value(q == 1 ? clean_q : clean_i, r);
+                magnitude = value < 0 ? -value : value;
+                if (clean_valid !== 1'b1 ||
+                    (magnitude != HELD_HIGH + HELD_LOW && magnitude != HELD_HIGH - HELD_LOW)) begin
+                    if (held_taps_wrong == 0)
+                        fail($sformatf("working taps changed during BIST: cycle %0d receiver %0d %s %0d (valid %b), expected +-%0d or +-%0d",
+                                       clk_cycle, r, q == 1 ? "Q" : "I", value, clean_valid,
+                                       HELD_HIGH + HELD_LOW, HELD_HIGH - HELD_LOW));
+                    held_taps_wrong++;
+                    return;
+                end
+            end
+    endtask
+
     task automatic run_bist();
         logic [31:0] value;
         logic [31:0] cycles;
@@ -714,8 +756,34 @@ module tlc_tb;
         // fail path of every macro, on each port, then a clean run
         bist_with_test_mode(TEST_MODE_IN_MARCH_A, "march A");
         bist_with_test_mode(TEST_MODE_IN_MARCH_B, "march B");
+
+        // known working taps, loaded by a frame
+        for (int partition = 0; partition < 4; partition++)
+            for (int lane = 0; lane < 4; lane++) begin
+                tap_wr(partition, lane, HELD_PROFILE, 0, held_word(partition));
+                tap_wr(partition, lane, HELD_PROFILE, TAPS, held_word(partition));
+            end
+        mode = MODE_ZERO;
+        start_frame(4'(HELD_PROFILE));
+        wait_until_cycle(last_frame_cycle + MIN_DELAY + LATENCY);
+        held_taps_count = 0;
+        held_taps_wrong = 0;
+        held_taps_on    = 1'b1;
+
+        // clean run, with a frame to a zero profile
         reg_wr(REG_BIST_CONTROL, 32'd1);
         start_raise = reg_raise_cycle;
+
+        // A frame within 32 cycles of the last reload is ignored, and the
+        // check would then pass without a load to refuse.
+        wait_until_cycle(last_frame_cycle + 40);
+        start_frame(4'(ZERO_PROFILE));
+        wait_until_cycle(start_raise + BIST_LENGTH);
+        held_taps_on = 1'b0;
+        mode         = MODE_RANDOM;
+        $display("INFO working taps compared in %0d cycles of BIST, %0d differ", held_taps_count, held_taps_wrong);
+        if (held_taps_count < BIST_LENGTH)
+            fail("the working taps were not compared during BIST");
         do
             reg_rd(REG_BIST_STATUS, value);
         while (!value[16] && clk_cycle - start_raise < BIST_LIMIT + 2000);
