@@ -319,7 +319,7 @@ Release    Commit       Revision  Told apart by
 1.0, 1.1   ff36d7a,     0x01      seed registers reset to ``t + 1``
            4bfa74d
 1.2        0812775      0x01      seed registers reset a fifth of a period apart
-1.3        see README   0x02      ``ID``
+1.3        99ccdfa      0x02      ``ID``
 =========  ===========  ========  ================================================
 
 Every revision bit has a tie-high and a tie-low cell beside the register

@@ -1122,8 +1122,10 @@ changed.
 The stage carries these two kinds of change only. Every register of the
 control corner has an asynchronous reset, but a synchronous reset value
 would need a NAND2 or NOR2 as well, and a change of logic needs its gates
-mapped by hand onto the spares: the stage stops on both, and the spare gates,
-multiplexers, buffers and flops wait for a script written for the change. No
+mapped by hand onto the spares. The stage stops on the first; a change of
+logic it does not map, and sign-off's equivalence of the result with the
+patched synthesis fails. The spare gates, multiplexers, buffers and flops
+wait for a script written for the change. No
 spare diode is held, so a rerouted net that breaks the antenna rule stops
 the stage. The partition has no metal-only stage: a change there would be
 made on the partition's routed database and its views written again.

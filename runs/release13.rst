@@ -76,9 +76,9 @@ delay of 13 moved every case and bench run that rests on the reset delay,
 so V2 took 8 instead, which acts as 12: bit 2 of ``CODE_DELAY`` changes,
 and the stage takes ``spare_seeds_19_inv_1_5`` and ``_6`` (22.8 and 23.3 um
 away) and moves revision bit 0 to its tie-high cell. The stage was seen to
-stop with a 5 um reach::
+stop with a 5 um reach (the line is F11's)::
 
-    FLOW STOP: register u_reg_file.code_delay[0] needs 2 spare sg13g2_inv_1 within 5 um, and 0 are free there
+    FLOW STOP: register u_reg_file.code_delay[2] needs 2 spare sg13g2_inv_1 within 5 um, and 0 are free there
 
 V3 signed the changed top off against release 1.3's routed top, base layers
 frozen. Every check passed but the goals::
@@ -94,11 +94,22 @@ net, as the unused one had; V4 (frozen, goals and equivalence alone) then
 read 0 cells added, removed, resized and moved and 19 nets rerouted, of a
 ceiling of 35.
 
+F11 was one ``make signoff`` from a clean checkout of 8f55b56 in 82
+minutes: 21 of 21 steps passed, with SIGNOFF PASS for ``tlc_slice`` (30
+checks), ``tlc`` (31 checks, the kit's whole DRC deck) and the rehearsal
+``tlc_rehearsal`` (32 checks, frozen table and goals included), and the
+layouts of both levels equal, byte for byte, to those of N1 and N7. While
+it ran, the partition's mutant draw was read again: survivor 29 showed a gap
+in the bench (``runs/mutants.rst``, M3), which commit 99ccdfa closes with a
+check in the ``bist`` run. F12 ran ``signoff run --release`` at both levels
+at 99ccdfa on F11's build, so that the release's own bench is judged on the
+same layouts, and F13 built the hand-off views on the same build.
+
 4. Results
 ==========
 
 The figures of release 1.2 (F8) and of release 1.3 are given in the
-following table, the latter from N2, N7 and V4, which F11 rebuilt.
+following table, the latter from F11, whose layouts equal N2's, N7's and V4's.
 
 ==========================================  ==================  ==================
 Figure                                      Release 1.2 (F8)    Release 1.3
@@ -121,7 +132,27 @@ The hold margin at the fast corner fell by 31 ps flat and the data edge rose
 by 81 ps, both within their limits; the new placement around the spares is
 the cause, and neither was taken further.
 
-5. Not checked
+5. Report excerpts
+==================
+
+The last lines of F11's steps and of F12's runs are these::
+
+    F11  SIGNOFF PASS tlc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    F11  SIGNOFF PASS tlc: 31 passed; not applicable: frozen, rebuilt, faults
+    F11  PASS  frozen       7 of 7 items passed        (tlc_rehearsal)
+    F11  PASS  goals        8 of 8 items passed        (tlc_rehearsal)
+    F11  SIGNOFF PASS tlc_rehearsal: 32 passed; not applicable: rebuilt, faults
+    F11  signoff: 21 passed, 0 failed
+    F12  SIGNOFF PASS tlc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+    F12  SIGNOFF PASS tlc: 31 passed; not applicable: frozen, rebuilt, faults                 (--release)
+    F13  TIMING PASS: 6 runs; SCAN PASS: 29 chains, 19,095 flops; manifest of 4c234ec, clean
+
+F13's first hand-off at 99ccdfa rewrote the generated scan chain table,
+whose top chains start and end at other flops in the new placement, so the
+manifest named a dirty tree. The table was committed (4c234ec, documents
+only) and the hand-off made again there.
+
+6. Not checked
 ==============
 
 The rehearsal's changed netlist was not shifted in the own scan simulation;

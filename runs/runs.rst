@@ -120,6 +120,9 @@ V1   2026-12-26  a6603aa  rehearsal ECO stage     --        --        --        
 V2   2026-12-26  6f8eff2  rehearsal ECO stage     --        --        --         --         0    CODE_DELAY 8: 2 spares, 6 nets, no cell
 V3   2026-12-26  6f8eff2  rehearsal sign-off      +0.239    0         +0.059     --         0    every check but goals: 1 cell counted removed
 V4   2026-12-26  8f55b56  rehearsal, 3 checks     --        --        --         --         --   frozen, goals, equiv: 0 cells, 19 nets
+F11  2026-12-26  8f55b56  make signoff, clean     +0.239    0         +0.059     --         0    both levels and the rehearsal PASS, 21 steps, 82 min
+F12  2026-12-26  99ccdfa  release runs            +0.239    0         +0.059     --         0    --release at both levels on F11's build, new bench
+F13  2026-12-26  4c234ec  hand-off                --        --        --         --         --   make handoff on F11's build, manifest 4c234ec
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 P1's hold figure is before the clock tree and before hold repair, which the
