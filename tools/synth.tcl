@@ -58,7 +58,8 @@ if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
 }
 
 # Constraints
-read_sdc -read_dir /opt/signoff $sdc
+# The mode files read the grade table one folder up.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
 # A late derate above the layout's leaves synthesis room for what layout
 # loses on long wires; the level's make rules set it where needed.

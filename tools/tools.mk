@@ -8,7 +8,7 @@ THREADS        ?= 8
 # SYNTH_BLACKBOXES names modules kept as black boxes, SYNTH_EXTRA_LIBS their
 # Liberty.
 SYNTH           = THREADS=$(THREADS) gatesyn --run-record $(4)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4)
-SYNTH_SUMMARY   = grep -h 'FLOW-040' $(1)
+SYNTH_SUMMARY   = grep -h 'FLOW-040' $(1) && ! grep -h 'SDC-002' $(1)
 
 # Layout: PNR SCRIPT LOG; the hooks give laypnr's own options to the scripts
 PNR             = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
