@@ -3,6 +3,12 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+
+# Speed grade of the sign-off and the own checks: 133 (133.33 MHz, the
+# default) or 150. Each grade has its own mode files and sign-off output.
+GRADE          ?= 133
+GRADE_SUFFIX   := $(if $(filter 133,$(GRADE)),,_$(GRADE))
+SIGNOFF_SUFFIX := $(if $(filter 133,$(GRADE)),,-$(GRADE))
 include eco/eco.mk
 -include flow/tlc/tlc.mk
 include tests/sim/sim.mk
@@ -20,8 +26,8 @@ SLICE_TOP     := tlc_slice
 SLICE_MACROS  := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLICE_DIR     := build/tlc_slice
 SLICE_FLOW    := flow/tlc_slice
-SLICE_SDC     := constraints/tlc_slice/func.sdc
-SLICE_SDCS    := $(wildcard constraints/tlc_slice/*.sdc)
+SLICE_SDC     := constraints/tlc_slice/func_150.sdc
+SLICE_SDCS    := $(wildcard constraints/tlc_slice/*.sdc) constraints/grades.tcl
 FLOW_LIB      := $(wildcard flow/lib/*.tcl)
 
 # The partition's RTL is the design description's file list where there is

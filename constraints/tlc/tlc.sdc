@@ -6,10 +6,14 @@ if {![info exists tlc_mode]} {
     set tlc_mode func
 }
 
+# The speed grade sets the core period in func and bist and the transition
+# limits. A mode file that names no grade is the 133 MHz grade.
+source [file join [file dirname [info script]] .. grades.tcl]
+
 switch -- $tlc_mode {
-    func    { set clk_period 7.5  ; set cfg_period 20.0 }
-    bist    { set clk_period 7.5  ; set cfg_period 20.0 }
-    shift   { set clk_period 50.0 ; set cfg_period 50.0 }
+    func    { set clk_period $core_period ; set cfg_period 20.0 }
+    bist    { set clk_period $core_period ; set cfg_period 20.0 }
+    shift   { set clk_period 50.0         ; set cfg_period 50.0 }
     default { error "tlc.sdc: unknown mode $tlc_mode" }
 }
 
@@ -37,11 +41,12 @@ set_timing_derate -late  1.05 -net_delay
 # Transition limits
 # ===========================================================================
 
-# Derived in the specification, section 14: a clock edge of at most 0.30 ns at
-# the slow corner, and data edges of at most 0.75 ns, which repeaters every
-# millimetre of spine hold with room for extraction.
-set_max_transition -clock_path 0.30 [all_clocks]
-set_max_transition 0.75 [current_design]
+# Derived in the specification, sections 14.3 and 18: a clock edge of at
+# most 4% of the core period at the slow corner, and data edges of at most a
+# tenth of it, which planned repeaters on the spine hold with room for
+# extraction.
+set_max_transition -clock_path $clock_edge [all_clocks]
+set_max_transition $data_edge [current_design]
 
 # ===========================================================================
 # Test controls

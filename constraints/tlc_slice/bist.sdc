@@ -2,8 +2,14 @@
 # bist.sdc : tlc_slice memory BIST mode
 # -----------------------------------------------------------------------------
 
+# Speed grade, 133 MHz unless a grade's mode file names another
+if {![info exists tlc_grade]} {
+    set tlc_grade 133
+}
+source [file join [file dirname [info script]] .. grades.tcl]
+
 # Clock clk
-set clk_period 7.5
+set clk_period $core_period
 source [file join [file dirname [info script]] clock.sdc]
 
 # Test inputs

@@ -13,6 +13,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# Clock transition limit, as at the top; the partition's wires are short,
-# so its data edges keep the kit's limits
-set_max_transition -clock_path 0.30 [all_clocks]
+# Clock transition limit of the grade, as at the top; the partition's wires
+# are short, so its data edges keep the kit's limits
+set_max_transition -clock_path $clock_edge [all_clocks]

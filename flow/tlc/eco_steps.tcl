@@ -68,17 +68,19 @@ proc upsize_weak_drivers {} {
     return $resized
 }
 
-# The data transition limit of the constraints, times the ECO's share
-set ::eco_constraints [file join [file dirname [info script]] .. .. constraints tlc tlc.sdc]
+# The data transition limit of the flow's speed grade, times the ECO's share
+set ::eco_grades [file join [file dirname [info script]] .. .. constraints grades.tcl]
 
 proc eco_transition_limit {} {
     global eco_transition_share
-    set constraints [open $::eco_constraints]
-    if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} [read $constraints] -> transition_limit]} {
-        stop_flow "no data transition limit in the constraints"
-    }
+    set constraints [open $::env(TLC_SDC)]
+    set found [regexp {\nset tlc_grade (\S+)} [read $constraints] -> tlc_grade]
     close $constraints
-    expr {$eco_transition_share * $transition_limit}
+    if {!$found} {
+        stop_flow "no speed grade in $::env(TLC_SDC)"
+    }
+    source $::eco_grades
+    expr {$eco_transition_share * $data_edge}
 }
 
 # Drivers whose edge at a load exceeds limit take the next drive strength,

@@ -6,8 +6,8 @@
 
 TLC_DIR       := build/tlc
 TLC_FLOW      := flow/tlc
-TLC_SDC       := constraints/tlc/tlc_func.sdc
-TLC_SDCS      := $(wildcard constraints/tlc/*.sdc constraints/tlc/*.tcl)
+TLC_SDC       := constraints/tlc/tlc_func_150.sdc
+TLC_SDCS      := $(wildcard constraints/tlc/*.sdc constraints/tlc/*.tcl) constraints/grades.tcl
 
 # Partition views from the partition flow
 TLC_SLICE_LEF ?= build/tlc_slice/views/tlc_slice.lef
@@ -38,6 +38,7 @@ TLC_SYNTH_KEEP := *u_revision*u_high *u_revision*u_low
 $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
 	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(TLC_DIR)/synth.log)
 
 synth-top: $(TLC_DIR)/synth.v
 

@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
 # flat.mk : flat timing of both levels in every mode at slow and fast
 # -----------------------------------------------------------------------------
-FLAT_DIR        := build/flat
-FLAT_TOP_DIR    ?= build/signoff/tlc
-FLAT_SLICE_DIR  ?= build/signoff/tlc_slice
+FLAT_DIR        ?= build/flat$(GRADE_SUFFIX)
+FLAT_TOP_DIR    ?= build/signoff/tlc$(SIGNOFF_SUFFIX)
+FLAT_SLICE_DIR  ?= build/signoff/tlc_slice$(SIGNOFF_SUFFIX)
 FLAT_RUNS       := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLAT_REPORTS    := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
@@ -14,6 +14,7 @@ $(FLAT_DIR)/%.pass: FORCE
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $@
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLAT_SDC=constraints/tlc/tlc_$(word 1,$(subst _, ,$*))$(GRADE_SUFFIX).sdc \
 	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
 	    $(call PNR,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 	@grep -h "flat timing\|FLAT" $(FLAT_DIR)/$*.log

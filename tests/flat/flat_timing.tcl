@@ -2,8 +2,9 @@
 # flat_timing.tcl : both levels timed flat with extracted parasitics
 # -----------------------------------------------------------------------------
 # Environment: FLAT_MODE (func, shift, bist), FLAT_CORNER (slow, fast),
-# FLAT_TOP_DIR and FLAT_SLICE_DIR (the sign-off command's output folders of the
-# two levels, holding layout/final.v and parasitics/*.spef), FLAT_REPORT.
+# FLAT_SDC (the top's mode file of the grade), FLAT_TOP_DIR and FLAT_SLICE_DIR
+# (the sign-off command's output folders of the two levels, holding
+# layout/final.v and parasitics/*.spef), FLAT_REPORT.
 # The run fails when a setup or hold slack is negative, or when an input is
 # missing.
 
@@ -12,6 +13,7 @@ set corner $::env(FLAT_CORNER)
 set top    $::env(FLAT_TOP_DIR)
 set slice  $::env(FLAT_SLICE_DIR)
 set report $::env(FLAT_REPORT)
+set sdc    $::env(FLAT_SDC)
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -25,7 +27,7 @@ switch -- $corner {
 set inputs [list \
     $top/layout/final.v $slice/layout/final.v \
     $top/parasitics/$cell_corner.spef $slice/parasitics/$cell_corner.spef \
-    constraints/tlc/tlc_$mode.sdc]
+    $sdc]
 foreach input $inputs {
     if {![file exists $input]} {
         puts "FLAT FAIL: missing $input"
@@ -50,14 +52,14 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
 
 # Constraints after the clock tree: port budgets count from the tree
 set ::clock_tree_built 1
-read_sdc constraints/tlc/tlc_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Results
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 set file [open $report w]
-puts $file "mode $mode corner $corner"
+puts $file "mode $mode corner $corner constraints $sdc"
 puts $file [format "setup_wns_ns      %.3f" $setup]
 puts $file [format "setup_tns_ns      %.3f" [total_negative_slack -max]]
 puts $file [format "hold_wns_ns       %.3f" $hold]
