@@ -61,6 +61,12 @@ if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
 # The mode files read the grade table one folder up.
 read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
+# Budgets for synthesis alone, such as the wire of a long crossing that it
+# cannot see, named by SYNTH_BUDGETS; the layout and sign-off never read it
+if {[info exists ::env(SYNTH_BUDGETS)]} {
+    read_sdc $::env(SYNTH_BUDGETS)
+}
+
 # A late derate above the layout's leaves synthesis room for what layout
 # loses on long wires; the level's make rules set it where needed.
 if {[info exists ::env(SYNTH_LATE_DERATE)]} {
