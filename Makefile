@@ -45,12 +45,21 @@ $(SLICE_DIR)/files.txt: FORCE
 	@printf '%s\n' $(SLICE_SOURCES) | cmp -s - $@ || printf '%s\n' $(SLICE_SOURCES) > $@
 
 # Synthesis
-$(SLICE_DIR)/synth.stamp: $(SLICE_DIR)/files.txt FORCE
-	@flow/lib/stamp.sh $@ $(SLICE_DIR)/files.txt $(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDCS)
+# The late derate leaves room for the wires and fan-out that synthesis does
+# not see (specification, section 18.3); the settings are an input of the
+# stage like the sources.
+SLICE_SYNTH_SETTINGS := SYNTH_LATE_DERATE=1.10
+
+$(SLICE_DIR)/synth_settings.txt: FORCE
+	@mkdir -p $(SLICE_DIR)
+	@printf '%s\n' $(SLICE_SYNTH_SETTINGS) | cmp -s - $@ || printf '%s\n' $(SLICE_SYNTH_SETTINGS) > $@
+
+$(SLICE_DIR)/synth.stamp: $(SLICE_DIR)/files.txt $(SLICE_DIR)/synth_settings.txt FORCE
+	@flow/lib/stamp.sh $@ $(SLICE_DIR)/files.txt $(SLICE_DIR)/synth_settings.txt $(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDCS)
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.stamp
 	rm -rf $(SLICE_DIR)/stages
-	$(call SYNTH,tlc_slice,$(SLICE_DIR)/files.txt,$(SLICE_SDC),$(SLICE_DIR)) > $(SLICE_DIR)/synth.log 2>&1 \
+	$(SLICE_SYNTH_SETTINGS) $(call SYNTH,tlc_slice,$(SLICE_DIR)/files.txt,$(SLICE_SDC),$(SLICE_DIR)) > $(SLICE_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SLICE_DIR)/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,$(SLICE_DIR)/synth.log)
 

@@ -7,7 +7,7 @@
 #                 core period  clock edge  data edge
 set speed_grades {
     133           {7.5         0.30        0.75}
-    150           {6.666       0.27        0.66}
+    150           {6.666       0.26        0.66}
 }
 
 if {![info exists tlc_grade]} {

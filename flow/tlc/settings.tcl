@@ -131,7 +131,7 @@ set antenna_margin           10   ;# percent below the antenna ratios
 set antenna_rounds           4    ;# the last adds diodes at the pins left
 set routed_repair_rounds     6
 set routed_setup_margin      0.45 ;# ns, for the slow corner's maximum RC
-set routed_hold_margin       0.07 ;# ns, for sign-off's extraction at fast
+set routed_hold_margin       0.10 ;# ns, for sign-off's extraction at fast
 set routed_electrical_margin 30   ;# percent of the slew and capacitance limits
 # Plain fill alone: the kit's decap cells break rule M1.b.
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -29,14 +29,24 @@ $(TLC_DIR)/files.txt: FORCE
 	@printf '%s\n' $(TLC_SOURCES) | cmp -s - $@ || printf '%s\n' $(TLC_SOURCES) > $@
 
 # Synthesis, with the partition as a black box
-$(TLC_DIR)/synth.stamp: $(TLC_DIR)/files.txt FORCE
-	@flow/lib/stamp.sh $@ $(TLC_DIR)/files.txt $(TLC_SOURCES) tools/synth.tcl $(TLC_SDCS)
+# The late derate leaves room for the spine's wires, which synthesis does
+# not see (specification, section 18.3); the settings are an input of the
+# stage like the sources.
+TLC_SYNTH_SETTINGS := SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high \
+                      SYNTH_BUDGETS=constraints/tlc/synthesis_budgets.sdc
+
+$(TLC_DIR)/synth_settings.txt: FORCE
+	@mkdir -p $(TLC_DIR)
+	@printf '%s\n' $(TLC_SYNTH_SETTINGS) | cmp -s - $@ || printf '%s\n' $(TLC_SYNTH_SETTINGS) > $@
+
+$(TLC_DIR)/synth.stamp: $(TLC_DIR)/files.txt $(TLC_DIR)/synth_settings.txt FORCE
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/files.txt $(TLC_DIR)/synth_settings.txt $(TLC_SOURCES) tools/synth.tcl $(TLC_SDCS)
 
 # The revision byte's tie cells stay, the open ones too.
 TLC_SYNTH_KEEP := *u_revision*u_high *u_revision*u_low
 
 $(TLC_DIR)/synth.v: $(TLC_DIR)/synth.stamp
-	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
+	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' $(TLC_SYNTH_SETTINGS) $(call SYNTH,tlc,$(TLC_DIR)/files.txt,$(TLC_SDC),$(TLC_DIR)) > $(TLC_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(TLC_DIR)/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,$(TLC_DIR)/synth.log)
 
@@ -258,11 +268,11 @@ $(REHEARSAL_DIR)/files.txt: $(ECO_DIR)/applied
 	@mkdir -p $(REHEARSAL_DIR)
 	@printf '%s\n' $(REHEARSAL_SOURCES) > $@
 
-$(REHEARSAL_DIR)/synth.stamp: $(REHEARSAL_DIR)/files.txt FORCE
-	@flow/lib/stamp.sh $@ $(REHEARSAL_DIR)/files.txt $(REHEARSAL_SOURCES) tools/synth.tcl $(TLC_SDCS)
+$(REHEARSAL_DIR)/synth.stamp: $(REHEARSAL_DIR)/files.txt $(TLC_DIR)/synth_settings.txt FORCE
+	@flow/lib/stamp.sh $@ $(REHEARSAL_DIR)/files.txt $(TLC_DIR)/synth_settings.txt $(REHEARSAL_SOURCES) tools/synth.tcl $(TLC_SDCS)
 
 $(REHEARSAL_DIR)/synth.v: $(REHEARSAL_DIR)/synth.stamp
-	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' SYNTH_BLACKBOXES=tlc_slice SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high \
+	SYNTH_DONT_TOUCH='$(TLC_SYNTH_KEEP)' $(TLC_SYNTH_SETTINGS) \
 	    $(call SYNTH,tlc,$(REHEARSAL_DIR)/files.txt,$(TLC_SDC),$(REHEARSAL_DIR)) > $(REHEARSAL_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(REHEARSAL_DIR)/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,$(REHEARSAL_DIR)/synth.log)
