@@ -153,15 +153,18 @@ doc/images/tlc_slice.png: $(SLICE_DIR)/route.odb $(SLICE_FLOW)/image.tcl
 image-slice: doc/images/tlc_slice.png
 
 # Targets of the routed partition that sign-off does not measure
-SLICE_IR_SHARE := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc_slice.limits.toml)
-SLICE_REPORT   := build/signoff/tlc_slice/report.json
+# The macro slack and the IR drop take the grade's mode file and sign-off
+# report; the other checks read the layout alone, the same at every grade.
+SLICE_IR_SHARE  := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc_slice.limits.toml)
+SLICE_REPORT    := build/signoff/tlc_slice$(SIGNOFF_SUFFIX)/report.json
+SLICE_GRADE_SDC := constraints/tlc_slice/func$(GRADE_SUFFIX).sdc
 
 check-utilization-slice: $(SLICE_DIR)/route.odb
 	DEF=$(SLICE_DIR)/route.def SETTINGS=$(SLICE_FLOW)/settings.tcl \
 	    openroad -no_init -no_splash -exit tests/layout/check_utilization.tcl
 
 check-macro-slack-slice: $(SLICE_DIR)/route.odb
-	DEF=$(SLICE_DIR)/route.def SPEF=$(SLICE_DIR)/route.spef SDC=$(SLICE_SDC) MARGIN=0.300 \
+	DEF=$(SLICE_DIR)/route.def SPEF=$(SLICE_DIR)/route.spef SDC=$(SLICE_GRADE_SDC) MARGIN=0.300 \
 	    SETTINGS=$(SLICE_FLOW)/settings.tcl openroad -no_init -no_splash -exit tests/layout/check_macro_slack.tcl
 
 check-scan-routed-slice: $(SLICE_DIR)/route.odb
@@ -179,9 +182,9 @@ check-spares-slice: $(SLICE_DIR)/route.odb
 
 check-routed-slice: check-utilization-slice check-macro-slack-slice check-scan-routed-slice
 
-# Whole sign-off of the partition, then its own checks
+# Whole sign-off of the partition at the grade, then its own checks
 signoff-slice: gds-slice views-slice
-	signoff run signoff/tlc_slice.toml
+	signoff run signoff/tlc_slice$(GRADE_SUFFIX).toml
 	$(MAKE) check-routed-slice check-ir-slice
 
 # The last netlist of the placement flow against the RTL

@@ -3,7 +3,8 @@
 # signoff_all.sh : both levels to GDS, sign-off and the project's own checks
 # ---------------------------------------------------------------------------
 # Each step runs even when an earlier one failed; the last line counts them.
-# The partition comes first, since the top's levels check reads its report.
+# The partition comes first, since the top's levels check reads its report
+# of the same grade.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,40 +26,52 @@ step() {
         failed_steps="$failed_steps $name"
         echo "   FAIL ($((SECONDS - start)) s)"
     fi
-    grep -h "^SIGNOFF \|FLAT \|CLOCK \|TEST PASS\|SCAN \|passed, .* failed" "$log" | tail -3 | sed 's/^/   | /'
+    grep -h "^SIGNOFF \|FLAT \|CLOCK \|VIEW \|TEST PASS\|SCAN \|passed, .* failed" "$log" | tail -3 | sed 's/^/   | /'
 }
 
 mkdir -p build/signoff_all
 
-# partition: layout, views, sign-off and its own checks
+# partition: layout, views, sign-off at both grades and its own checks;
+# the checks that read the layout alone run once
 step slice_layout make gds-slice views-slice
-step slice_signoff signoff run signoff/tlc_slice.toml
-step slice_checks make check-routed-slice check-ir-slice check-spares-slice
+step slice_signoff_133 signoff run signoff/tlc_slice.toml
+step slice_signoff_150 signoff run signoff/tlc_slice_150.toml
+step slice_checks_133 make check-routed-slice check-ir-slice check-spares-slice
+step slice_checks_150 make check-macro-slack-slice check-ir-slice GRADE=150
 
-# top on the partition's views, its sign-off and its own checks
+# top on the partition's views, its sign-off at both grades and its own checks
 step top_layout make gds-top
-step top_signoff signoff run signoff/tlc.toml
-step top_checks make check-routed-top check-spares-top check-spare-capacity-top
+step top_signoff_133 signoff run signoff/tlc.toml
+step top_signoff_150 signoff run signoff/tlc_150.toml
+step top_checks_133 make check-routed-top check-spares-top check-spare-capacity-top
+step top_checks_150 make check-ir-split-top GRADE=150
 
-# both levels
-step flat_timing make flat-timing
-step clock_slew make clock-slew
+# both levels at each grade
+step flat_timing_133 make flat-timing
+step clock_slew_133 make clock-slew
+step clock_tree_133 make clock-tree
+step view_compare_133 make view-compare
+step flat_timing_150 make flat-timing GRADE=150
+step clock_slew_150 make clock-slew GRADE=150
+step clock_tree_150 make clock-tree GRADE=150
+step view_compare_150 make view-compare GRADE=150
+
+# bad inputs and simulations, the same at both grades
 step clock_slew_negative make clock-slew-negative
-step clock_tree make clock-tree
-step view_compare make view-compare
 step view_compare_negative make view-compare-negative
+step spares_negative make check-spares-negative
 step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests
-step spares_negative make check-spares-negative
 
-# the metal-only ECO rehearsal on the routed top, its sign-off and checks;
-# the release does not rest on it
+# the metal-only ECO rehearsal on the routed top, its sign-off and checks,
+# and its flat timing at 150 MHz; the release does not rest on it
 step rehearsal_model make eco-model-tests
 step rehearsal_layout make gds-rehearsal
 step rehearsal_negative make eco-rehearsal-negative
 step rehearsal_signoff signoff run signoff/tlc_rehearsal.toml
 step rehearsal_checks make check-routed-rehearsal
+step rehearsal_flat_timing_150 make flat-timing GRADE=150 FLAT_TOP_DIR=build/signoff/tlc_rehearsal FLAT_DIR=build/flat_rehearsal_150
 
 echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"

@@ -181,8 +181,10 @@ $(TLC_DIR)/tlc.gds: $(TLC_DIR)/gds.stamp
 gds-top: $(TLC_DIR)/tlc.gds
 
 # ===== Checks of the routed top that sign-off does not make =====
-TLC_REPORT       := build/signoff/tlc/report.json
-TLC_SLICE_REPORT := build/signoff/tlc_slice/report.json
+# The IR split reads both levels' sign-off reports of the grade; the other
+# checks read the layout alone, the same at every grade.
+TLC_REPORT       := build/signoff/tlc$(SIGNOFF_SUFFIX)/report.json
+TLC_SLICE_REPORT := build/signoff/tlc_slice$(SIGNOFF_SUFFIX)/report.json
 TLC_IR_LEVEL     := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tlc.limits.toml)
 TLC_IR_TOTAL     := 3.0
 

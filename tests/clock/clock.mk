@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
 # clock.mk : clock slew and clock tree figures of the final layouts
 # -----------------------------------------------------------------------------
-CLOCK_DIR        := build/clock
-CLOCK_TOP_DIR    ?= build/signoff/tlc
-CLOCK_SLICE_DIR  ?= build/signoff/tlc_slice
+CLOCK_DIR        ?= build/clock$(GRADE_SUFFIX)
+CLOCK_TOP_DIR    ?= build/signoff/tlc$(SIGNOFF_SUFFIX)
+CLOCK_SLICE_DIR  ?= build/signoff/tlc_slice$(SIGNOFF_SUFFIX)
 CLOCK_MODES      := func shift bist
 CLOCK_SLEW_RUNS  := $(foreach level,tlc_slice tlc,$(foreach mode,$(CLOCK_MODES),\
                         $(foreach corner,slow typ fast,$(level)_$(mode)_$(corner))))
@@ -11,7 +11,7 @@ CLOCK_SLEW_RUNS  := $(foreach level,tlc_slice tlc,$(foreach mode,$(CLOCK_MODES),
 # Run names are LEVEL_MODE_CORNER or LEVEL_CORNER, and LEVEL holds an underscore.
 clock_level      = $(if $(filter tlc_slice_%,$(1)),tlc_slice,tlc)
 clock_rest       = $(subst _, ,$(patsubst $(call clock_level,$(1))_%,%,$(1)))
-clock_sdc        = $(if $(filter tlc_slice,$(1)),constraints/tlc_slice/$(2).sdc,constraints/tlc/tlc_$(2).sdc)
+clock_sdc        = $(if $(filter tlc_slice,$(1)),constraints/tlc_slice/$(2)$(GRADE_SUFFIX).sdc,constraints/tlc/tlc_$(2)$(GRADE_SUFFIX).sdc)
 
 .PHONY: clock-slew clock-slew-negative clock-tree
 
@@ -37,23 +37,31 @@ clock-slew:
 
 # Bad inputs
 # The partition is run with its constraints copied and the clock limit
-# tightened to 0.05 ns, with the limit removed, and with its SPEF missing.
-# Each session must fail for that reason, so a pass or any other failure
-# fails the target.
+# tightened to 0.05 ns, with the limit removed, with the limit set from a
+# variable that no file sets, and with its SPEF missing. Each session must
+# fail for that reason, so a pass or any other failure fails the target. The
+# copies source the grade table one folder up, as the mode files do.
 CLOCK_NEGATIVE_DIR := $(CLOCK_DIR)/negative
-CLOCK_NEGATIVE      = tight:$(1)/tight/func.sdc:$(CLOCK_SLICE_DIR) none:$(1)/none/func.sdc:$(CLOCK_SLICE_DIR) \
-                      missing:constraints/tlc_slice/func.sdc:$(1)/missing
+CLOCK_NEGATIVE_SDC := func$(GRADE_SUFFIX).sdc
+CLOCK_NEGATIVE      = tight:$(1)/tight/$(CLOCK_NEGATIVE_SDC):$(CLOCK_SLICE_DIR) \
+                      none:$(1)/none/$(CLOCK_NEGATIVE_SDC):$(CLOCK_SLICE_DIR) \
+                      unset:$(1)/unset/$(CLOCK_NEGATIVE_SDC):$(CLOCK_SLICE_DIR) \
+                      missing:constraints/tlc_slice/$(CLOCK_NEGATIVE_SDC):$(1)/missing
 
 clock-slew-negative:
 	@rm -rf $(CLOCK_NEGATIVE_DIR)
-	@mkdir -p $(CLOCK_NEGATIVE_DIR)/tight $(CLOCK_NEGATIVE_DIR)/none $(CLOCK_NEGATIVE_DIR)/missing/layout
-	cp constraints/tlc_slice/func.sdc constraints/tlc_slice/clock.sdc constraints/tlc_slice/ports.sdc \
-	    $(CLOCK_NEGATIVE_DIR)/tight
+	@mkdir -p $(addprefix $(CLOCK_NEGATIVE_DIR)/,tight none unset missing/layout)
+	cp constraints/grades.tcl $(CLOCK_NEGATIVE_DIR)
+	cp $(sort constraints/tlc_slice/func.sdc constraints/tlc_slice/$(CLOCK_NEGATIVE_SDC)) \
+	    constraints/tlc_slice/clock.sdc constraints/tlc_slice/ports.sdc $(CLOCK_NEGATIVE_DIR)/tight
 	cp $(CLOCK_NEGATIVE_DIR)/tight/*.sdc $(CLOCK_NEGATIVE_DIR)/none
-	sed -i 's/\(set_max_transition -clock_path\) [0-9.]*/\1 0.05/' $(CLOCK_NEGATIVE_DIR)/tight/clock.sdc
+	cp $(CLOCK_NEGATIVE_DIR)/tight/*.sdc $(CLOCK_NEGATIVE_DIR)/unset
+	sed -i 's/\(set_max_transition -clock_path\) \$$clock_edge\>/\1 0.05/' $(CLOCK_NEGATIVE_DIR)/tight/clock.sdc
 	sed -i '/set_max_transition -clock_path/d' $(CLOCK_NEGATIVE_DIR)/none/clock.sdc
+	sed -i 's/\(set_max_transition -clock_path\) \$$clock_edge\>/\1 $$clock_edges/' $(CLOCK_NEGATIVE_DIR)/unset/clock.sdc
 	grep -q "clock_path 0.05" $(CLOCK_NEGATIVE_DIR)/tight/clock.sdc
 	! grep -q "clock_path" $(CLOCK_NEGATIVE_DIR)/none/clock.sdc
+	grep -q 'clock_path $$clock_edges' $(CLOCK_NEGATIVE_DIR)/unset/clock.sdc
 	ln -s $(abspath $(CLOCK_SLICE_DIR))/layout/final.v $(CLOCK_NEGATIVE_DIR)/missing/layout/final.v
 	@for case in $(call CLOCK_NEGATIVE,$(CLOCK_NEGATIVE_DIR)); do \
 	    name=$${case%%:*}; sdc=$${case#*:}; sdc=$${sdc%%:*}; slice=$${case##*:}; \
@@ -66,10 +74,11 @@ clock-slew-negative:
 	done
 	grep -q "^CLOCK FAIL: [0-9]* clock pins over 0.05 ns" $(CLOCK_NEGATIVE_DIR)/tight.log
 	grep -q "^CLOCK FAIL: no set_max_transition -clock_path" $(CLOCK_NEGATIVE_DIR)/none.log
+	grep -q '^CLOCK FAIL: evaluation of .* failed: can.t read "clock_edges"' $(CLOCK_NEGATIVE_DIR)/unset.log
 	grep -q "^CLOCK FAIL: missing .*/parasitics/slow_1p08V_125C.spef" $(CLOCK_NEGATIVE_DIR)/missing.log
 	@echo "clock slew negative: every bad input failed the check"
 	@# the tree check at the top with a bound below the design's latency
-	@if ( CLOCK_BOUND_NS=1.0 CLOCK_LEVEL=tlc CLOCK_CORNER=slow CLOCK_SDC=constraints/tlc/tlc_func.sdc \
+	@if ( CLOCK_BOUND_NS=1.0 CLOCK_LEVEL=tlc CLOCK_CORNER=slow CLOCK_SDC=constraints/tlc/tlc_func$(GRADE_SUFFIX).sdc \
 	    CLOCK_TOP_DIR=$(CLOCK_TOP_DIR) CLOCK_SLICE_DIR=$(CLOCK_SLICE_DIR) \
 	    CLOCK_REPORT=$(CLOCK_NEGATIVE_DIR)/bound.rpt \
 	    $(call PNR,tests/clock/clock_tree.tcl,$(CLOCK_NEGATIVE_DIR)/bound.log) ) > /dev/null; then \
@@ -78,7 +87,9 @@ clock-slew-negative:
 	@echo "clock tree negative: a bound under the latency failed the check"
 
 # Tree figures, in func mode only, and the specification's bound on the
-# insertion delay of the latest clk register (section 14.2)
+# insertion delay of the latest clk register (section 14.2). The bound comes
+# from the structure of the distribution, not from the period, so it holds
+# at every grade.
 CLOCK_BOUND_slow := 3.0
 CLOCK_BOUND_fast := 1.4
 

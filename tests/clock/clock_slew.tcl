@@ -10,37 +10,88 @@ set corner $::env(CLOCK_CORNER)
 set sdc    $::env(CLOCK_SDC)
 set report $::env(CLOCK_REPORT)
 
-# Limit from the constraints
-# The mode file and every file it sources from its own folder are read as
-# text, so that a constraint set without the line fails here. The tightest
-# value found is the limit.
-proc clock_path_limits {file} {
-    if {![file exists $file]} {
-        clock_fail "missing $file"
+# Absolute path with . and .. taken away, and links kept: the build folder
+# can be a link to another disk and still lies in the project.
+proc clock_absolute {path} {
+    set parts {}
+    foreach part [file split [file join [pwd] $path]] {
+        switch -- $part {
+            .       {}
+            ..      { set parts [lrange $parts 0 end-1] }
+            default { lappend parts $part }
+        }
     }
-    lappend ::limit_files $file
+    file join {*}$parts
+}
+
+set clock_project [clock_absolute [file join [file dirname [info script]] .. ..]]
+
+proc clock_in_project {path} {
+    expr {[string first $::clock_project/ [clock_absolute $path]] == 0}
+}
+
+# Limit from the constraints
+# The mode file is evaluated in a child interpreter, so that the limit is the
+# value the timer sees, however the files compute it. There
+# set_max_transition records its arguments and every other command that Tcl
+# does not know does nothing. Files outside the project (the sign-off
+# command's procedures) are not sourced, and the calls to their procedures
+# do nothing either.
+proc clock_path_limits {sdc} {
+    if {![file exists $sdc]} {
+        clock_fail "missing $sdc"
+    }
+    set child [interp create]
+    interp hide $child exit
+    $child eval {
+        namespace eval ::clock_check {
+            variable files {}
+            variable skipped {}
+            variable calls {}
+        }
+    }
+    interp alias $child ::clock_check::in_project {} clock_in_project
+    $child eval {
+        rename ::source ::clock_check::source
+        proc ::source {args} {
+            if {![::clock_check::in_project [lindex $args end]]} {
+                lappend ::clock_check::skipped [lindex $args end]
+                return
+            }
+            lappend ::clock_check::files [lindex $args end]
+            uplevel 1 [list ::clock_check::source {*}$args]
+        }
+        proc ::set_max_transition {args} {
+            lappend ::clock_check::calls [list [info script] $args]
+        }
+        proc ::unknown {args} {}
+    }
+    $child eval [list lappend ::clock_check::files $sdc]
+    if {[catch {$child eval [list ::clock_check::source $sdc]} message]} {
+        clock_fail "evaluation of $sdc failed: $message"
+    }
+    set ::limit_files [$child eval {set ::clock_check::files}]
+    set ::skipped_files [$child eval {set ::clock_check::skipped}]
+    set calls [$child eval {set ::clock_check::calls}]
+    interp delete $child
+
     set limits {}
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-        set line [string trim $line]
-        if {[string match "#*" $line]} {
+    foreach call $calls {
+        lassign $call file arguments
+        if {"-clock_path" ni $arguments} {
             continue
         }
-        if {[regexp {^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            lappend limits {*}[clock_path_limits [file join [file dirname $file] $name]]
-        } elseif {[regexp {set_max_transition\s.*-clock_path} $line]} {
-            set value [lsearch -inline -regexp [lrange $line 1 end] {^[0-9]*\.?[0-9]+$}]
-            if {$value eq ""} {
-                clock_fail "unparsed line in $file: $line"
-            }
-            lappend limits $value
+        set value [lsearch -inline -not -glob $arguments -*]
+        if {![string is double -strict $value] || $value <= 0.0} {
+            clock_fail "unparsed set_max_transition in $file: $arguments"
         }
+        lappend limits $value
     }
-    close $channel
     return $limits
 }
 
 set limit_files {}
+set skipped_files {}
 set limits [clock_path_limits $sdc]
 if {![llength $limits]} {
     clock_fail "no set_max_transition -clock_path in [join $limit_files {, }]"
@@ -96,6 +147,7 @@ lassign [lindex $rows 0] worst_slew - - worst_pin
 set file [open $report w]
 puts $file "level $level mode $mode corner $corner"
 puts $file "constraints [join $limit_files { }]"
+puts $file "not sourced [expr {[llength $skipped_files] ? [join $skipped_files { }] : "none"}]"
 puts $file [format "clock_path_limit_ns %.3f" $limit]
 puts $file [format "pins_read %d" [llength $rows]]
 puts $file [format "pins_over %d" [llength $failing]]

@@ -8,7 +8,7 @@ proc view_fail {message} {
 }
 
 # Settings, every one given or the run fails
-foreach name {VIEW_SIDE VIEW_MODE VIEW_CORNER VIEW_TOP_DIR VIEW_SLICE_DIR VIEW_LIBS_DIR
+foreach name {VIEW_SIDE VIEW_MODE VIEW_CORNER VIEW_SDC VIEW_TOP_DIR VIEW_SLICE_DIR VIEW_LIBS_DIR
               VIEW_REPORT VIEW_TOLERANCE_NS} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         view_fail "missing $name"
@@ -17,6 +17,7 @@ foreach name {VIEW_SIDE VIEW_MODE VIEW_CORNER VIEW_TOP_DIR VIEW_SLICE_DIR VIEW_L
 set side      $::env(VIEW_SIDE)
 set mode      $::env(VIEW_MODE)
 set corner    $::env(VIEW_CORNER)
+set sdc       $::env(VIEW_SDC)
 set top       $::env(VIEW_TOP_DIR)
 set slice     $::env(VIEW_SLICE_DIR)
 set libs      $::env(VIEW_LIBS_DIR)
@@ -135,7 +136,6 @@ if {$side in {view flat}} {
     set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
     set sram_lib $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
     set view_lib $libs/tlc_slice_$corner.lib
-    set sdc constraints/tlc/tlc_$mode.sdc
 
     # Inputs of both sessions, so that either fails alike
     set inputs [list $cell_lib $sram_lib $view_lib $sdc \
@@ -210,7 +210,7 @@ if {$side in {view flat}} {
     }
 
     set file [open $data.$side.tsv w]
-    puts $file "# side $side mode $mode corner $corner"
+    puts $file "# side $side mode $mode corner $corner constraints $sdc"
     foreach instance $instances {
         # Clock reference: the top's driver of the clk net
         # A hierarchical pin has no timing node, and the timer gives it the
@@ -358,15 +358,15 @@ if {$side in {view flat}} {
 # Comparison of the two sessions
 # =============================================================================
 
-proc read_data {file side mode corner} {
+proc read_data {file side mode corner sdc} {
     if {![file exists $file]} {
         view_fail "missing $file"
     }
     set channel [open $file]
     set lines [split [string trim [read $channel]] "\n"]
     close $channel
-    if {[lindex $lines 0] ne "# side $side mode $mode corner $corner"} {
-        view_fail "$file is not the $side session of $mode at $corner"
+    if {[lindex $lines 0] ne "# side $side mode $mode corner $corner constraints $sdc"} {
+        view_fail "$file is not the $side session of $mode at $corner with $sdc"
     }
     set values {}
     foreach line [lrange $lines 1 end] {
@@ -386,8 +386,8 @@ proc read_data {file side mode corner} {
     return $values
 }
 
-set view [read_data $data.view.tsv view $mode $corner]
-set flat [read_data $data.flat.tsv flat $mode $corner]
+set view [read_data $data.view.tsv view $mode $corner $sdc]
+set flat [read_data $data.flat.tsv flat $mode $corner $sdc]
 
 # Interface groups, in the order of the partition's port budgets
 # A port falls in the first group of its direction whose pattern matches.
@@ -559,7 +559,7 @@ foreach {group group_direction pattern} [concat $groups [list $clock in $clock]]
 # Report
 set file [open $report w]
 set lines [list \
-    "View against flat layout of tlc_slice in tlc, $mode mode, $corner corner" \
+    "View against flat layout of tlc_slice in tlc, $mode mode, $corner corner, constraints $sdc" \
     [format "Tolerance %.3f ns. Figures are flat minus view in ns, counted from the top's driver of each clk pin." $tolerance] \
     "Setup, hold, clock-out and latency are unsafe when positive, clock-out min and latency min when negative." \
     "The load row gives the arrival at the clock driver, and the extracted load behind the pin less the view's." \

@@ -1,16 +1,18 @@
 # -----------------------------------------------------------------------------
 # views.mk : partition timing views against the flat layout
 # -----------------------------------------------------------------------------
-VIEW_DIR           := build/views
-VIEW_TOP_DIR       ?= build/signoff/tlc
-VIEW_SLICE_DIR     ?= build/signoff/tlc_slice
+VIEW_DIR           ?= build/views$(GRADE_SUFFIX)
+VIEW_TOP_DIR       ?= build/signoff/tlc$(SIGNOFF_SUFFIX)
+VIEW_SLICE_DIR     ?= build/signoff/tlc_slice$(SIGNOFF_SUFFIX)
 VIEW_LIBS_DIR      ?= build/tlc_slice/views
 VIEW_TOLERANCE_NS  ?= 0.02
 VIEW_SCRIPT        := tests/views/view_compare.tcl
 VIEW_RUNS          := $(foreach mode,func bist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 # Settings of one session: RUN SLICE_DIR LIBS_DIR REPORT TOLERANCE
+# The views are the same at every grade; the top's mode file is the grade's.
 view_settings       = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) \
+                      VIEW_SDC=constraints/tlc/tlc_$(word 1,$(subst _, ,$(1)))$(GRADE_SUFFIX).sdc \
                       VIEW_TOP_DIR=$(VIEW_TOP_DIR) VIEW_SLICE_DIR=$(2) VIEW_LIBS_DIR=$(3) \
                       VIEW_REPORT=$(4) VIEW_TOLERANCE_NS=$(5)
 
