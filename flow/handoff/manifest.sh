@@ -14,7 +14,9 @@ if [ -n "$(git status --porcelain)" ]; then
     commit="$commit-dirty"
 fi
 
-# Level from the folder, corner and mode from the name's last words
+# Level from the folder, corner, mode and grade from the name's words.
+# Constraints and timing are of one speed grade: 150 MHz where the name or
+# the folder says 150, else 133 MHz. The other views serve both grades.
 describe() {
     path=${1#"$root"/}
     folder=$(dirname "$path")
@@ -38,13 +40,19 @@ describe() {
     esac
     corner=-
     mode=-
-    for word in $(echo "${name%.*}" | tr _ ' '); do
+    grade=-
+    case $kind in
+        sdc|timing-report|timing-summary) grade=133 ;;
+    esac
+    for word in $(echo "${folder}_${name%.*}" | tr _ ' '); do
         case $word in
             slow|typ|fast)    corner=$word ;;
             func|shift|bist)  mode=$word ;;
+            150)              grade=$word ;;
         esac
     done
-    printf '%-34s %-9s %-14s %-6s %-5s %s\n' "$path" "$level" "$kind" "$corner" "$mode" "$commit"
+    digest=$(sha256sum "$1" | cut -d ' ' -f 1)
+    printf '%-40s %-9s %-14s %-6s %-5s %-5s %s %s\n' "$path" "$level" "$kind" "$corner" "$mode" "$grade" "$commit" "$digest"
 }
 
 missing=0
@@ -57,7 +65,7 @@ done
 [ $missing -eq 0 ] || exit 1
 
 {
-    printf '%-34s %-9s %-14s %-6s %-5s %s\n' "# file" level kind corner mode commit
+    printf '%-40s %-9s %-14s %-6s %-5s %-5s %-40s %s\n' "# file" level kind corner mode grade commit sha256
     for file in "$@"; do
         describe "$file"
     done
