@@ -38,6 +38,10 @@ step cases_current bash -c 'python3 model/gen_cases.py && git diff --exit-code -
 step signoff_slice_bench signoff run signoff/tlc_slice.toml --only lock,design,bench,coverage --out build/ci/signoff_slice
 step signoff_top_bench signoff run signoff/tlc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# the testbench again at the 150 MHz grade's period
+step signoff_slice_bench_150 signoff run signoff/tlc_slice_150.toml --only lock,design,bench --out build/ci/signoff_slice_150
+step signoff_top_bench_150 signoff run signoff/tlc_150.toml -j 8 --only lock,design,bench --out build/ci/signoff_top_150
+
 # the metal-only ECO rehearsal's patched copy: model, testbench, coverage
 step eco_model make eco-model-tests
 step signoff_eco_bench signoff run signoff/tlc_rehearsal.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_rehearsal
@@ -47,11 +51,13 @@ step slice_place make place-slice detail-slice
 step slice_floorplan make check-floorplan-slice
 step slice_equivalence make equiv-slice
 step slice_early signoff run signoff/tlc_slice.toml --early build/tlc_slice/placed.def --out build/ci/early_slice
+step slice_early_150 signoff run signoff/tlc_slice_150.toml --early build/tlc_slice/placed.def --out build/ci/early_slice_150
 
 # top through placement on the partition's views, and its floorplan check
 step top_place make views-slice detail-top
 step top_floorplan make check-floorplan-top
 step top_early signoff run signoff/tlc.toml --early build/tlc/4_detail.def --out build/ci/early_top
+step top_early_150 signoff run signoff/tlc_150.toml --early build/tlc/4_detail.def --out build/ci/early_top_150
 
 echo "ci: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"
