@@ -48,7 +48,7 @@ $(SLICE_DIR)/files.txt: FORCE
 # The late derate leaves room for the wires and fan-out that synthesis does
 # not see (specification, section 18.3); the settings are an input of the
 # stage like the sources.
-SLICE_SYNTH_SETTINGS := SYNTH_LATE_DERATE=1.10
+SLICE_SYNTH_SETTINGS := SYNTH_LATE_DERATE=1.10 SYNTH_EFFORT=high
 
 $(SLICE_DIR)/synth_settings.txt: FORCE
 	@mkdir -p $(SLICE_DIR)

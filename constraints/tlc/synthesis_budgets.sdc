@@ -12,3 +12,11 @@
 # 3.6 ns from register to register. This tightens the clock's own check and
 # is not read by the layout or sign-off.
 set_max_delay 3.6 -from [get_cells u_spine*.replica*] -to [get_cells u_arm_*.sum*]
+
+# Arm sums and raw samples into the junction
+# The junction subtracts both arm sums from the aligned raw sample and
+# saturates the result in one cycle. Synthesis built the subtraction as a
+# ripple chain of about 20 gates, 4.4 ns by its estimate and 5.8 ns on the
+# routed top, which left +0.13 ns at 6.666 ns (specification, section 18.3).
+# The same aim as the arm sums gives a carry look-ahead of 2.4 ns.
+set_max_delay 3.6 -from [get_cells {u_arm_*.sum* u_junction.align*}] -to [get_cells {u_junction.clean* u_junction.*exact*}]

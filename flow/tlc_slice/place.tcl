@@ -10,6 +10,29 @@ load_stage floorplan
 read_sdc $::env(SDC)
 set_wire_values
 
+# ===== Read capture registers =====
+# Each macro's read capture registers stand in a band along its pin edge,
+# past the keep-out, so that the read wires stay short and the leaves of the
+# macro's clock subtree stay within its skew bound. Left free, the placer
+# pulled some of them into the rear channel, 0.2 ns away on their leaf.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [get_cells -filter "ref_name == $sram_master" *] {
+    set name [get_full_name $macro]
+    if {![regexp {lane[^0-9]*([0-3])} $name -> lane]} { error "no lane number in $name" }
+    set box [[$block findInst $name] getBBox]
+    set band_bottom [expr {[$box yMax] + round($pin_keepout * $dbu)}]
+    set fence [odb::dbRegion_create $block capture_$lane]
+    $fence setRegionType INCLUSIVE
+    odb::dbBox_create $fence [$box xMin] $band_bottom [$box xMax] [expr {$band_bottom + round($capture_band * $dbu)}]
+    set group [odb::dbGroup_create $fence capture_$lane]
+    set captures [get_cells "u_lane${lane}.u_engine.capture_a* u_lane${lane}.u_engine.capture_b*"]
+    foreach capture $captures {
+        $group addInst [$block findInst [get_full_name $capture]]
+    }
+    puts [format "capture band of lane %s: %d registers, %.0f um deep" $lane [llength $captures] $capture_band]
+}
+
 # First placement
 global_placement -timing_driven -density $place_density
 

@@ -8,9 +8,10 @@ set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
 # ===== Floorplan =====
 # Utilization is (cells + macros) / core on the routed layout. The core is
 # sized for the synthesized cells with their scan twins in place, grown by
-# growth for the clock tree and repair.
+# growth for the clock tree, repair and spares, which came to 15.4% on the
+# layout closed at 6.666 ns.
 set utilization  0.52
-set growth       0.15
+set growth       0.16
 
 # Die margin around the core in um, on the site and row grid
 set margin_x     12.00
@@ -57,6 +58,9 @@ set sync_first_stage {*sync*.stage1*}
 
 # ===== Placement =====
 set place_density 0.60
+# Depth in um of the band past each macro's pin keep-out that holds its read
+# capture registers
+set capture_band  40.0
 
 # ===== Spare cells =====
 # A group within the radius (um) of every register of the update engines,
