@@ -20,7 +20,9 @@ requirements and the plan, which added V1 to V11. Reading release 1.1 added E1, 
 by a functional ECO, and a reviewer given the specification, the patch and
 the ECO's scripts added E2 to E7. Reading release 1.2 as a block that goes
 to tape-out added E8 to E10, which release 1.3 fixes, and a reviewer given
-only the requirements and the plan of release 1.3 added E11 to E18. Each
+only the requirements and the plan of release 1.3 added E11 to E18. A
+reviewer given only the requirements and the plan of the 150 MHz grade
+(specification, Section 18) added G1 to G6. Each
 finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
@@ -182,6 +184,25 @@ E17  low       none of the stage's stops was seen to fail      stop on reach see
                                                                                                            signoff
 E18  low       15 gave about 3,100 registers and chains of     measured figures given (3,523 scan flops,   own scan checks
                about 740                                       5 x 704 to 705)
+G1   high      the metal-only ECO is signed off at 133.33 MHz  the rehearsal's flat timing at 150 MHz, in  ``rehearsal_flat_timing_150`` in make
+               alone, but its masks serve both grades; two     every mode at slow and fast, is a step of   signoff (release run F14); the stage
+               spare inverters on a register cost 0.2 to       make signoff that fails on any negative     prints setup and hold before and after
+               0.3 ns, so a path with under 0.25 ns at 150     slack (18.3)
+               MHz would break there and pass at 133.33 MHz
+G2   medium    if ``clean_*`` were timed from the ideal        none: every port budget counts from the     sign-off's sdc and slack at both grades;
+               clock, its 3.75 ns budget would leave 2.69 ns   mean clock arrival at the registers at      ``clean_*`` keeps +1.629 ns flat at 150
+               after an insertion delay of 2.7 ns, a miss of   both grades (12, 18.1)                      MHz (run H7)
+               0.66 ns
+G3   medium    nothing covers the macro's clock pulse width    checked: the macro asks 0.4 ns of each      sign-off's pulse-width slack at both
+               at 3.33 ns of high phase                        phase (18.2)                                grades
+G4   medium    hold margins after repair were not met at       routed hold margin 0.10 ns at the top       flat hold at slow and fast in every mode
+               sign-off (+0.079 ns in the partition, +0.050    (18.3); flat hold read after the routed     at both grades in make signoff, and on
+               ns flat), and the routed ECO upsizes drivers    ECO and after the metal-only ECO            the rehearsal's layout at 150 MHz
+               after hold repair
+G5   medium    if the inverter after Q drove the next scan     none: the stage keeps the scan path on the  rehearsal's equivalence with scan_en low;
+               input, shift data would invert from that flop   flop's own output (17.3, E16)               its netlist is not shifted (listed open)
+G6   low       a clock edge limit of 0.27 ns is above 4% of    0.26 ns at 150 MHz (14.3, 18.1)             own clock slew check and sign-off's
+               6.666 ns (0.267 ns)                                                                         electrical check at 150 MHz
 ===  ========  ==============================================  ==========================================  ==========================================
 
 3. Checked and Closed
@@ -193,3 +214,15 @@ and output delays against the pin and register positions, the BIST length
 1.5% and 1.5% IR-drop split and the TopMetal2 connection to the turned
 partitions. The SRAM read path closes with about 0.76 ns beyond the 300 ps
 macro slack when the capture registers sit at the pins.
+
+For the 150 MHz grade the reviewer also found these to close: the latencies
+in cycles (26.7 ns and 33.3 ns), the BIST length (34.3 us), the partition
+port shares (2.666 ns and 4.0 ns), the SRAM read path (about 0.37 ns beyond
+the 300 ps), the register port crossings (the data are held for at least
+two ``clk`` periods against a bound of one), the OCV cost of the insertion
+delay, scan shift at 50 ns, the 0.66 ns data limit against the repeaters'
+0.40 ns aim and the IR split. Two questions the plan left open are answered
+elsewhere: the reset lengths are given in cycles of each reset's own clock
+(specification, Section 10), so the period does not shorten them, and the
+static drop at the grade's power is sign-off's ``ir`` check of each level at
+150 MHz.

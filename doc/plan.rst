@@ -19,8 +19,9 @@ codes, models each transmitter-to-receiver coupling as a complex filter of
 and adapts the taps by sign-data normalized LMS. One sample per receiver is
 processed in every cycle.
 
-The design is built in IHP SG13G2 for 133.33 MHz as one hardened partition,
-``tlc_slice``, placed four times, and the top level ``tlc``.
+The design is built in IHP SG13G2 as one hardened partition, ``tlc_slice``,
+placed four times, and the top level ``tlc``. One layout serves two speed
+grades, 133.33 MHz and 150 MHz (Section 18).
 
 The main figures are given in the following table.
 
@@ -30,7 +31,7 @@ Item                        Value
 Transmitters, receivers     4, 8
 Taps per path (``TAPS``)    8 (the RTL accepts 6, 7 or 8)
 Sample format               12-bit two's complement I and Q
-Core clock ``clk``          133.33 MHz (7.5 ns)
+Core clock ``clk``          133.33 MHz (7.5 ns) or 150 MHz (6.666 ns)
 Register clock ``cfg_clk``  50 MHz, asynchronous to ``clk``
 Stored profiles             16 per coupling path, in SRAM
 Tap memory                  16 x RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -691,6 +692,9 @@ Clock        func, bist  shift  Drives
 ``cfg_clk``  20 ns       50 ns  ``cfg_clk`` side of the register port
 ===========  ==========  =====  =====================================
 
+The 150 MHz grade runs ``clk`` at 6.666 ns in func and bist and keeps the
+rest of the table (Section 18).
+
 The modes are ``func`` (functional), ``shift`` (scan shift) and ``bist``
 (memory BIST at core clock). Setup is timed at slow, 1.08 V, 125 C and hold at
 slow and fast, with 225 ps setup and 50 ps hold uncertainty and 5% OCV.
@@ -837,9 +841,11 @@ then adds about 0.16 pF and an RC of 0.02 to 0.06 ns to the buffer's own 0.12
 ns, so a stage takes 0.15 to 0.20 ns at slow. Seven stages from the pin to a
 partition pin give 1.05 to 1.4 ns, and the partition adds its 1.20 ns and its
 0.20 ns of skew, so its latest register lies at most 2.8 ns after the pin.
-The insertion delay of the latest register is bounded at 3.0 ns at slow (40%
-of the period) and 1.4 ns at fast, and the project's clock-tree check fails
-beyond it. The measured figures are given in the following table, as late
+The insertion delay of the latest register is bounded at 3.0 ns at slow and
+1.4 ns at fast, and the project's clock-tree check fails beyond it. The bound
+follows from this structure, with 0.2 ns in hand, and not from the period, so
+it is the same at both grades. The period sets only what the latency costs
+in OCV, which every timed path carries (the table below and Section 18.2). The measured figures are given in the following table, as late
 arrivals with the 5% derate on sign-off's extraction (run K6). The four
 partition pins lie within 0.015 ns of each other, read at the entry buffer
 inside each.
@@ -906,27 +912,29 @@ limits below hold at the slow corner. The clock limit is set in the
 constraints of both levels and the data limit in those of the top, since the
 partition's wires are short and its data edges keep the kit's own limits.
 
-==========================  =======  =========================================
-Limit                       Value    Reason
-==========================  =======  =========================================
-Data transition             0.75 ns  a tenth of the period
-Clock transition            0.30 ns  4% of the period, about twice the
-                                     partition's leaf edges
-Repeater pitch, data        1.0 mm   0.43 ns edge with a drive-4 buffer
-Repeater pitch, clock       0.8 mm   the distribution of section 14.1
-==========================  =======  =========================================
+==========================  =========  =========  ========================================
+Limit                       133 MHz    150 MHz    Reason
+==========================  =========  =========  ========================================
+Data transition             0.75 ns    0.66 ns    a tenth of the period, rounded down
+Clock transition            0.30 ns    0.26 ns    4% of the period, rounded down, about
+                                                  twice the partition's leaf edges
+Repeater pitch, data        1.0 mm     1.0 mm     0.43 ns edge with a drive-4 buffer
+Repeater pitch, clock       0.8 mm     0.8 mm     the distribution of section 14.1
+==========================  =========  =========  ========================================
 
-The pitch follows from the wire RC of the layers that carry the spine, on
-average 2.1 ohm/um and 0.17 fF/um. A buffer of drive 4 at the slow corner
-gives an edge of about 1.55 ns/pF, so 1 mm of wire (0.17 pF) takes 0.29 ns
-at the driver. The distributed wire adds a rise time of about 0.9 RC, or
-0.32 ns, and the two combine to about 0.43 ns at the far end. At 1.5 mm the
-edge would grow to about 0.84 ns, over the limit. Extracted edges on the
-routed top came out 1.34 times the global route's estimate on the median pin
-and 1.64 times at the 90th percentile, so repair before routing holds every
-edge to 60% of the limit, 0.45 ns by the estimate. On the spine's wires that
-places a repeater about every millimetre. The clock's distribution gets a
-buffer at the pin and one at most every 0.8 mm.
+The constraints of each grade set its own limits, and the layout is built to
+the tighter ones. The pitch follows from the wire RC of the layers that carry
+the spine, on average 2.1 ohm/um and 0.17 fF/um. A buffer of drive 4 at the
+slow corner gives an edge of about 1.55 ns/pF, so 1 mm of wire (0.17 pF)
+takes 0.29 ns at the driver. The distributed wire adds a rise time of about
+0.9 RC, or 0.32 ns, and the two combine to about 0.43 ns at the far end. At
+1.5 mm the edge would grow to about 0.84 ns, over either limit. Extracted
+edges on the routed top came out 1.34 times the global route's estimate on
+the median pin and 1.64 times at the 90th percentile, so repair before
+routing holds every edge to 60% of the limit, 0.40 ns by the estimate at
+0.66 ns. On the spine's wires that places a repeater about every
+millimetre. The clock's distribution gets a buffer at the pin and one at
+most every 0.8 mm.
 
 The spine registers and the port buffers are placed at their pins before
 global placement and held there while the placer works. Left to the placer,
@@ -1157,3 +1165,133 @@ cells_resized   0        none
 cells_moved     0        none
 nets_rerouted   35       (6R + B) x 5
 ==============  =======  ========================
+
+18. Speed Grades
+================
+
+One layout of both levels serves two grades. The 133.33 MHz grade is the
+product of releases 1.0 to 1.3. The 150 MHz grade runs the core clock at one
+chip per receive sample for a front end that samples faster. The layout is
+closed at the faster grade and signed off at both, each with its own
+constraints and limits.
+
+18.1 Constraints
+----------------
+
+The constraints of both grades are given in the following table. Only the
+core clock in func and bist and the limits derived from it differ.
+
+==========================================  ==================  ==================
+Item                                        133.33 MHz          150 MHz
+==========================================  ==================  ==================
+``clk`` in func and bist                    7.5 ns              6.666 ns
+``clk`` and ``cfg_clk`` in shift            50 ns               50 ns
+``cfg_clk`` in func and bist, asynchronous  20 ns               20 ns
+Uncertainty, setup and hold                 225 ps, 50 ps       225 ps, 50 ps
+OCV                                         5%                  5%
+``raw_*`` inputs                            3.0 ns              3.0 ns
+``clean_*`` outputs                         3.75 ns             3.75 ns
+``frame_*`` inputs                          3.4 ns              3.4 ns
+``reg_*`` on ``cfg_clk``                    9.0 ns              9.0 ns
+Scan ports, each side                       40% of the period   40% of the period
+Partition ports, outside share              3.0 ns              2.666 ns
+``rst_n`` and ``cfg_clk`` to ``clk`` bound  7.5 ns              6.666 ns
+Clock transition (Section 14.3)             0.30 ns             0.26 ns
+Data transition at the top (Section 14.3)   0.75 ns             0.66 ns
+Latest ``clk`` register (Section 14.2)      3.0 ns, 1.4 ns      3.0 ns, 1.4 ns
+Macro-path setup slack in func              300 ps              300 ps
+==========================================  ==================  ==================
+
+Port budgets count from the mean clock arrival at the registers at both
+grades (Section 12). The mode files of the 150 MHz grade carry ``_150`` in
+their names and read the grade table ``constraints/grades.tcl``, which gives
+each grade's period and transition limits. Latencies, throughput, the BIST
+bound in cycles, utilization, the die, the channels, the layers, the IR
+share and the scan chains are those of the requirements at both grades.
+
+18.2 Margins at 6.666 ns
+------------------------
+
+Each margin that the period moves is given again below, at 6.666 ns.
+
+=================================  =============================================================
+Item                               At 150 MHz
+=================================  =============================================================
+Partition port boundary            2.666 ns outside, of which a spine register and its wire
+                                   use about 0.5 ns; 4.0 ns inside for the wire to the port
+                                   register and its setup
+SRAM read                          6.666 - 0.225 - 0.300 = 6.141 ns against 5.8 ns of derated
+                                   access, so 0.34 ns for the wire, the capture register's
+                                   setup and the clock difference; the capture registers sit
+                                   at the pins (Section 15)
+SRAM clock pulse                   the macro asks 0.4 ns of high and low phase against 3.33 ns
+Synchronizer stage                 one period less clock-to-output and setup, about 5.9 ns
+Register port crossing             bounded by one ``clk`` period each way (6.666 ns); the data
+                                   are held while the flag crosses two ``clk`` registers
+OCV of the insertion delay         a boundary that parts at the root (0.67 ns) pays about 10%
+                                   of the 2.0 ns below it, 0.20 ns or 3% of the period
+Raw-to-cleaned, error-to-write     4 and 5 cycles, 26.7 ns and 33.3 ns
+Memory BIST                        5,146 cycles, 34.3 us
+Hold                               unchanged, since the period does not enter it
+Power                              the dynamic part grows with the clock, by 12.5%
+=================================  =============================================================
+
+18.3 Closure
+------------
+
+Release 1.3's layouts timed at 6.666 ns (run H1) missed setup by 0.595 ns
+at slow, on 19 endpoints of the top in four classes: the long arm's sum from
+``u_spine3``, the short arm's sum from ``u_spine0``, the register file's read
+data behind ``u_spine3``'s host acknowledgement, and the junction's
+subtraction from the long arm's sum. The first class held 14 of them. Its
+paths cross 1.8 mm of spine and then the arm sum's 15-bit adder, which
+synthesis had built at 7.5 ns as a ripple chain of 18 gates (5.1 ns). The
+partition kept +0.214 ns on its replica trees. Hold and the shift mode kept
+their margins.
+
+The layout is now built for 6.666 ns with these changes, each judged by
+flat timing on the routed layout (runs H2 to H10).
+
+- Both levels are synthesized and laid out against the 150 MHz constraints.
+- The partition's synthesis takes a late derate of 10% and high effort, as
+  the top's does. The derate covers the wire and fan-out that synthesis
+  cannot see, so the replica trees come out shallower behind the code bits,
+  which drive every tree of their lane. High effort gives 1.7% less cell
+  area, which keeps the outline of release 1.3 (1,605,283 um2) under the
+  outline goal.
+- Each macro's 64 read capture registers are placed in a band 40 um deep
+  along its pin edge, past the keep-out, which keeps them at the pins
+  (Section 15) and their clock leaves within 0.05 ns of each other. The
+  core is sized with 16% of growth over the synthesized cells, for the tree,
+  repair and spares, which came to 15.4%.
+- The top's synthesis reads a budget of its own
+  (``constraints/tlc/synthesis_budgets.sdc``) of 3.6 ns from a spine's
+  replica register to an arm sum. The routed path leaves 4.4 ns for the
+  register and the adder after the crossing (0.74 ns), the clock difference
+  (0.42 ns), the uncertainty and the setup time, and the adder took about
+  1.45 times its synthesis estimate on the routed layout. The adder is then
+  built with carry look-ahead in 2.4 ns by synthesis's estimate, for about
+  380 more cells. The junction's subtraction and saturation, from the arm
+  sums and the aligned raw sample to the cleaned sample and the exact
+  difference, get the same budget: its ripple chain took 5.8 ns on the
+  routed top and left +0.13 ns (run H9), and it is then built in 2.4 ns by
+  the estimate, for about 680 more cells. The layout and sign-off do not
+  read the budgets.
+- The top's hold margin after routing is 0.10 ns, since 0.07 ns on the
+  flow's extraction read 0.025 ns at fast on sign-off's.
+
+Clocking the arm sums 0.15 ns late was tried and dropped (run H5): the new
+pad buffers moved the placement and the long arm's sum lost 0.37 ns. The
+RTL is unchanged, so every latency and the replica lead stay as they are.
+
+18.4 Testbench at 150 MHz
+-------------------------
+
+The testbench runs at each grade's period, with ``cfg_clk`` at 20 ns. Its
+``host`` run learns the register port's acknowledgement time for each phase
+of ``cfg_clk`` against ``clk`` and aims later tap writes by it. At 6.666 ns
+the phase drifts by 2 ps in each ``cfg_clk`` cycle, so later writes meet
+phases that it has not learned, and the run fails. The same run passes with
+``cfg_clk`` at 19.998 or 17.776 ns, where the phases repeat (run H8). The
+bench must change for the grade and is locked, so the run stands open at
+150 MHz.
