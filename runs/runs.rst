@@ -123,7 +123,23 @@ V4   2026-12-26  8f55b56  rehearsal, 3 checks     --        --        --        
 F11  2026-12-26  8f55b56  make signoff, clean     +0.239    0         +0.059     --         0    both levels and the rehearsal PASS, 21 steps, 82 min
 F12  2026-12-26  99ccdfa  release runs            +0.239    0         +0.059     --         0    --release at both levels on F11's build, new bench
 F13  2026-12-26  4c234ec  hand-off                --        --        --         --         --   make handoff on F11's build, manifest 4c234ec
+H1   2026-12-26  78610d6  timing of release 1.3   -0.595    -4.054    +0.044     --         --   F11's layouts at 6.666 ns, 19 endpoints in 4 classes
+H2   2026-12-26  78610d6  routed, both levels      +0.221    0         +0.050     --         --   first layout at 6.666 ns, flat at 150 MHz
+H3   2026-12-26  --       routed, both levels      +0.055    0         +0.050     --         --   clock edge limit 0.26 ns
+H4   2026-12-26  --       routed, both levels      +0.111    0         +0.053     --         --   partition 10% derate, top 20%
+H5   2026-12-26  --       routed, top              -0.262    -0.77     +0.040     --         --   arm sums clocked 0.15 ns late, dropped
+H6   2026-12-26  --       routed, top              +0.456    0         +0.025     --         --   3.6 ns synthesis budget into the arm sums
+H7   2026-12-26  c59fc68  routed, top              +0.438    0         +0.041     --         --   routed hold margin 0.10 ns
+H8   2026-12-26  c59fc68  bench at 6.666 ns        --        --        --         --         --   host run fails on phase drift, passes phase-locked
+H9   2026-12-26  --       routed, both levels      +0.127    0         +0.076     --         --   partition at high effort, capture bands, die 1,605,283 um2
+H10  2026-12-26  b1bd846  routed, top              +0.321    0         +0.067     --         --   3.6 ns synthesis budget into the junction, 18,846 top cells
+R2   2026-12-26  e7b0dbd  sign-off record pass     +1.061    0         +0.069     --         --   all four configurations and the rehearsal, decks of the top apart; figures to signoff.csv
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
+
+H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
+sign-off's extraction of both levels. A commit of ``--`` among them marks
+settings of the working tree that were not committed, which
+``grade150_closure.rst`` gives.
 
 P1's hold figure is before the clock tree and before hold repair, which the
 clock stage makes. DRC is counted only after routing. P0 ran on an engine RTL
@@ -184,6 +200,10 @@ committed flow.
   1.2.
 - ``release13.rst``: N1 to N7, V1 to V4 and F11 to F13, the spare cells, the
   revision byte, the metal-only ECO rehearsal and release 1.3.
+- ``grade150_causes.rst``: H1, release 1.3's failing paths at 6.666 ns by
+  class.
+- ``grade150_closure.rst``: H2 to H10, the layout closed at 6.666 ns for the
+  150 MHz grade.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
