@@ -15,7 +15,8 @@ anabranch-tlc: Integration Notes
 
 The block is handed to chip integration as the top, ``tlc``, with four
 instances of the hardened partition ``tlc_slice`` inside. Both levels of
-release 1.3 are new layouts with spare cells (Section 8). ``make handoff``
+release 1.4 are new layouts of release 1.3's RTL, closed at 6.666 ns for two
+speed grades (Section 9), with the spare cells of release 1.3 (Section 8). ``make handoff``
 builds the views from the routed layouts and the sign-off runs as it finds
 them, checks them and collects them in ``build/handoff/``, one folder a level.
 It reruns no placement or routing, and it stops if an input is missing or
@@ -31,19 +32,24 @@ Timing (Liberty)   tlc        ``tlc/tlc_<corner>.lib``                     slow,
 Netlist            tlc        ``tlc/tlc.v``                                \-               \-
 Parasitics (SPEF)  tlc        ``tlc/tlc_<corner>.spef``                    slow, fast       \-
 Constraints (SDC)  tlc        ``tlc/tlc_<mode>_<corner>.sdc``              slow, fast       func, shift, bist
+Constraints (SDC)  tlc        ``tlc/tlc_150_<mode>_<corner>.sdc``          slow, fast       func, shift, bist
 Layout (GDS)       tlc_slice  ``tlc_slice/tlc_slice.gds``                  \-               \-
 Abstract (LEF)     tlc_slice  ``tlc_slice/tlc_slice.lef``                  \-               \-
 Timing (Liberty)   tlc_slice  ``tlc_slice/tlc_slice_<corner>.lib``         slow, typ, fast  func
 Netlist            tlc_slice  ``tlc_slice/tlc_slice.v``                    \-               \-
 Parasitics (SPEF)  tlc_slice  ``tlc_slice/tlc_slice_<corner>.spef``        slow, fast       \-
 Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_<mode>_<corner>.sdc``  slow, fast       func, shift, bist
+Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_150_<mode>_<corner>.sdc``  slow, fast   func, shift, bist
 Flat timing        both       ``timing/``                                  slow, fast       func, shift, bist
+Flat timing        both       ``timing_150/``                              slow, fast       func, shift, bist
 Scan chains        both       ``scan_chains.rst``                          \-               \-
 =================  =========  ===========================================  ===============  =================
 
-``MANIFEST.txt`` gives every file with its level, kind, corner and mode and
-the commit that it was built from, with ``-dirty`` appended where the work tree
-had changes. The corners are those of the following table.
+The constraints and flat timing come once for each speed grade, those of the
+150 MHz grade with ``150`` in their names (Section 9). The other views serve
+both grades. ``MANIFEST.txt`` gives every file with its level, kind, corner,
+mode and grade, the commit that it was built from, with ``-dirty`` appended
+where the work tree had changes, and its SHA-256 digest. The corners are those of the following table.
 
 ======  ==========================  =====================
 Corner  Cells                       SRAM
@@ -57,7 +63,7 @@ The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
 partition, and agree with flat timing of both levels within 0.002 ns in every
-port group at slow and fast (run F11), against the specification's 0.02 ns
+port group at slow and fast at both grades (run F14), against the specification's 0.02 ns
 (section 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
@@ -109,8 +115,8 @@ The budgets of the top's ports are given in the following table. Those of the
 functional ports are set in anabranch-tlc Transmit-Leakage Canceller:
 Interface, Section 1, and hold in every mode.
 Scan ports get 40% of their chain's clock period on each side, P being 7.5 ns
-for ``clk`` and 20 ns for ``cfg_clk`` in func and bist, and 50 ns for both in
-shift.
+for ``clk`` (6.666 ns at 150 MHz) and 20 ns for ``cfg_clk`` in func and bist,
+and 50 ns for both in shift.
 
 =================================  =========  ===========  ============  ========
 Ports                              Direction  Clock        Max (ns)      Min (ns)
@@ -145,7 +151,7 @@ clock-to-output, the wire to the pin and the difference between the two trees,
 and the partition keeps 60%. The delays count from the mean clock arrival at
 the partition's registers, so the partition's insertion delay cancels. The
 budgets are given by interface in the following table, with P the mode's
-period (7.5 ns in func and bist, 50 ns in shift).
+period (7.5 ns in func and bist, 6.666 ns at 150 MHz, 50 ns in shift).
 
 ==================================================  =========  ========  ========
 Ports                                               Direction  Max (ns)  Min (ns)
@@ -164,7 +170,8 @@ Ports                                               Direction  Max (ns)  Min (ns
 ``scan_out``                                        out        0.40 P    0.00
 ==================================================  =========  ========  ========
 
-The maximum is 3.0 ns in func and bist and 20 ns in shift. The minimum
+The maximum is 3.0 ns in func and bist (2.666 ns at 150 MHz) and 20 ns in
+shift. The minimum
 delays set the hold windows. The top must not change an input earlier than
 0.10 ns after the partition's mean clock arrival, and each output must stay
 valid until that arrival. ``test_mode`` and ``scan_en`` are held by
@@ -246,54 +253,59 @@ buffered trunk from the pin to a root in front of ``u_slice2``, an H of
 equal wire length to the four partition ``clk`` pins, and a second tree from
 the root for the top's registers, balanced to the partitions' insertion
 delay. The insertion delay of each clock from its pin to the registers,
-measured flat on the final layouts of both levels of release 1.3 (run F11,
+measured flat on the final layouts of both levels of release 1.4 (run F14,
 the project's clock-tree check), is given in the following table. Figures
 are late arrivals with the constraints' 5% derate, in ns, and skew is the
-spread over the set.
+spread over the set. The tree is the same at both grades.
 
 =======================  =====  ===========  ===========  ===========  ===========
 Set                      Pins   Slow mean    Slow skew    Fast mean    Fast skew
 =======================  =====  ===========  ===========  ===========  ===========
-``clk``, top registers   5044   2.599        0.207        1.172        0.136
-``clk``, partitions      14156  2.526-2.550  0.215 each   1.139-1.157  0.097 each
-``clk``, every register  19200  2.551        0.275        1.157        0.164
-``clk``, SRAM clocks     64     2.531        0.054        1.167        0.058
-``cfg_clk``              89     0.872        0.033        0.412        0.045
+``clk``, top registers   5047   2.539        0.212        1.147        0.156
+``clk``, partitions      14144  2.493-2.518  0.184 each   1.143-1.161  0.093 each
+``clk``, every register  19191  2.515        0.220        1.150        0.156
+``clk``, SRAM clocks     64     2.490        0.077        1.156        0.050
+``cfg_clk``              88     0.850        0.045        0.411        0.031
 =======================  =====  ===========  ===========  ===========  ===========
 
 The top's registers include its 118 spare flops, which sit on the trees
-from the start. The latest ``clk`` register lies 2.707 ns after the pin at
-slow and 1.255 ns at fast, within the specification's bound of 3.0 and 1.4
-ns. The partition alone has an insertion delay of 1.252 ns at slow and
-0.544 ns at fast from its ``clk`` pin, with 0.215 and 0.097 ns of skew, so
-the top reaches the partitions' ``clk`` pins about 1.27 to 1.30 ns after
-its own ``clk`` pin at slow and 0.60 to 0.61 ns at fast. The clock edge is
-at most 0.225 ns at every pin of both trees at slow, against the 0.30 ns
-limit.
+from the start. The latest ``clk`` register lies 2.623 ns after the pin at
+slow and 1.229 ns at fast, within the specification's bound of 3.0 and 1.4
+ns. The partition alone has an insertion delay of 1.210 ns at slow and
+0.531 ns at fast from its ``clk`` pin, with 0.184 and 0.093 ns of skew, so
+the top reaches the partitions' ``clk`` pins about 1.29 to 1.30 ns after
+its own ``clk`` pin at slow and 0.61 to 0.63 ns at fast. The clock edge
+stays under the 0.26 ns limit of the 150 MHz grade at every pin of both
+trees (run F14, the project's clock slew check).
 
 6. Power and Supplies
 =====================
 
 The power on the sustained workload of the testbench at the typical corner
-(run F11 of release 1.3, sign-off's power check on the kit's Liberty
-revision 0.1.4, switching activity from the simulation of each level) is
-given in the following table.
+(run R2 of release 1.4, sign-off's power check on the kit's Liberty
+revision 0.1.4, switching activity from the simulation of each level at the
+grade's period) is given in the following table.
 
-==============================  ==========  ======================================
-Level                           Power (mW)  Note
-==============================  ==========  ======================================
-``tlc_slice``, one instance     44.1        13.0 of it in the four SRAMs
-``tlc``, the top's own cells    87.8        13.3 of it in the clock tree
-``tlc``, with four partitions   264.2       the partitions by their own reports
-==============================  ==========  ======================================
+==============================  ==========  ==========  ================================
+Level                           133.33 MHz  150 MHz     Note
+==============================  ==========  ==========  ================================
+``tlc_slice``, one instance     44.3 mW     49.7 mW     13.0 and 14.6 mW in the SRAMs
+``tlc``, the top's own cells    91.0 mW     102.3 mW    13.8 and 15.5 mW in the clock tree
+``tlc``, with four partitions   268.0 mW    301.2 mW    the partitions by their own runs
+==============================  ==========  ==========  ================================
+
+At 133.33 MHz release 1.4 takes 3.8 mW (1.4%) more than release 1.3
+(264.2 mW), for the faster arm sums and junction that the 150 MHz grade
+asks (1,154 more cells at the top). At 150 MHz the power grows with the
+clock, by 12.4%.
 
 The top's figure for the partitions rests on their own runs, whose activity
 comes from the partition's testbench rather than from the top's, so it is an
 estimate. The supplies are ``VDD`` (1.2 V) and ``VSS``, on 65 and 66
 TopMetal2 lines of the top's grid, which chip assembly joins to its own
 grid or bumps. The static drop was fed over every one of those lines, not
-from bumps: 0.132% of the supply at the top and 0.040% in a partition, against
-shares of 1.5% each.
+from bumps: 0.097% of the supply at the top and 0.030% in a partition at
+133.33 MHz, 0.109% and 0.034% at 150 MHz, against shares of 1.5% each.
 
 7. Fill and Density
 ===================
@@ -302,7 +314,7 @@ Neither level carries metal or active fill, and the kit's density rules were
 not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
 die at once. The kit's other DRC rules, the extra ones included, pass on both
-levels (run F11).
+levels (run F14).
 
 8. Revisions and Spare Cells
 ============================
@@ -320,6 +332,7 @@ Release    Commit       Revision  Told apart by
            4bfa74d
 1.2        0812775      0x01      seed registers reset a fifth of a period apart
 1.3        99ccdfa      0x02      ``ID``
+1.4        --           0x02      not by ``ID``: the same RTL in a new layout
 =========  ===========  ========  ================================================
 
 Every revision bit has a tie-high and a tie-low cell beside the register
@@ -359,3 +372,51 @@ green, and those of the partition in ``doc/layout.rst``.
 .. image:: images/tlc_spares.png
    :alt: Spare groups of the routed top
 
+
+9. Speed Grades
+===============
+
+9.1 Grades and constraints
+--------------------------
+
+Release 1.4 is one layout that serves two speed grades, 133.33 MHz and
+150 MHz (specification, Section 18). The views, netlists, parasitics and GDS
+are the same for both. Each grade has its own constraints and flat timing in
+the hand-off: ``tlc/tlc_<mode>_<corner>.sdc`` and ``timing/`` for
+133.33 MHz, ``tlc/tlc_150_<mode>_<corner>.sdc`` and ``timing_150/`` for
+150 MHz, and the partition's files alike. The 150 MHz files run ``clk`` at
+6.666 ns in func and bist and keep every other clock, budget and margin,
+with the transition limits of the grade (0.26 ns on clocks, 0.66 ns on the
+top's data).
+
+9.2 What the chip must time at 150 MHz
+--------------------------------------
+
+The port budgets keep their values in ns at both grades, so the outside
+keeps its share of every boundary and the block takes the whole 0.834 ns of
+the shorter period. The shares are given in the following table, counted
+from the mean clock arrival at the block's registers.
+
+================================  ====================  ====================
+Boundary, outside and inside      133.33 MHz            150 MHz
+================================  ====================  ====================
+Front end to ``raw_*``            3.0 ns, 4.5 ns        3.0 ns, 3.666 ns
+``clean_*`` to the correlator     3.75 ns, 3.75 ns      3.75 ns, 2.916 ns
+``frame_*`` inputs                3.4 ns, 4.1 ns        3.4 ns, 3.266 ns
+Register port on ``cfg_clk``      9.0 ns, 11.0 ns       9.0 ns, 11.0 ns
+Scan ports in func and bist       3.0 ns each side      2.666 ns each side
+================================  ====================  ====================
+
+The chip must time these boundaries, its clock tree to the block's ``clk``
+pin and its own paths around the block at 6.666 ns with the 150 MHz
+constraints. The block's insertion delay is the same at both grades: the
+latest ``clk`` register lies 2.7 ns after the pin at slow and 1.26 ns at
+fast (Section 5). Scan shift stays at 20 MHz, and the memory BIST runs
+5,146 cycles at the core clock, 34.3 us at 150 MHz.
+
+The testbench's ``host`` run is open at 150 MHz. It aims tap writes by the
+phase of ``cfg_clk`` against ``clk`` that it learned earlier, and at
+6.666 ns against 20 ns that phase drifts. The run passes with ``cfg_clk`` at
+19.998 or 17.776 ns, where the phases repeat (run H8). A chip-level test of
+the register port at 150 MHz should therefore sweep the phase of ``cfg_clk``
+rather than rely on a fixed one.

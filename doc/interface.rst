@@ -122,8 +122,14 @@ Release    Commit       Revision  ``ID``
 1.0        ff36d7a      0x01      0x544C_4301
 1.1        4bfa74d      0x01      0x544C_4301
 1.2        0812775      0x01      0x544C_4301 (seed registers tell it apart)
-1.3        --           0x02      0x544C_4302
+1.3        99ccdfa      0x02      0x544C_4302
+1.4        --           0x02      0x544C_4302 (not told apart from 1.3)
 =========  ===========  ========  ========================================
+
+Release 1.4 is a new layout of release 1.3's RTL for both speed grades and
+keeps revision 0x02, so ``ID`` does not tell the two apart. A change of metal
+and via layers on the revision sources can set another value, as the
+metal-only ECO rehearsal does (0x03).
 
 Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the

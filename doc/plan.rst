@@ -989,7 +989,8 @@ is registered on both sides (2,100 spine registers) and the junction holds
 The specification's cell limits of 38,000 for ``tlc_slice`` and 24,000 for
 ``tlc`` are ceilings on each level's growth, not planned sizes. They are twice
 the estimates, because synthesis settings alone move a cell count by half.
-Both levels lie under them (17,186 and 17,688 cells at synthesis).
+Both levels lie under them (16,769 and 18,842 cells at synthesis in release
+1.4, whose synthesis aims at 6.666 ns).
 
 The partition holds ``8 x TAPS x 20`` working-tap flops (1,280 at 8 taps)
 among its 3,523 scan flops, so five scan chains of 704 or 705 stay under
@@ -1092,8 +1093,8 @@ library's fanout limit), and outputs stay open. Gates, ties and tie nets are kep
 and removal, and every spare is held in place once legalized. The spares of
 the top take 2,331 cells (377 of them ties) and 23,007 um2; those of the
 partition 176 cells (32 ties) and 2,264 um2, the same in every instance. The
-partition's routed utilization, spares counted, is 51.92% against 52% (its
-outline is unchanged, 1,605,283 um2 of die).
+partition's routed utilization, spares counted, is 51.72% against 52% in
+release 1.4 (its outline is unchanged, 1,605,283 um2 of die).
 
 A spare flop (``sg13g2_dfrbpq_1``) has its clock pin on ``clk`` (``cfg_clk``
 for the register port's groups), so it is a sink of the clock tree from the
