@@ -62,7 +62,7 @@ fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
 The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
-partition, and agree with flat timing of both levels within 0.002 ns in every
+partition, and agree with flat timing of both levels within 0.001 ns in every
 port group at slow and fast at both grades (run F14), against the specification's 0.02 ns
 (section 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
@@ -274,9 +274,10 @@ slow and 1.229 ns at fast, within the specification's bound of 3.0 and 1.4
 ns. The partition alone has an insertion delay of 1.210 ns at slow and
 0.531 ns at fast from its ``clk`` pin, with 0.184 and 0.093 ns of skew, so
 the top reaches the partitions' ``clk`` pins about 1.29 to 1.30 ns after
-its own ``clk`` pin at slow and 0.61 to 0.63 ns at fast. The clock edge
-stays under the 0.26 ns limit of the 150 MHz grade at every pin of both
-trees (run F14, the project's clock slew check).
+its own ``clk`` pin at slow and 0.61 to 0.63 ns at fast. The clock edge is
+at most 0.187 ns at every pin of both trees at every corner, against the
+0.26 ns limit of the 150 MHz grade (run F14, the project's clock slew
+check).
 
 6. Power and Supplies
 =====================
@@ -352,14 +353,14 @@ The groups are given in the following table.
 ==========  =============  ======  ===========================================  =====
 Level       Area           Groups  Cells of a group                             Bound
 ==========  =============  ======  ===========================================  =====
-tlc         ``corner``     48      8 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``,    60 um
+tlc         ``corner``     49      8 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``,    60 um
                                    2 ``sg13g2_nor2_1``, ``sg13g2_mux2_1``,
                                    ``sg13g2_buf_8``, ``sg13g2_dfrbpq_1``
                                    on ``clk``, 3 ``sg13g2_tielo``
 tlc         ``seeds``      23      8 ``sg13g2_inv_1``, 1 ``sg13g2_tielo``       70 um
-tlc         ``path``       64      as ``corner``                                110 um
-tlc         ``port``       6       as ``corner``, the flop on ``cfg_clk``       110 um
-tlc_slice   ``engine``     16      4 ``sg13g2_inv_1``, one each of NAND2,       210 um
+tlc         ``path``       66      as ``corner``                                110 um
+tlc         ``port``       5       as ``corner``, the flop on ``cfg_clk``       110 um
+tlc_slice   ``engine``     13      4 ``sg13g2_inv_1``, one each of NAND2,       210 um
                                    NOR2, MUX2, BUF8 and the flop on ``clk``,
                                    2 ``sg13g2_tielo``
 ==========  =============  ======  ===========================================  =====

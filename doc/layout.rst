@@ -30,7 +30,7 @@ between the rows and the central gap between the columns.
 
 .. figure:: images/tlc_slice_spares.png
 
-   Spare groups of the partition, 16 over the update engines.
+   Spare groups of the partition, 13 over the update engines.
 
 2. Top
 ======
@@ -49,8 +49,8 @@ and ``u_slice2`` and ``u_slice3`` on the long arm.
 
 .. figure:: images/tlc_spares.png
 
-   Spare groups of the top: 48 in the control corner, 23 of inverters over
-   the seed registers, 64 along the spines, the arms and the junction, and 6
+   Spare groups of the top: 49 in the control corner, 23 of inverters over
+   the seed registers, 66 along the spines, the arms and the junction, and 5
    beside the register port.
 
 .. figure:: images/tlc_rehearsal_eco.png

@@ -1061,20 +1061,21 @@ Every register of a planned area has a spare group within the area's
 radius, measured from the register's centre to the centre of the group's
 cells at global placement. Legalization may move both, so the project's
 spare check (``tests/layout/check_spares.tcl``) allows 10 um more on the
-routed layout. The groups, their contents and the areas are given in the
-following table.
+routed layout. The groups are placed where the registers stand, so their
+number follows each layout. The groups of release 1.4, their contents and the
+areas are given in the following table.
 
 ==========  ========================================  ======  ======  ======  ===============
 Level       Area (registers)                          Radius  Bound   Groups  Cells per group
 ==========  ========================================  ======  ======  ======  ===============
-tlc         control corner (1,006)                    50 um   60 um   48      8 INV, 2 NAND2,
+tlc         control corner (1,006)                    50 um   60 um   49      8 INV, 2 NAND2,
                                                                               2 NOR2, MUX2,
                                                                               BUF8, flop
 tlc         seed registers (356)                      60 um   70 um   23      8 INV
-tlc         junction, spines, arms, sample registers  100 um  110 um  64      same
+tlc         junction, spines, arms, sample registers  100 um  110 um  66      same
             (3,928)
-tlc         register port, on ``cfg_clk`` (81)        100 um  110 um  6       same
-tlc_slice   update engines (1,292)                    200 um  210 um  16      4 INV, NAND2,
+tlc         register port, on ``cfg_clk`` (81)        100 um  110 um  5       same
+tlc_slice   update engines (1,292)                    200 um  210 um  13      4 INV, NAND2,
                                                                               NOR2, MUX2,
                                                                               BUF8, flop
 ==========  ========================================  ======  ======  ======  ===============
@@ -1086,13 +1087,14 @@ top, must each find two free inverters within 100 um (the project's capacity
 check, ``tests/layout/check_spare_capacity.py``). The corner's groups alone
 left 12 registers at the edge of the seed area short, so the seed registers
 have groups of inverters alone besides, and the change then takes 324 of the
-control corner's 568 inverters, the farthest 88.2 um away.
+top's 1,144 inverters, the farthest 72.0 um away in release 1.4 (88.2 um in
+release 1.3).
 
 Inputs are tied low by tie cells of the group, at most eight pins each (the
 library's fanout limit), and outputs stay open. Gates, ties and tie nets are kept from repair, buffering, resizing
 and removal, and every spare is held in place once legalized. The spares of
-the top take 2,331 cells (377 of them ties) and 23,007 um2; those of the
-partition 176 cells (32 ties) and 2,264 um2, the same in every instance. The
+the top take 2,367 cells (383 of them ties) and 23,377 um2; those of the
+partition 143 cells (26 ties) and 1,840 um2, the same in every instance. The
 partition's routed utilization, spares counted, is 51.72% against 52% in
 release 1.4 (its outline is unchanged, 1,605,283 um2 of die).
 
@@ -1284,6 +1286,12 @@ flat timing on the routed layout (runs H2 to H10).
 Clocking the arm sums 0.15 ns late was tried and dropped (run H5): the new
 pad buffers moved the placement and the long arm's sum lost 0.37 ns. The
 RTL is unchanged, so every latency and the replica lead stay as they are.
+
+On release 1.4's layout flat timing at 150 MHz keeps +0.321 ns of setup at
+slow, on a partition's scan output in func mode, and +0.067 ns of hold at
+fast. The replica trees keep +0.373 ns, the macro read paths +0.500 ns
+against the 300 ps asked, and the latest ``clk`` register lies 2.623 ns after
+the pin (run F14).
 
 18.4 Testbench at 150 MHz
 -------------------------
