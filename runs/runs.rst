@@ -134,6 +134,7 @@ H8   2026-12-26  c59fc68  bench at 6.666 ns        --        --        --       
 H9   2026-12-26  --       routed, both levels      +0.127    0         +0.076     --         --   partition at high effort, capture bands, die 1,605,283 um2
 H10  2026-12-26  b1bd846  routed, top              +0.321    0         +0.067     --         --   3.6 ns synthesis budget into the junction, 18,846 top cells
 R2   2026-12-26  e7b0dbd  sign-off record pass     +1.061    0         +0.069     --         --   all four configurations and the rehearsal, decks of the top apart; figures to signoff.csv
+F14  2026-12-26  e658ef8  make signoff, clean     +1.061    0         +0.069     --         0    30 of 30 steps; PASS at 133.33 MHz and for the rehearsal, OPEN at 150 MHz (bench host run), 149 min
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
@@ -204,6 +205,8 @@ committed flow.
   class.
 - ``grade150_closure.rst``: H2 to H10, the layout closed at 6.666 ns for the
   150 MHz grade.
+- ``release14.rst``: R2 and F14 to F16, the sign-off of both grades and
+  release 1.4.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.

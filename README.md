@@ -4,9 +4,10 @@ anabranch-tlc is the transmit-leakage canceller of an imaging radar SoC. It
 regenerates the binary phase codes of four transmitters, estimates the 4 x 8
 coupling into eight receivers by sign-data normalized LMS with eight complex
 taps per path, and subtracts the summed replica from every receive sample at
-one sample per receiver per cycle. It is built in IHP SG13G2 at 133.33 MHz as
-one hardened partition, `tlc_slice`, placed four times, and the top level
-`tlc`, with 16 two-port SRAMs holding 16 tap profiles, memory BIST and scan.
+one sample per receiver per cycle. It is built in IHP SG13G2 as one hardened
+partition, `tlc_slice`, placed four times, and the top level `tlc`, with 16
+two-port SRAMs holding 16 tap profiles, memory BIST and scan. One layout
+serves two speed grades, 133.33 MHz and 150 MHz.
 
 ![Routed top level tlc: the L with the receive front end in the notch](doc/images/tlc_routed.png)
 
@@ -19,135 +20,141 @@ routed are in [doc/layout.rst](doc/layout.rst).
 
 ## Status
 
-Release 1.3 is **signed off** at commit 99ccdfa. One `make signoff` from a
-clean checkout of commit 8f55b56 (run F11) rebuilt both levels and gave
-**SIGNOFF PASS** for `tlc_slice` (30 checks) and `tlc` (31 checks, the kit's
-whole DRC deck), passed every own script, flat timing of both levels in
-every mode at slow and fast included, and signed off the metal-only ECO
-rehearsal. Commit 99ccdfa differs from 8f55b56 only in a check added to the
-testbench's `bist` run and in documents, so it builds the same layouts;
-`signoff run --release` passes at both levels at 99ccdfa on F11's build,
-the new bench included (run F12), and `make handoff` builds the views of
-both levels on F11's build with the manifest naming commit 4c234ec, which
-adds only the scan chain table that the hand-off regenerates (run F13).
-Every figure below
-is F11's, with release 1.2's (commit 0812775, run F8) beside it. Later
-commits record these runs and change no layout.
+Release 1.4 is one layout of both levels, closed at 6.666 ns, at commit
+e658ef8. One `make signoff` from a clean checkout of that commit with an
+empty build folder (run F14) rebuilt both levels and the rehearsal and gave:
 
-Changed from release 1.2:
+- at **133.33 MHz, signed off**: **SIGNOFF PASS** for `tlc_slice` and `tlc`
+  (the kit's whole DRC deck), every own check passing;
+- at **150 MHz, not signed off**: **SIGNOFF OPEN** for `tlc_slice-150` and
+  `tlc-150`. Every check passes but the testbench's `host` run, with the
+  gate-level, coverage and mutant runs that repeat it. The run aims tap
+  writes by a phase of `cfg_clk` against `clk` that it learned, and at
+  6.666 ns against 20 ns the phase drifts. It passes with `cfg_clk` at
+  19.998 or 17.776 ns, where the phases repeat (run H8). The bench must
+  change for the grade and is locked, so the four items stand open in
+  `tb/pending`. Every own check passes at 150 MHz, flat timing of both
+  levels in every mode at slow and fast included;
+- the metal-only ECO rehearsal on the new base: **SIGNOFF PASS** for
+  `tlc_rehearsal` at 133.33 MHz, and its flat timing passes at 150 MHz.
 
-- the reset seeds of release 1.2 are in the RTL, model, testbench and cases
-  (they were a patch over release 1.1's sources and 324 inverters on its
-  routed top), so both levels are new layouts from the new RTL;
-- `ID` reads 0x544C_4302: its low byte is the revision, 0x01 for releases
-  1.0 to 1.2 and 0x02 for 1.3, and every revision bit has a tie-high and a
-  tie-low cell beside the register file, so a later layout can set it in
-  metal alone ([doc/interface.rst](doc/interface.rst), Section 2.2);
-- both levels carry spare cells, planned from the changes that they must
-  carry (specification, Section 17.2): 141 groups at the top (1,128
-  inverters, 236 NAND2, 236 NOR2, 118 MUX2, 118 drive-8 buffers, 118 flops
-  with reset, 377 ties; 23,007 um2) and 16 in every partition (64
-  inverters, 16 each of NAND2, NOR2, MUX2, drive-8 buffer and flop, 32
-  ties; 2,264 um2), with every register of the planned areas within a
-  stated distance of a group and release 1.2's seed change carried by the
-  top's spares in the project's own capacity check;
-- a metal-only ECO stage (`flow/tlc/eco_metal.tcl`) maps a reset-value
-  change onto spare inverters and a revision change onto the revision
-  sources, and reroutes only the touched nets. Its rehearsal
-  ([eco/README.rst](eco/README.rst), not a release) sets the revision to
-  0x03 and `CODE_DELAY`'s reset value to 8 with 2 spare inverters, no cell
-  added, removed, moved or resized, 6 nets routed again by the stage and 19
-  counted as rerouted by sign-off (ceiling 35), and gives SIGNOFF PASS
-  against a frozen table that keeps the base layers (run F11).
+Changed from release 1.3:
 
-Releases 1.0 (commit ff36d7a), 1.1 (4bfa74d) and 1.2 (0812775) stay in the
-history: check out the commit into a clean folder, with `build/` empty, and
-run `make signoff` there, which rebuilds that release as it was signed off
-(release 1.2 applies its ECO patch to a copy of release 1.1's sources).
-Runs, their commits and records are in [runs/runs.rst](runs/runs.rst) and
-[runs/release13.rst](runs/release13.rst).
+- the 150 MHz grade's constraints (`constraints/*/*_150.sdc`, the grade table
+  `constraints/grades.tcl`), its sign-off configurations (`tlc_slice-150`,
+  `tlc-150`, variants of each level's, so that the locked limits bind) and
+  every own check at both grades (`GRADE=150`); the hand-off gives each
+  grade's constraints and flat timing (specification, Section 18;
+  integration notes, Section 9);
+- release 1.3's layouts at 6.666 ns missed by 0.595 ns, on the arm sums'
+  adders behind 1.8 mm of spine, the junction's subtraction and one host
+  read path (run H1). Both levels are now synthesized and laid out for
+  6.666 ns. The arm sums and the junction get synthesis-only budgets, which
+  build their adders with carry look-ahead. The partition is synthesized
+  with a 10% late derate at high effort. Its read capture registers stand in
+  a band at each macro's pins. The top's hold margin after routing is
+  0.10 ns (runs H2 to H10);
+- the clock edge limit is 0.26 ns and the top's data edge limit 0.66 ns at
+  150 MHz, each derived from the period as at 133.33 MHz; the insertion
+  delay bound stays 3.0 and 1.4 ns, since it follows from the distribution's
+  structure;
+- no RTL, bench, model or case changed. `ID` still reads 0x544C_4302.
+
+Releases 1.0 (commit ff36d7a), 1.1 (4bfa74d), 1.2 (0812775) and 1.3 (99ccdfa)
+stay in the history. To rebuild one, check out its commit into a clean
+folder, with `build/` empty, and run `make signoff` there,
+which rebuilds that release as it was signed off (release 1.2 applies its ECO
+patch to a copy of release 1.1's sources). Runs, their commits and records
+are in [runs/runs.rst](runs/runs.rst), with the grade's runs in
+[runs/grade150_causes.rst](runs/grade150_causes.rst),
+[runs/grade150_closure.rst](runs/grade150_closure.rst) and
+[runs/release14.rst](runs/release14.rst).
 
 Still listed:
 
+- the testbench's `host` run at 150 MHz, above;
+- `ID` does not tell release 1.4 from 1.3; a metal change of the revision
+  sources can set another revision;
 - the kit's density rules and fill are left to chip assembly;
 - the static drop is fed over every top supply line, not from bumps;
 - frames longer than 65,535 chips (`FRAME_LENGTH` 0) are not bounded by the
   code correlation figure;
 - the metal-only stage carries asynchronous reset values and revision bits
   only: a synchronous reset value, a change of logic on the spare gates and
-  any change in the partition need a script of their own; the stage stops
-  on the first, and sign-off's equivalence would fail on a change of logic
-  that it left out (specification, Section 17.3);
+  any change in the partition need a script of their own (specification,
+  Section 17.3);
 - no spare antenna diode is held, so a rerouted net that broke the antenna
   rule would stop a metal-only change;
 - a register built from a spare flop is in no scan chain;
 - the rehearsal's netlist is not shifted in the own scan simulation (its
-  chains are those of the base, which is).
+  chains are those of the base, which is), and the rehearsal is signed off at
+  133.33 MHz and timed flat at 150 MHz, not signed off there.
 
-The targets against the measured figures are given below. Sign-off figures
-are at the slow corner with maximum RC for setup and the fast corner with
-minimum RC for hold, with 5% OCV and the specification's uncertainty, in every
-mode.
+The targets against the measured figures are given below, from run F14 on
+commit e658ef8 unless the row says otherwise. Sign-off figures are at the
+slow corner with maximum RC for setup and the fast corner with minimum RC
+for hold, with 5% OCV and the specification's uncertainty, in every mode.
 
-| Target | Specification | Release 1.3 (F11, F12) | Release 1.2 (F8) |
-|---|---|---|---|
-| Throughput | 1 sample per receiver per cycle | 100% | 100% |
-| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | 4 cycles |
-| Error-to-tap-write latency | at most 5 cycles | 5 cycles in every partition (own test) | 5 cycles |
-| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | 5,146 cycles |
-| BIST pass/fail per macro | register | a planted fault sets exactly its macro's bit (own test) | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks, whole DRC deck) | SIGNOFF PASS (changed top) |
-| Partition setup / hold | no violation | +1.049 ns / +0.081 ns | +1.146 ns / +0.086 ns |
-| Top setup / hold (partitions by their views) | no violation | +0.239 ns / +0.059 ns | +0.397 ns / +0.075 ns |
-| Flat timing, both levels, func and bist | no violation | setup +0.239 ns slow, +2.956 ns fast; hold +0.184 ns slow, +0.044 ns fast | +0.397 / +2.430; +0.246 / +0.075 |
-| Flat timing, shift | no violation | setup +26.773 ns slow, +28.456 ns fast; hold +0.186 ns slow, +0.044 ns fast | +26.236 / +28.264; +0.246 / +0.075 |
-| Views against flat timing | within 0.02 ns (own limit) | within 0.002 ns in every port group, slow and fast | within 0.001 ns |
-| Clock insertion delay, latest register | at most 3.0 ns slow, 1.4 ns fast (own limit) | 2.707 ns / 1.255 ns | 2.603 ns / 1.217 ns |
-| Clock skew over every `clk` register | (reported) | 0.275 ns slow, 0.164 ns fast | 0.234 ns / 0.150 ns |
-| Clock transition, both levels, every corner and mode | at most 0.30 ns (own limit) | 0.225 ns (own check) | 0.171 ns |
-| Data transition at the top | at most 0.75 ns (own limit) | 0.700 ns at slow, no pin over (sign-off) | 0.619 ns |
-| Macro-path setup slack | 300 ps in func | +1.339 ns (own check on the routed partition) | +1.348 ns |
-| Partition utilization, spares counted | 52% | 51.92%, die area 1,605,283 um2 | 51.58%, same die |
-| Static IR drop | 3%, shared 1.5% per level | partition 0.040%; top 0.132%; sum 0.172% | 0.030%; 0.123% |
-| Plain channels between partitions | at most 40 um | 12.48 um | 12.48 um |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none closer (own check) | same |
-| Scan chains | at most 800 flops, identical in every instance | partition 5 x 704 to 705; top 8 x 615 to 616 and 79 on `cfg_clk`; spare flops in no chain; every chain shifted in simulation | same chains |
-| Memory paths free of test logic | no test logic | capture registers at the macro pins, BIST compare behind them | same |
-| Partition size | about 19,000 cells | 17,186 cells at synthesis; 22,390 placed, 176 of them spares | 17,186 |
-| Top size | about 12,000 cells | 17,688 cells at synthesis; 32,969 placed, 2,331 of them spares | 17,684 |
-| Spare groups, distance from every planned register | within the stated bound (own check) | top: corner 48.9 um of 60, seeds 45.7 of 70, paths 99.2 of 110, port 49.1 of 110; partition 167.3 um of 210 | none |
-| Release 1.2's seed change on the spares | 2 free inverters within 100 um of each of 162 registers (own check) | 324 of 1,128 taken, farthest 88.2 um | none |
-| DRC, LVS | clean, no waiver | 0 markers with the kit's whole deck at both levels; LVS pass | same |
-| Power on the workload | (reported) | 264.2 mW at typical, 176.4 mW of it in the partitions (estimate) | 261.1 mW |
-| Rehearsal: frozen ports, pins, outline, placement, clock tree, base layers | no change | no change (sign-off) | (ECO of 1.2: no change, base layers not held) |
-| Rehearsal: cells added / removed / resized / moved | 0 / 0 / 0 / 0 (own ceilings) | 0 / 0 / 0 / 0 | (ECO of 1.2: 324 / 0 / 0 / 0) |
-| Rehearsal: nets rerouted | at most 35 (own ceiling) | 19 | (ECO of 1.2: 718 of 972) |
-| Code correlation of the reset seeds, frames of 256 to 65,535 chips | under 4.91 / sqrt(N) (own bound) | at most 0.67 of the bound (model) | same seeds |
+| Target | Specification | 1.4 at 133.33 MHz | 1.4 at 150 MHz | 1.3 (F11) |
+|---|---|---|---|---|
+| Core clock | 7.5 ns; 6.666 ns at 150 MHz | 7.5 ns | 6.666 ns | 7.5 ns |
+| Throughput | 1 sample per receiver per cycle | 100% | 100% | 100% |
+| Raw-to-cleaned latency | at most 4 cycles | 4 cycles | 4 cycles | 4 cycles |
+| Error-to-tap-write latency | at most 5 cycles | 5 cycles (own test) | 5 cycles (same RTL) | 5 cycles |
+| Memory BIST, 10N march, 16 macros | at most 16,000 cycles | 5,146 cycles | 5,146 cycles (34.3 us) | 5,146 cycles |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (bench `host`) | SIGNOFF PASS |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (whole DRC deck) | SIGNOFF OPEN (bench `host`) | SIGNOFF PASS |
+| Partition setup / hold | no violation | +1.069 / +0.084 ns | +0.373 / +0.084 ns | +1.049 / +0.081 ns |
+| Top setup / hold (partitions by their views) | no violation | +1.061 / +0.069 ns | +0.535 / +0.069 ns | +0.239 / +0.059 ns |
+| Flat timing, func and bist | no violation | setup +0.822 slow, +2.662 fast; hold +0.244 slow, +0.067 fast | setup +0.321 slow, +1.828 fast; hold +0.244, +0.067 | setup +0.239 / +2.956; hold +0.184 / +0.044 |
+| Flat timing, shift | no violation | setup +26.323 slow, +28.332 fast; hold +0.245, +0.067 | same | +26.773 / +28.456; +0.186 / +0.044 |
+| Views against flat timing | within 0.02 ns (own limit) | within 0.001 ns in every port group, slow and fast | within 0.001 ns | within 0.002 ns |
+| Clock insertion delay, latest register | at most 3.0 ns slow, 1.4 ns fast (own limit) | 2.623 / 1.229 ns | same tree | 2.707 / 1.255 ns |
+| Clock skew over every `clk` register | (reported) | 0.220 ns slow, 0.156 ns fast | same tree | 0.275 / 0.164 ns |
+| Clock transition, every corner and mode | at most 0.30 ns; 0.26 ns at 150 MHz (own limits) | 0.187 ns (own check) | 0.187 ns (own check) | 0.225 ns |
+| Data transition at the top | at most 0.75 ns; 0.66 ns at 150 MHz (own limits) | 0.456 ns at slow (sign-off) | 0.456 ns | 0.700 ns |
+| Macro-path setup slack | 300 ps in func | +1.334 ns (own check) | +0.500 ns (own check) | +1.339 ns |
+| Partition utilization, spares counted | 52% | 51.72%, die 1,605,283 um2 | same layout | 51.92%, same die |
+| Static IR drop | 3%, 1.5% per level | partition 0.030%, top 0.097% | 0.034%, 0.109% | 0.040%, 0.132% |
+| Plain channels between partitions | at most 40 um | 12.48 um | same layout | 12.48 um |
+| Scan chains | at most 800 flops, identical in every instance | partition 5 x 704 to 705, top 8 x 615 to 616 and 79 on `cfg_clk`; every chain shifted in simulation | same | same |
+| Partition size | about 19,000 cells | 16,769 at synthesis | same | 17,186 |
+| Top size | about 12,000 cells | 18,842 at synthesis | same | 17,688 |
+| Spare groups, distance from every planned register | within the stated bound (own check) | top: corner 49.4 um of 60, seeds 45.4 of 70, paths 99.6 of 110, port 66.6 of 110; partition 195.3 of 210 | same layout | corner 48.9, seeds 45.7, paths 99.2, port 49.1; partition 167.3 |
+| Release 1.2's seed change on the spares | 2 free inverters within 100 um of each of 162 registers (own check) | 324 of 1,144 taken, farthest 72.0 um | same layout | 324 of 1,128, farthest 88.2 um |
+| DRC, LVS | clean, no waiver | 0 markers with the kit's whole deck at both levels; LVS pass | same GDS | same |
+| Power on the workload | (reported) | 268.0 mW at typical, 177.0 mW in the partitions (estimate) | 301.2 mW, 198.9 mW in the partitions (estimate) | 264.2 mW |
+| Rehearsal: cells added / removed / resized / moved | 0 / 0 / 0 / 0 (own ceilings) | 0 / 0 / 0 / 0 | flat timing passes | 0 / 0 / 0 / 0 |
+| Rehearsal: nets rerouted | at most 35 (own ceiling) | 8 | - | 19 |
 
-The RTL was frozen at commit ad6cf04. Two changes have come since, each with
-its reason in its commit: the reset seeds of release 1.2 (review finding E1,
-folded into the RTL by E8) and the revision byte (E9).
+At 133.33 MHz release 1.4 takes 1.4% more power than release 1.3, for the
+faster adders that the 150 MHz grade asks. The RTL was frozen at commit
+ad6cf04, with two changes since, each with its reason in its commit: the
+reset seeds of release 1.2 and the revision byte of release 1.3.
 
 ## Use
 
 The test command is `make ci` (which `.ci/run` calls). It runs the model's
 self-tests, checks that the generated cases are current, runs the sign-off
-bench at both levels with coverage and mutants, then the rehearsal's
-patched model tests and its patched bench with coverage, takes the
-partition through placement with its floorplan check and equivalence proof,
-takes the top through placement on the partition's views, and runs the
-early sign-off of both levels. It closes with a line `N passed, N failed`.
+bench at both levels with coverage and mutants and again at the 150 MHz
+grade's period, then the rehearsal's patched model tests and its patched
+bench with coverage, takes the partition through placement with its
+floorplan check and equivalence proof, takes the top through placement on
+the partition's views, and runs the early sign-off of both levels at both
+grades. It closes with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
-the partition and the top and the project's own checks: routed-layout
-checks, the spare checks, flat timing, clock slew and clock tree figures
-with the insertion delay bound, the partition's views against flat timing,
-scan shift through every chain and the own simulations. It then rehearses
-the metal-only ECO on the top's routed database, sees the stage stop where
-the spares are out of reach, and signs off the changed top. It runs outside
-CI and takes about two hours. `make handoff` then builds the hand-off views
-of both levels in `build/handoff/` without rerunning the layout.
+the partition and the top at both grades and the project's own checks at
+each: routed-layout checks, the spare checks, flat timing, clock slew and
+clock tree figures with the insertion delay bound, the partition's views
+against flat timing, scan shift through every chain and the own
+simulations. It then rehearses the metal-only ECO on the top's routed
+database, sees the stage stop where the spares are out of reach, signs off
+the changed top and times it flat at 150 MHz. It runs outside CI and takes
+about two and a half hours. `make handoff` then builds the hand-off views of
+both levels in `build/handoff/`, with each grade's constraints and flat
+timing, without rerunning the layout. The own checks take `GRADE=150` for
+the faster grade (`make flat-timing GRADE=150`).
 
 Needed tools: the sign-off command `signoff` (only its SIGNOFF PASS signs a
 level off; the partition's timing views are also timed on its extraction),
@@ -163,7 +170,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases, own simulation tests, layout, flat timing, clock and view checks, CI steps |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and speed grade, and synthesis's own path budgets |
 | `flow/` | the layout flow: a Tcl library, per-level setup, floorplan, clock and ECO files, and the hand-off |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the metal-only ECO rehearsal's patch of RTL, model and testbench, and its make rules |
