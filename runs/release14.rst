@@ -105,9 +105,31 @@ partition is at 51.72% utilization on a die of 1,605,283 um2. The spares of
 both levels lie within their bounds, and release 1.2's seed change takes 324
 of the top's 1,144 spare inverters, the farthest 72.0 um away.
 
+4. Release Bar (F15) and Hand-off (F16)
+=======================================
+
+F15 ran ``signoff run --release`` on F14's build at 133.33 MHz, each level
+with an output folder of its own::
+
+    SIGNOFF PASS tlc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tlc: 31 passed; not applicable: frozen, rebuilt, faults
+
+F16 ran ``make handoff`` on F14's build from a clean checkout of cd5e7c0,
+which differs from e658ef8 only in documents, records and the scan chain
+table that the hand-off regenerates (the first hand-off, at 82e952b, named a
+dirty tree for that reason). It built every view of both levels, the
+constraints of both grades (each read back in a fresh session with the
+same slack, endpoints and design rules, ``SDC PASS``), flat timing of both
+grades in every mode at slow and fast (``FLAT PASS``), and traced 29 chains
+of 19,095 flops. The manifest names cd5e7c0 on a clean tree, with 56 files,
+each with its grade and digest.
+
+CI from a clean clone of cd5e7c0, with an empty ``HOME`` and the locked
+files beside it, ended ``17 passed, 0 failed`` in 12 minutes, the bench at
+150 MHz open on the host run as listed.
+
 5. Not Run
 ==========
 
-``signoff run --release`` was run on F14's build at 133.33 MHz for both
-levels (F15). At 150 MHz it was not run: the release bar admits nothing
-open, and the host run stays open while the bench is locked.
+``signoff run --release`` was not run at 150 MHz: the release bar admits
+nothing open, and the host run stays open while the bench is locked.

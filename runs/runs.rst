@@ -135,6 +135,8 @@ H9   2026-12-26  --       routed, both levels      +0.127    0         +0.076   
 H10  2026-12-26  b1bd846  routed, top              +0.321    0         +0.067     --         --   3.6 ns synthesis budget into the junction, 18,846 top cells
 R2   2026-12-26  e7b0dbd  sign-off record pass     +1.061    0         +0.069     --         --   all four configurations and the rehearsal, decks of the top apart; figures to signoff.csv
 F14  2026-12-26  e658ef8  make signoff, clean     +1.061    0         +0.069     --         0    30 of 30 steps; PASS at 133.33 MHz and for the rehearsal, OPEN at 150 MHz (bench host run), 149 min
+F15  2026-12-26  e658ef8  signoff --release       +1.061    0         +0.069     --         0    both levels at 133.33 MHz on F14's build
+F16  2026-12-26  cd5e7c0  hand-off                --        --        --         --         --   make handoff on F14's build, both grades' constraints, manifest cd5e7c0
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on

@@ -38,6 +38,14 @@ empty build folder (run F14) rebuilt both levels and the rehearsal and gave:
 - the metal-only ECO rehearsal on the new base: **SIGNOFF PASS** for
   `tlc_rehearsal` at 133.33 MHz, and its flat timing passes at 150 MHz.
 
+`signoff run --release` passes at both levels at 133.33 MHz on F14's build
+(run F15). At 150 MHz it was not run, since the release bar admits nothing
+open. `make handoff` on F14's build gives the views of both levels with
+each grade's constraints and flat timing, and the manifest names commit
+cd5e7c0, which adds only the scan chain table that the hand-off regenerates
+(run F16). Every figure below is F14's; the commits after e658ef8 record
+these runs and change no layout.
+
 Changed from release 1.3:
 
 - the 150 MHz grade's constraints (`constraints/*/*_150.sdc`, the grade table
