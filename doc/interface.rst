@@ -135,6 +135,39 @@ Register writes take effect in the core domain when the access is performed.
 ``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the
 next accepted ``frame_start`` or reload. ``CONTROL`` acts at once.
 
+2.3 Crossing timing
+-------------------
+
+The port holds the request in a flag on ``cfg_clk``, and the core holds its
+acknowledgement in a flag on ``clk``. Each flag reaches the other domain
+through two flops. ``cfg_clk`` and ``clk`` have no fixed phase, so the
+crossing is timed from the edges of both clocks. In the following table an
+edge counts only if it comes strictly after the event that it follows, so an
+edge at the same instant is not counted. In silicon each of the two crossings
+can take one edge more. In a simulation without delays the edges are exact.
+
+=================================================  =======================================================
+Event                                              Edge
+=================================================  =======================================================
+the port takes the request (edge C)                first ``cfg_clk`` rising edge at which ``reg_req`` is
+                                                   high and the port is free (see below)
+the core sees the request (edge R)                 second ``clk`` rising edge after C
+the core raises its acknowledgement flag           R + 1 for a register access and a refused tap access;
+                                                   R + 10 for a tap access served at once; R + 10 + h for
+                                                   a tap access held for h cycles
+``reg_ack`` rises with ``reg_rdata``               third ``cfg_clk`` rising edge after the ``clk`` edge on
+                                                   which the core raised its flag
+=================================================  =======================================================
+
+A tap write to the word that the sweep reads in the cycle of the access is
+held for h = 1 cycle. A tap access held by a profile load waits at most
+``TAPS`` + 1 cycles.
+
+The port is free once it has seen the core's flag fall after the previous
+access. After ``reg_ack`` rose on edge D, a new request is taken on the
+third or the fourth ``cfg_clk`` edge after D at the earliest, and a request
+that is high at the fourth edge after D is taken on it.
+
 3. Outcome of Meeting Requests
 ==============================
 
