@@ -31,18 +31,22 @@ step() {
 
 mkdir -p build/signoff_all
 
+# RELEASE=1 signs both levels off at both grades with the release bars, which
+# leave nothing open; the kit's DRC deck then runs without its extra rules
+release=${RELEASE:+--release}
+
 # partition: layout, views, sign-off at both grades and its own checks;
 # the checks that read the layout alone run once
 step slice_layout make gds-slice views-slice
-step slice_signoff_133 signoff run signoff/tlc_slice.toml
-step slice_signoff_150 signoff run signoff/tlc_slice_150.toml
+step slice_signoff_133 signoff run signoff/tlc_slice.toml $release
+step slice_signoff_150 signoff run signoff/tlc_slice_150.toml $release
 step slice_checks_133 make check-routed-slice check-ir-slice check-spares-slice
 step slice_checks_150 make check-macro-slack-slice check-ir-slice GRADE=150
 
 # top on the partition's views, its sign-off at both grades and its own checks
 step top_layout make gds-top
-step top_signoff_133 signoff run signoff/tlc.toml
-step top_signoff_150 signoff run signoff/tlc_150.toml
+step top_signoff_133 signoff run signoff/tlc.toml $release
+step top_signoff_150 signoff run signoff/tlc_150.toml $release
 step top_checks_133 make check-routed-top check-spares-top check-spare-capacity-top
 step top_checks_150 make check-ir-split-top GRADE=150
 
@@ -64,14 +68,18 @@ step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests
 
-# the metal-only ECO rehearsal on the routed top, its sign-off and checks,
-# and its flat timing at 150 MHz; the release does not rest on it
+# the metal-only ECO rehearsal on the routed top, its sign-off, checks and
+# flat timing at both grades and its scan shift; the release does not rest on
+# it
 step rehearsal_model make eco-model-tests
 step rehearsal_layout make gds-rehearsal
 step rehearsal_negative make eco-rehearsal-negative
 step rehearsal_signoff signoff run signoff/tlc_rehearsal.toml
+step rehearsal_signoff_150 signoff run signoff/tlc_rehearsal_150.toml
 step rehearsal_checks make check-routed-rehearsal
-step rehearsal_flat_timing_150 make flat-timing GRADE=150 FLAT_TOP_DIR=build/signoff/tlc_rehearsal FLAT_DIR=build/flat_rehearsal_150
+step rehearsal_checks_150 make check-ir-split-rehearsal GRADE=150
+step rehearsal_flat_timing_150 make flat-timing GRADE=150 FLAT_TOP_DIR=build/signoff/tlc_rehearsal-150 FLAT_DIR=build/flat_rehearsal_150
+step rehearsal_scan make scan-sim-rehearsal
 
 echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"

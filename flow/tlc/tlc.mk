@@ -264,7 +264,7 @@ doc-image-spares-top: doc/images/tlc_spares.png
 REHEARSAL_DIR     := build/tlc_rehearsal
 REHEARSAL_SOURCES  = $(addprefix $(ECO_DIR)/,$(TLC_SOURCES))
 
-.PHONY: synth-rehearsal eco-rehearsal eco-rehearsal-negative gds-rehearsal check-routed-rehearsal doc-image-rehearsal
+.PHONY: synth-rehearsal eco-rehearsal eco-rehearsal-negative gds-rehearsal check-routed-rehearsal check-ir-split-rehearsal doc-image-rehearsal
 
 $(REHEARSAL_DIR)/files.txt: $(ECO_DIR)/applied
 	@mkdir -p $(REHEARSAL_DIR)
@@ -319,15 +319,19 @@ eco-rehearsal-negative: $(REHEARSAL_DIR)/start.odb $(REHEARSAL_DIR)/synth.v
 	@grep -m1 'FLOW STOP' $(REHEARSAL_DIR)/negative/eco.log
 	@echo "negative case: the ECO stage stopped, as it must"
 
-# Checks of the changed top that sign-off does not make
-REHEARSAL_REPORT := build/signoff/tlc_rehearsal/report.json
+# Checks of the changed top that sign-off does not make; the drop split
+# reads the grade's sign-off reports
+REHEARSAL_REPORT := build/signoff/tlc_rehearsal$(SIGNOFF_SUFFIX)/report.json
+
+check-ir-split-rehearsal:
+	tclsh tests/floorplan_top/check_ir_split.tcl $(REHEARSAL_REPORT) $(REHEARSAL_DIR)/eco.def $(TLC_SLICE_REPORT) \
+	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
 
 check-routed-rehearsal: $(REHEARSAL_DIR)/tlc.gds
 	klayout -zz -r tests/floorplan_top/check_topmetal2.py -rd layout_gds=$(REHEARSAL_DIR)/tlc.gds
 	TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_DEF=$(REHEARSAL_DIR)/eco.def \
 	    openroad -no_init -no_splash -exit tests/floorplan_top/check_floorplan.tcl
-	tclsh tests/floorplan_top/check_ir_split.tcl $(REHEARSAL_REPORT) $(REHEARSAL_DIR)/eco.def $(TLC_SLICE_REPORT) \
-	    $(TLC_IR_LEVEL) $(TLC_IR_TOTAL)
+	$(MAKE) --no-print-directory check-ir-split-rehearsal
 
 # Picture of the rehearsal's spares for the documents (generated,
 # committed); the highlight needs the GUI's session, drawn offscreen

@@ -6,7 +6,7 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-.PHONY: scan-sim-slice scan-sim-top
+.PHONY: scan-sim-slice scan-sim-top scan-sim-rehearsal
 
 # =============================================================================
 # Inputs
@@ -28,6 +28,9 @@ SCAN_SLICE_REPORT  ?= build/tlc_slice/scan_chains.rpt
 # The top's last stage netlist, with the partition netlist above inside
 SCAN_TOP_NETLIST   ?= $(lastword $(sort $(wildcard build/tlc/[0-9]_*.v)))
 SCAN_TOP_REPORT    ?= build/tlc/scan_chains.rpt
+
+# The metal-only rehearsal keeps the base's chains
+SCAN_REHEARSAL_NETLIST ?= build/tlc_rehearsal/eco.v
 
 # =============================================================================
 # Runs
@@ -62,3 +65,8 @@ scan-sim-top:
 	   awk '$$1 == "chain" { print $$2, $$NF }' $(SCAN_TOP_REPORT); } > $(SCAN_DIR)/top/chains.txt
 	@echo "scan: $(SCAN_TOP_NETLIST) with $(SCAN_SLICE_NETLIST)"
 	@$(call scan_run,top,-DSCAN_TOP $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
+
+# The rehearsal's netlist against the base's chain report
+scan-sim-rehearsal:
+	@test -f "$(SCAN_REHEARSAL_NETLIST)" || { echo "scan: no rehearsal netlist $(SCAN_REHEARSAL_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory scan-sim-top SCAN_TOP_NETLIST=$(SCAN_REHEARSAL_NETLIST) SCAN_DIR=$(SCAN_DIR)/rehearsal

@@ -1,0 +1,130 @@
+# tlc_rehearsal-150: the rehearsal's changed top at the 150 MHz grade
+include = "signoff/tlc.limits.toml"
+name = "tlc_rehearsal-150"
+patience = 6
+design = "designs/tlc_rehearsal_150.json"
+
+# The GDS is the one that tlc_rehearsal checks with the kit's whole deck; at
+# this grade the deck runs without its extra rules, as at a release.
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/tlc_rehearsal/synth.v"
+def   = "build/tlc_rehearsal/eco.def"
+gds   = "build/tlc_rehearsal/tlc.gds"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Corners: the kit's own cell Liberty (revision 0.1.4), the library that the
+# flow, the partition's views and flat timing read
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tlc_slice"
+lef = "build/tlc_slice/views/tlc_slice.lef"
+gds = "build/tlc_slice/tlc_slice.gds"
+report = "build/signoff/tlc_slice-150/report.json"
+lib = { slow = "build/tlc_slice/views/tlc_slice_slow.lib", typical = "build/tlc_slice/views/tlc_slice_typ.lib", fast = "build/tlc_slice/views/tlc_slice_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tlc/tlc_func_150.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlc/tlc_shift_150.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tlc/tlc_bist_150.sdc"]
+
+# Ports the specification gives no budget: test ports, and every port in
+# shift mode, get 40% of their clock's period (constraints/tlc/tlc.sdc)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.666]
+output_ns = [0.0, 2.666]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Crossings of the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "bist"]
+reason = "outside reset pins, each synchronized by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.core_ack"]
+reason = "request and acknowledgement flags of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_file.core_rdata"]
+reason = "held stable while the flag that qualifies them is up"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched by place into chains 20 to 28 at global placement; chains 0 to 19 pass through the partitions, whose scan is in their netlist"
+
+# Activity for power: the sustained window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# ECO: a change of metal and via layers alone on release 1.4's final routed
+# top
+[frozen]
+start = "build/tlc/8_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
+# Ceilings from the patch, before the stage runs: one register changes its
+# reset value (R = 1) and one revision bit its value (B = 1). Spares carry
+# both, so no cell is added, removed, resized or moved. Each register
+# reroutes its D and Q nets, the two new ones and the tie nets of its two
+# spares (6R), each revision bit its own net (B); the router may take up to
+# four neighbours for each of those nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
