@@ -6,25 +6,83 @@ module tlc_tb;
     // =======================================================================
     // Clocks
     // =======================================================================
-    real    clk_period = 7.5;
-    real    cfg_period = 20.0;
-    real    cfg_phase  = 3.3;
+    // cfg_clk is a free oscillator 500 ppm slower than 20 ns by default, so
+    // its edges walk through the clk period. Both half periods are whole
+    // picoseconds, and every edge time follows from the edge number.
+    real    clk_period   = 7.5;
+    real    cfg_nominal  = 20.0;
+    real    cfg_ppm      = 500.0;
+    real    cfg_phase    = 3.3;
+    real    cfg_period   = 20.0;
 
-    logic   clk        = 1'b0;
-    logic   cfg_clk    = 1'b0;
-    longint clk_cycle  = 0;
+    longint clk_half_ps  = 3750;
+    longint cfg_half_ps  = 10005;
+    longint cfg_start_ps = 3300;
+    bit     clocks_set   = 1'b0;
 
-    initial begin
+    // crossing figures
+    localparam longint CROSS_MARGIN_PS = 10;
+    localparam int     FLAG_REGISTER   = 1;
+    localparam int     FLAG_TAP        = 10;
+    localparam int     CORE_SETTLE     = 24;
+
+    logic   clk          = 1'b0;
+    logic   cfg_clk      = 1'b0;
+    longint clk_cycle    = 0;
+
+    function automatic longint to_ps(input real value_ns);
+        return longint'($rtoi(value_ns * 1000.0 + 0.5));
+    endfunction
+
+    task automatic set_clocks();
         void'($value$plusargs("period_ns=%f", clk_period));
-        forever #(clk_period / 2.0) clk = ~clk;
+        void'($value$plusargs("cfg_period_ns=%f", cfg_nominal));
+        void'($value$plusargs("cfg_ppm=%f", cfg_ppm));
+        void'($value$plusargs("cfg_phase_ns=%f", cfg_phase));
+        clk_half_ps  = to_ps(clk_period / 2.0);
+        cfg_half_ps  = to_ps(cfg_nominal * (1.0 + cfg_ppm * 1.0e-6) / 2.0);
+        cfg_start_ps = to_ps(cfg_phase);
+        clk_period   = 2 * clk_half_ps / 1000.0;
+        cfg_period   = 2 * cfg_half_ps / 1000.0;
+        clocks_set   = 1'b1;
+    endtask
+
+    initial begin
+        wait (clocks_set);
+        forever #(clk_half_ps / 1000.0) clk = ~clk;
     end
 
-    // cfg_clk starts with an offset, so its edges never meet those of clk
     initial begin
-        void'($value$plusargs("cfg_period_ns=%f", cfg_period));
-        #(cfg_phase);
-        forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+        wait (clocks_set);
+        #(cfg_start_ps / 1000.0);
+        forever #(cfg_half_ps / 1000.0) cfg_clk = ~cfg_clk;
     end
+
+    // rising edge of clk in cycle n, and of cfg_clk number n from 0
+    function automatic longint clk_edge_ps(input longint cycle);
+        return (2 * cycle + 1) * clk_half_ps;
+    endfunction
+
+    function automatic longint cfg_edge_ps(input longint index);
+        return cfg_start_ps + (2 * index + 1) * cfg_half_ps;
+    endfunction
+
+    // last rising edge at or before a time
+    function automatic longint clk_edge_at(input longint moment);
+        if (moment < clk_half_ps)
+            return -1;
+        return (moment - clk_half_ps) / (2 * clk_half_ps);
+    endfunction
+
+    function automatic longint cfg_edge_at(input longint moment);
+        if (moment < cfg_start_ps + cfg_half_ps)
+            return -1;
+        return (moment - cfg_start_ps - cfg_half_ps) / (2 * cfg_half_ps);
+    endfunction
+
+    function automatic longint now_ps();
+        return to_ps($realtime);
+    endfunction
 
     // =======================================================================
     // Design
@@ -46,6 +104,7 @@ module tlc_tb;
     wire  [31:0] reg_rdata;
     wire  [28:0] scan_out;
 
+    `define REG_TRANSFER_DONE transfer_done();
     `include "tlc_tb_reg.svh"
 
     tlc dut (
@@ -290,10 +349,11 @@ module tlc_tb;
     // rst_seen[k] is rst_n as taken by the clock edge k edges back. With the
     // two-stage synchronizer the core is in reset from the second edge after
     // rst_n falls, and the cleaned outputs stay 0 for four more cycles.
-    logic [7:0] rst_seen     = 8'd0;
-    logic [3:0] cfg_rst_seen = 4'd0;
-    bit         ack_before   = 1'b0;
-    int         core_reset_cfg_edges = 0;
+    logic [7:0] rst_seen      = 8'd0;
+    logic [3:0] cfg_rst_seen  = 4'd0;
+    bit         ack_before    = 1'b0;
+    longint     ack_stop_ps   = 0;
+    longint     ack_resume_ps = 0;
 
     always @(posedge clk)
         rst_seen <= {rst_seen[6:0], rst_n};
@@ -301,11 +361,17 @@ module tlc_tb;
     always @(posedge cfg_clk)
         cfg_rst_seen <= {cfg_rst_seen[2:0], cfg_rst_n};
 
-    // cfg_clk edges, counted between them; three span eight clk cycles
-    longint     cfg_cycle    = 0;
-
-    always @(negedge cfg_clk)
-        cfg_cycle++;
+    // The last flag the core can raise before a reset is raised on the first
+    // edge that takes rst_n low, so reg_ack can rise up to the third cfg_clk
+    // edge after it. After the reset the core serves nothing for 16 cycles.
+    always @(posedge clk) begin
+        if (rst_n === 1'b0 && rst_seen[0] === 1'b1) begin
+            ack_stop_ps   = cfg_edge_ps(cfg_edge_at(now_ps() + CROSS_MARGIN_PS) + 3);
+            ack_resume_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+        if (rst_n === 1'b1 && rst_seen[0] === 1'b0)
+            ack_resume_ps = cfg_edge_ps(cfg_edge_at(clk_edge_ps(clk_cycle + 17) - CROSS_MARGIN_PS) + 3);
+    end
 
     task automatic check_reset_outputs();
         if (monitors_on && rst_seen[4:1] != 4'hF && clean_valid !== 1'b0)
@@ -317,6 +383,9 @@ module tlc_tb;
     endtask
 
     always @(posedge cfg_clk) begin
+        longint edge_ps;
+
+        edge_ps = now_ps();
         #0.5;
         if (monitors_on) begin
             // the requester drops reg_req with cfg_rst_n, two edges before
@@ -325,12 +394,173 @@ module tlc_tb;
                 fail("reg_ack rose without a request");
             if (reg_ack && !cfg_rst_seen[2])
                 fail("reg_ack is high while the register port is in reset");
-            if (reg_ack && !ack_before && core_reset_cfg_edges >= 4)
-                fail("reg_ack rose while the core is in reset");
+            if (reg_ack && !ack_before && edge_ps > ack_stop_ps && edge_ps < ack_resume_ps)
+                fail($sformatf("reg_ack rose on the cfg_clk edge at %0.3f ns, after the third edge (%0.3f ns) that follows a core reset and before the core serves again",
+                               edge_ps / 1000.0, ack_stop_ps / 1000.0));
         end
         ack_before = reg_ack;
-        core_reset_cfg_edges = !rst_seen[1] ? core_reset_cfg_edges + 1 : 0;
     end
+
+    // predicted edge times
+    longint cfg_rises = 0;
+
+    always @(posedge clk)
+        if (now_ps() != clk_edge_ps(clk_cycle))
+            fail($sformatf("clk edge of cycle %0d is not at %0d ps", clk_cycle, clk_edge_ps(clk_cycle)));
+
+    always @(posedge cfg_clk) begin
+        if (now_ps() != cfg_edge_ps(cfg_rises))
+            fail($sformatf("cfg_clk edge %0d is not at %0d ps", cfg_rises, cfg_edge_ps(cfg_rises)));
+        cfg_rises++;
+    end
+
+    // =======================================================================
+    // Register-port crossing
+    // =======================================================================
+    // C is the cfg_clk edge on which the port takes a request and R the
+    // second clk edge after it. The core raises its flag FLAG_REGISTER or
+    // FLAG_TAP + h edges after R, and reg_ack rises on the third cfg_clk edge
+    // after the flag. An edge within CROSS_MARGIN_PS of an edge of the other
+    // clock may count on either side of it in a netlist with ideal clocks,
+    // so the count is then open by one.
+
+    typedef struct {
+        bit     timed;
+        longint c_ps;
+        longint first_r;
+        longint last_r;
+        longint first_flag;
+        longint last_flag;
+        int     tenth;
+    } crossing_t;
+
+    crossing_t crossing;
+    longint    previous_ack_ps = -1;
+    bit        port_known      = 1'b0;
+    longint    core_fall_ps    = -1;
+    longint    core_rise_ps    = 0;
+    int        tenths_met [0:9] = '{default: 0};
+    int        tenths_count    = 0;
+
+    always @(negedge cfg_rst_n)
+        port_known = 1'b0;
+
+    always @(negedge rst_n)
+        core_fall_ps = now_ps();
+
+    always @(posedge rst_n)
+        core_rise_ps = now_ps();
+
+    // C for a request raised at raise_ps on a free port, R from C, and the
+    // clk edges on which the flag can have been raised for reg_ack seen at
+    // ack_ps; the tenth is C's place in the clk period
+    function automatic crossing_t find_crossing(input longint raise_ps, input longint ack_ps);
+        crossing_t found;
+        longint    prior;
+        longint    ack_index;
+        longint    low;
+        longint    high;
+
+        found.timed   = 1'b0;
+        found.c_ps    = cfg_edge_ps(cfg_edge_at(raise_ps) + 1);
+        prior         = clk_edge_at(found.c_ps);
+        found.tenth   = int'((found.c_ps - clk_edge_ps(prior)) * 10 / (2 * clk_half_ps));
+        found.first_r = prior + 2;
+        found.last_r  = prior + 2;
+        if (found.c_ps - clk_edge_ps(prior) < CROSS_MARGIN_PS)
+            found.first_r--;
+        if (clk_edge_ps(prior + 1) - found.c_ps < CROSS_MARGIN_PS)
+            found.last_r++;
+
+        ack_index        = cfg_edge_at(ack_ps);
+        low              = cfg_edge_ps(ack_index - 3) - CROSS_MARGIN_PS;
+        high             = cfg_edge_ps(ack_index - 2) + CROSS_MARGIN_PS;
+        found.first_flag = clk_edge_at(low - 1) + 1;
+        found.last_flag  = clk_edge_at(high - 1);
+        return found;
+    endfunction
+
+    // whether the flag can have risen between low and high edges after R
+    function automatic bit flag_within(input crossing_t x, input longint low, input longint high);
+        return x.last_flag - x.first_r >= low && x.first_flag - x.last_r <= high;
+    endfunction
+
+    // smallest and largest hold of a tap access that fit the observation
+    function automatic longint least_hold(input crossing_t x);
+        return x.first_flag - x.last_r - FLAG_TAP;
+    endfunction
+
+    function automatic longint most_hold(input crossing_t x);
+        return x.last_flag - x.first_r - FLAG_TAP;
+    endfunction
+
+    function automatic string crossing_text(input crossing_t x);
+        return $sformatf("C at %0.3f ns, R in cycle %0d%s, flag in cycles %0d to %0d",
+                         x.c_ps / 1000.0, x.first_r, x.last_r != x.first_r ? $sformatf(" or %0d", x.last_r) : "",
+                         x.first_flag, x.last_flag);
+    endfunction
+
+    // Every transfer on a free port, away from resets, is judged against
+    // the crossing: a register access (or a refused tap access) raises the
+    // flag on R + 1, a served tap access on R + 10 + h with h at most
+    // TAPS + 2 (one cycle behind the sweep, then a whole load).
+    task automatic judge_crossing(input crossing_t x, input logic [11:0] address, input string what);
+        if (address != REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER))
+            fail($sformatf("%s 0x%03h: %s, expected R + %0d", what, address, crossing_text(x), FLAG_REGISTER));
+        if (address == REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER) &&
+            !flag_within(x, FLAG_TAP, FLAG_TAP + TAPS + 2))
+            fail($sformatf("%s 0x%03h: %s, expected R + %0d or R + %0d to R + %0d",
+                           what, address, crossing_text(x), FLAG_REGISTER, FLAG_TAP, FLAG_TAP + TAPS + 2));
+        count_tenth(x.tenth);
+    endtask
+
+    task automatic count_tenth(input int tenth);
+        tenths_met[tenth]++;
+        tenths_count++;
+    endtask
+
+    // C comes at least four edges after the last acknowledgement, on a port
+    // and a core that are out of reset and settled
+    function automatic bit port_settled(input longint c_ps);
+        return port_known && previous_ack_ps >= 0 &&
+               cfg_edge_at(c_ps) >= cfg_edge_at(previous_ack_ps) + 4 &&
+               rst_n === 1'b1 && core_fall_ps < core_rise_ps &&
+               core_rise_ps + CORE_SETTLE * 2 * clk_half_ps <= c_ps;
+    endfunction
+
+    task automatic transfer_done();
+        longint ack_ps;
+
+        ack_ps         = to_ps(reg_ack_time);
+        crossing       = find_crossing(to_ps(reg_raise_time), ack_ps);
+        crossing.timed = port_settled(crossing.c_ps);
+        previous_ack_ps = ack_ps;
+        port_known      = cfg_rst_n === 1'b1;
+        if (crossing.timed)
+            judge_crossing(crossing, reg_addr, reg_write ? "write" : "read");
+    endtask
+
+    // a check that needs the crossing of the last transfer
+    task automatic need_timed(input string what);
+        if (!crossing.timed)
+            fail($sformatf("%s: the transfer cannot be timed from its crossing", what));
+    endtask
+
+    task automatic report_phases(input bit required);
+        string list;
+        int    missing;
+
+        list    = "";
+        missing = 0;
+        for (int tenth = 0; tenth < 10; tenth++)
+            if (tenths_met[tenth] > 0)
+                list = {list, $sformatf(" %0d", tenth)};
+            else
+                missing++;
+        $display("INFO crossing phases met:%s (%0d transfers)", list, tenths_count);
+        if (required && missing > 0)
+            fail($sformatf("the crossing checks met only %0d of the 10 tenths of the clk period", 10 - missing));
+    endtask
 
     // With every stored tap zero the replica is zero, and the cleaned sample
     // is the raw one four cycles later.
@@ -607,8 +837,8 @@ module tlc_tb;
     // =======================================================================
     // Run bist
     // =======================================================================
-    // Cycles after the start write, inside element M2 of each march for any
-    // crossing delay of that write
+    // cycles after the start write takes effect, inside element M2 of each
+    // march
     localparam int TEST_MODE_IN_MARCH_A = 1000;
     localparam int TEST_MODE_IN_MARCH_B = 3600;
     localparam int TEST_MODE_CYCLES     = 4;
@@ -617,17 +847,18 @@ module tlc_tb;
     // lost and the following element's reads fail in every macro.
     task automatic bist_with_test_mode(input int offset, input string what);
         logic [31:0] value;
-        longint      start_raise;
+        longint      start;
 
         reg_wr(REG_BIST_CONTROL, 32'd1);
-        start_raise = reg_raise_cycle;
-        wait_until_cycle(start_raise + offset);
+        need_timed("BIST start before test mode");
+        start = crossing.first_r + FLAG_REGISTER;
+        wait_until_cycle(start + offset);
         test_mode = 1'b1;
         wait_cycles(TEST_MODE_CYCLES);
         test_mode = 1'b0;
         do
             reg_rd(REG_BIST_STATUS, value);
-        while (!value[16] && clk_cycle - start_raise < BIST_LIMIT + 2000);
+        while (!value[16] && clk_cycle - start < BIST_LIMIT + 2000);
         if (value !== 32'h0001_FFFF)
             fail($sformatf("BIST_STATUS 0x%08h after test mode during %s, expected done and every macro failed",
                            value, what));
@@ -675,10 +906,10 @@ module tlc_tb;
         logic [31:0] value;
         logic [31:0] cycles;
         logic [31:0] stored [0:15];
-        longint      start_raise;
-        longint      start_ack;
-        longint      last_busy_raise;
-        longint      done_ack;
+        crossing_t   start;
+        crossing_t   last_busy;
+        crossing_t   first_done;
+        longint      start_cycle;
 
         watchdog_cycles = clk_cycle + 50000;
         reset_all();
@@ -699,8 +930,9 @@ module tlc_tb;
 
         // start
         reg_wr(REG_BIST_CONTROL, 32'd1);
-        start_raise = reg_raise_cycle;
-        start_ack   = reg_ack_cycle;
+        need_timed("BIST start");
+        start     = crossing;
+        last_busy = crossing;
         reg_rd(REG_BIST_STATUS, value);
         if (value[17:16] != 2'b10 || value[15:0] != 16'd0)
             fail($sformatf("BIST_STATUS 0x%08h during the run, expected busy, not done, no fail", value));
@@ -722,14 +954,15 @@ module tlc_tb;
         reg_wr(REG_BIST_CONTROL, 32'd1);
         start_frame(4'd5);
 
-        // wait for done
-        last_busy_raise = start_raise;
+        // wait for done; the count runs from the edge on which the core
+        // performs the start write to the edges on which it performs the reads
         do begin
             reg_rd(REG_BIST_STATUS, value);
+            need_timed("BIST_STATUS read");
             if (!value[16])
-                last_busy_raise = reg_raise_cycle;
-        end while (!value[16] && clk_cycle - start_ack < BIST_LIMIT + 2000);
-        done_ack = reg_ack_cycle;
+                last_busy = crossing;
+        end while (!value[16] && clk_cycle - start.first_r < BIST_LIMIT + 2000);
+        first_done = crossing;
         if (!value[16])
             fail("BIST_STATUS.done not set");
         if (value[17])
@@ -738,17 +971,19 @@ module tlc_tb;
             fail($sformatf("BIST fails macros 0x%04h on a good memory", value[15:0]));
 
         reg_rd(REG_BIST_CYCLES, cycles);
-        $display("INFO BIST started at cycle %0d..%0d, done seen by cycle %0d", start_raise, start_ack, done_ack);
+        $display("INFO BIST start performed in cycle %0d, last busy read in cycle %0d, first done read in cycle %0d",
+                 start.first_r + FLAG_REGISTER, last_busy.first_r + FLAG_REGISTER, first_done.first_r + FLAG_REGISTER);
         $display("FIGURE bist_cycles %0d", cycles);
         if (cycles != BIST_LENGTH)
             fail($sformatf("BIST_CYCLES is %0d, the specification gives %0d", cycles, BIST_LENGTH));
         if (cycles > BIST_LIMIT)
             fail($sformatf("BIST takes %0d cycles, over the limit of %0d", cycles, BIST_LIMIT));
-        if (done_ack - start_raise < longint'(cycles))
-            fail($sformatf("done was seen %0d cycles after the start request, under BIST_CYCLES", done_ack - start_raise));
-        if (last_busy_raise - start_ack > longint'(cycles))
-            fail($sformatf("done was still clear %0d cycles after the start, over BIST_CYCLES",
-                           last_busy_raise - start_ack));
+        if (first_done.last_r - start.first_r < longint'(cycles))
+            fail($sformatf("done was read %0d cycles after the start write, under BIST_CYCLES",
+                           first_done.last_r - start.first_r));
+        if (last_busy.first_r - start.last_r > longint'(cycles))
+            fail($sformatf("done was still clear %0d cycles after the start write, over BIST_CYCLES",
+                           last_busy.first_r - start.last_r));
         reg_expect(REG_BIST_STATUS, 32'h0001_0000, "BIST_STATUS after the run");
         reg_expect(REG_CONTROL, 32'd0, "CONTROL after BIST");
         reg_expect(REG_STATUS, 32'd0, "STATUS after BIST");
@@ -772,13 +1007,14 @@ module tlc_tb;
 
         // clean run, with a frame to a zero profile
         reg_wr(REG_BIST_CONTROL, 32'd1);
-        start_raise = reg_raise_cycle;
+        need_timed("BIST start with held taps");
+        start_cycle = crossing.first_r + FLAG_REGISTER;
 
         // A frame within 32 cycles of the last reload is ignored, and the
         // check would then pass without a load to refuse.
         wait_until_cycle(last_frame_cycle + 40);
         start_frame(4'(ZERO_PROFILE));
-        wait_until_cycle(start_raise + BIST_LENGTH);
+        wait_until_cycle(start_cycle + BIST_LENGTH);
         held_taps_on = 1'b0;
         mode         = MODE_RANDOM;
         $display("INFO working taps compared in %0d cycles of BIST, %0d differ", held_taps_count, held_taps_wrong);
@@ -786,7 +1022,7 @@ module tlc_tb;
             fail("the working taps were not compared during BIST");
         do
             reg_rd(REG_BIST_STATUS, value);
-        while (!value[16] && clk_cycle - start_raise < BIST_LIMIT + 2000);
+        while (!value[16] && clk_cycle - start_cycle < BIST_LIMIT + 2000);
         if (value !== 32'h0001_0000)
             fail($sformatf("BIST_STATUS 0x%08h after a run that follows failing runs, expected done and no fail", value));
 
@@ -815,6 +1051,13 @@ module tlc_tb;
     localparam int SWITCH_TAP    = 3;
     localparam int SWITCH_WEIGHT = 200;
 
+    // a hold counts when the least hold that fits reg_ack reaches CLASH_HELD
+    localparam int CLASH_PROFILE = 10;
+    localparam int CLASH_LEAD    = 51;
+    localparam int CLASH_FIRST   = 36;
+    localparam int CLASH_LAST    = 60;
+    localparam int CLASH_HELD    = 4;
+
     // Samples 0 to 39 of the frame started in frame_cycle: receiver 1 I has
     // magnitude before_weight while the switched tap is still old and
     // after_weight from sample SWITCH_TAP on; receivers 0 and 1 Q are zero.
@@ -842,20 +1085,12 @@ module tlc_tb;
         end
     endtask
 
-    // phase of a time against clk, in tenths of a nanosecond
-    function automatic int clock_phase(input realtime moment);
-        return int'((moment - clk_period * $floor(moment / clk_period)) * 10.0);
-    endfunction
-
     task automatic run_host();
         logic [31:0] value;
         logic [31:0] written;
         longint      cycle;
-        longint      base_latency [int];
         longint      held_max;
         string       held_list;
-        int          phase;
-        longint      latency;
         int          sign_seen;
         int          value_i;
         int          value_q;
@@ -898,12 +1133,18 @@ module tlc_tb;
         tap_wr(0, 0, 3, 5, 32'h1111_2222);
         reg_wr(REG_CONTROL, 32'h1);
         reg_wr(REG_TAP_DATA, 32'hDEAD_BEEF);
+        need_timed("tap write while adapting");
+        if (!flag_within(crossing, FLAG_REGISTER, FLAG_REGISTER))
+            fail($sformatf("tap write while adapting: %s, expected R + %0d (refused)", crossing_text(crossing), FLAG_REGISTER));
         reg_expect(REG_STATUS, 32'd1, "STATUS after a tap write while adapting");
         reg_wr(REG_STATUS, 32'd0);
         reg_expect(REG_STATUS, 32'd1, "STATUS after writing 0");
         reg_wr(REG_STATUS, 32'd1);
         reg_expect(REG_STATUS, 32'd0, "STATUS after writing 1");
         reg_expect(REG_TAP_DATA, 32'd0, "tap read while adapting");
+        need_timed("tap read while adapting");
+        if (!flag_within(crossing, FLAG_REGISTER, FLAG_REGISTER))
+            fail($sformatf("tap read while adapting: %s, expected R + %0d (refused)", crossing_text(crossing), FLAG_REGISTER));
         reg_expect(REG_STATUS, 32'd1, "STATUS after a tap read while adapting");
         reg_wr(REG_STATUS, 32'd1);
         reg_wr(REG_CONTROL, 32'h0);
@@ -940,10 +1181,12 @@ module tlc_tb;
         if (sign_seen != 3)
             fail("the code of transmitter 0 keeps one sign over 40 chips");
 
-        // the working tap follows a host write through the sweep;
+        // the working tap follows a host write through the sweep, counted
+        // from the last edge on which the core can have stored it;
         // (6432 + 32) >>> 6 = 101 and (-2401 + 32) >>> 6 = -38
         tap_wr(0, 0, 3, 0, {16'hF69F, 16'd6432});
-        cycle = reg_ack_cycle + 2 * TAPS + 24;
+        need_timed("tap write followed through the sweep");
+        cycle = crossing.last_flag + 2 * TAPS + 24;
         wait_until_cycle(cycle + 41);
         for (int n = 0; n < 40; n++) begin
             value_i = out_rx(cycle + n, 1'b0, 0);
@@ -963,20 +1206,12 @@ module tlc_tb;
                 written = next_random();
                 repeat (n) @(posedge cfg_clk);
                 reg_wr(REG_TAP_DATA, written);
+                need_timed("tap write racing the sweep");
+                if (!flag_within(crossing, FLAG_TAP, FLAG_TAP + 1))
+                    fail($sformatf("tap write racing the sweep: %s, expected R + %0d or R + %0d",
+                                   crossing_text(crossing), FLAG_TAP, FLAG_TAP + 1));
                 reg_expect(REG_TAP_DATA, written, "tap word written while the sweep runs");
             end
-        end
-
-        // acknowledgement time of a tap write, for each phase of cfg_clk
-        // against clk
-        reg_wr(REG_TAP_ADDR, tap_address(0, 0, 9, 0));
-        for (int n = 0; n < 12; n++) begin
-            repeat (n % 4) @(posedge cfg_clk);
-            reg_wr(REG_TAP_DATA, next_random());
-            latency = reg_ack_cycle - reg_raise_cycle;
-            phase   = clock_phase(reg_raise_time);
-            if (!base_latency.exists(phase) || latency > base_latency[phase])
-                base_latency[phase] = latency;
         end
 
         // profile 7 holds zeros; profile 8 only tap SWITCH_TAP of receiver 1
@@ -990,7 +1225,8 @@ module tlc_tb;
 
         // a tap write during the load of profile 8, with the frame from
         // several cycles before the request to well after it
-        held_max = 0;
+        held_max  = -1;
+        held_list = "";
         for (int lead = -8; lead < 16; lead++) begin
             reg_wr(REG_TAP_ADDR, tap_address(0, 0, 9, (lead + 8) % 16));
             written = next_random();
@@ -1008,26 +1244,25 @@ module tlc_tb;
                         start_frame(4'd8);
                     end
                 join
-            latency = reg_ack_cycle - reg_raise_cycle;
-            phase   = clock_phase(reg_raise_time);
-            if (!base_latency.exists(phase))
-                fail("a tap write during a load met a clock phase not seen before");
-            else begin
-                held_list = {held_list, $sformatf(" %0d", latency - base_latency[phase])};
-                if (latency - base_latency[phase] > held_max)
-                    held_max = latency - base_latency[phase];
-            end
+            need_timed("tap write during a profile load");
+            held_list = {held_list, $sformatf(" %0d", least_hold(crossing))};
+            if (least_hold(crossing) > held_max)
+                held_max = least_hold(crossing);
+            if (!flag_within(crossing, FLAG_TAP, FLAG_TAP + TAPS + 1))
+                fail($sformatf("tap write with a frame %0d cycles after it: %s, expected R + %0d to R + %0d",
+                               lead, crossing_text(crossing), FLAG_TAP, FLAG_TAP + TAPS + 1));
             check_switch(last_frame_cycle, MIN_DELAY, 0, SWITCH_WEIGHT, $sformatf("switch to profile 8, frame %0d cycles after a tap write", lead));
             reg_expect(REG_TAP_DATA, written, "tap word written during a profile load");
             wait_until_cycle(last_frame_cycle + 64);
             start_frame(4'd7);
             check_switch(last_frame_cycle, MIN_DELAY, SWITCH_WEIGHT, 0, "switch back to profile 7");
         end
-        // an access that meets the first load read waits TAPS cycles, less
-        // one cfg_clk cycle of rounding at most
-        $display("INFO tap writes during profile loads took longer by%s cycles", held_list);
-        if (held_max < 4)
-            fail($sformatf("no tap write was held by a profile load (at most %0d cycles longer)", held_max));
+        // a write that meets the first load read waits about TAPS cycles;
+        // only the least hold that fits reg_ack counts
+        $display("INFO tap writes during profile loads held by at least%s cycles", held_list);
+        if (held_max < CLASH_HELD)
+            fail($sformatf("no tap write was held by a profile load for %0d cycles or more (at least %0d)",
+                           CLASH_HELD, held_max));
         check_sweep_clash();
         reg_expect(REG_STATUS, 32'd0, "STATUS after the host run");
     endtask
@@ -1038,89 +1273,111 @@ module tlc_tb;
     // A write to the word that the sweep reads on port A in the cycle of the
     // access is held one cycle. If a profile load starts in that next cycle,
     // the write then waits for the whole load, while a write to any other
-    // word goes ahead of it. Each trial raises the write a fixed number of
-    // cfg_clk edges after a frame, so the sweep and both clocks stand in the
-    // same phase when it arrives, and a second frame is started at a chosen
-    // offset. The bench does not know the arrival cycle and finds the offset
-    // from the frames that hold a write.
-    localparam int CLASH_PROFILE = 10;
-    localparam int CLASH_RAISE   = 18;
-    localparam int CLASH_FIRST   = 36;
-    localparam int CLASH_LAST    = 60;
-    localparam int CLASH_HELD    = 4;
-
+    // word goes ahead of it. Each trial predicts R of the write and starts a
+    // frame CLASH_LEAD cycles before it, so the sweep stands in the same
+    // place at R whatever the phase of cfg_clk, and starts a second frame at
+    // a chosen offset from the first. The bench finds the offset at which
+    // the load starts in the cycle of the access from the frames that hold
+    // the write.
     task automatic clash_trial(input int partition, input int lane, input int slot, input int offset,
-                               output longint latency);
-        longint aligned;
-        longint first_frame;
+                               output crossing_t found);
+        logic [31:0] ignored;
+        longint      raise_edge;
+        longint      c_ps;
+        longint      prior;
+        longint      r_cycle;
+        longint      first_frame;
 
         reg_wr(REG_TAP_ADDR, tap_address(partition, lane, CLASH_PROFILE, slot));
         wait_until_cycle(last_frame_cycle + 40);
-        do
-            @(posedge cfg_clk);
-        while (cfg_cycle % 3 != 0);
-        aligned = cfg_cycle;
+
+        // C far enough ahead for the first frame, and clear of clk edges
+        raise_edge = cfg_edge_at(now_ps());
+        do begin
+            raise_edge++;
+            c_ps    = cfg_edge_ps(raise_edge + 1);
+            prior   = clk_edge_at(c_ps);
+            r_cycle = prior + 2;
+        end while (r_cycle - CLASH_LEAD < clk_cycle + 2 || c_ps - clk_edge_ps(prior) < CROSS_MARGIN_PS ||
+                   clk_edge_ps(prior + 1) - c_ps < CROSS_MARGIN_PS);
+        first_frame = r_cycle - CLASH_LEAD;
+        wait_until_cycle(first_frame - 1);
         start_frame(CLASH_PROFILE);
-        first_frame = last_frame_cycle;
+        if (last_frame_cycle != first_frame)
+            fail($sformatf("a frame meant for cycle %0d went out in cycle %0d", first_frame, last_frame_cycle));
+
         fork
             begin
-                while (cfg_cycle < aligned + CLASH_RAISE - 1)
+                while (cfg_rises <= raise_edge) begin
                     @(posedge cfg_clk);
-                reg_wr(REG_TAP_DATA, next_random());
+                    #1;
+                end
+                reg_transfer(1'b1, REG_TAP_DATA, next_random(), ignored, 1'b1);
             end
             begin
                 wait_until_cycle(first_frame + offset - 1);
                 start_frame(CLASH_PROFILE);
             end
         join
-        latency = reg_ack_cycle - reg_raise_cycle;
+        need_timed("tap write against the sweep");
+        if (crossing.first_r != r_cycle || crossing.last_r != r_cycle)
+            fail($sformatf("tap write against the sweep: %s, R predicted in cycle %0d",
+                           crossing_text(crossing), r_cycle));
+        found = crossing;
     endtask
 
     task automatic check_sweep_clash();
-        longint latency [0:1][int];
-        longint slot_latency [0:15];
-        longint value;
-        longint base;
-        int     first_held [0:1];
-        int     last_held [0:1];
-        int     held_count;
-        int     clash_offset;
-        int     clash_slot;
-        int     clash_count;
+        crossing_t found;
+        longint    least [0:1][CLASH_FIRST:CLASH_LAST];
+        longint    most [0:1][CLASH_FIRST:CLASH_LAST];
+        int        first_held [0:1];
+        int        last_held [0:1];
+        int        clash_offset;
+        int        clash_slot;
+        int        clash_count;
 
         reg_wr(REG_CONTROL, 32'd0);
 
-        // Frame offsets that hold writes to slots 0 and 1 of lane 0. The
-        // last one is where the load starts in the cycle of the access; at
-        // most one of the two words is read by the sweep then and is held
-        // by a frame one cycle later as well.
-        base = 64'h7FFF_FFFF;
+        // Frame offsets that hold writes to slots 0 and 1 of lane 0 for
+        // CLASH_HELD cycles or more. The last one is where the load starts in
+        // the cycle of the access; at most one of the two words is read by
+        // the sweep then and is held by a frame one cycle later as well.
         for (int word = 0; word < 2; word++)
             for (int offset = CLASH_FIRST; offset <= CLASH_LAST; offset++) begin
-                clash_trial(0, 0, word, offset, value);
-                latency[word][offset] = value;
-                if (value < base)
-                    base = value;
+                clash_trial(0, 0, word, offset, found);
+                least[word][offset] = least_hold(found);
+                most[word][offset]  = most_hold(found);
             end
         for (int word = 0; word < 2; word++) begin
             first_held[word] = -1;
             last_held[word]  = -1;
-            held_count       = 0;
             for (int offset = CLASH_FIRST; offset <= CLASH_LAST; offset++)
-                if (latency[word][offset] >= base + CLASH_HELD) begin
+                if (least[word][offset] >= CLASH_HELD) begin
                     if (first_held[word] < 0)
                         first_held[word] = offset;
                     last_held[word] = offset;
-                    held_count++;
                 end
-            $display("INFO tap write to slot %0d held by frames at offsets %0d to %0d of %0d to %0d, base latency %0d cycles",
-                     word, first_held[word], last_held[word], CLASH_FIRST, CLASH_LAST, base);
-            if (first_held[word] <= CLASH_FIRST || last_held[word] >= CLASH_LAST ||
-                held_count != last_held[word] - first_held[word] + 1) begin
-                fail($sformatf("frames at offsets %0d to %0d hold a tap write to slot %0d at %0d offsets, not as one run inside the scan",
-                               CLASH_FIRST, CLASH_LAST, word, held_count));
+            $display("INFO tap write to slot %0d held by frames at offsets %0d to %0d of %0d to %0d",
+                     word, first_held[word], last_held[word], CLASH_FIRST, CLASH_LAST);
+            if (first_held[word] <= CLASH_FIRST || last_held[word] >= CLASH_LAST) begin
+                fail($sformatf("frames at offsets %0d to %0d hold a tap write to slot %0d at offsets %0d to %0d, not inside the scan",
+                               CLASH_FIRST, CLASH_LAST, word, first_held[word], last_held[word]));
                 return;
             end
+
+            // The hold only grows from the first held offset to the last, so
+            // an offset between them fails only if no hold of CLASH_HELD or
+            // more fits its reg_ack. After the last, the write waits for the
+            // sweep at most.
+            for (int offset = first_held[word]; offset <= last_held[word]; offset++)
+                if (most[word][offset] < CLASH_HELD)
+                    fail($sformatf("a frame at offset %0d does not hold a tap write to slot %0d (%0d to %0d cycles) between held offsets %0d and %0d",
+                                   offset, word, least[word][offset], most[word][offset],
+                                   first_held[word], last_held[word]));
+            for (int offset = last_held[word] + 1; offset <= CLASH_LAST; offset++)
+                if (least[word][offset] > 1)
+                    fail($sformatf("a frame at offset %0d, after the load that starts with the access, holds a tap write to slot %0d for %0d to %0d cycles",
+                                   offset, word, least[word][offset], most[word][offset]));
         end
         if (last_held[0] - last_held[1] > 1 || last_held[1] - last_held[0] > 1) begin
             fail($sformatf("the last frames that hold tap writes to slots 0 and 1 are %0d and %0d, more than one cycle apart",
@@ -1128,21 +1385,20 @@ module tlc_tb;
             return;
         end
 
-        // with the load starting one cycle after the arrival, only the word
+        // with the load starting one cycle after the access, only the word
         // that the sweep reads then is held
         clash_offset = (last_held[0] < last_held[1] ? last_held[0] : last_held[1]) + 1;
         clash_slot   = -1;
         clash_count  = 0;
         for (int slot = 0; slot < 16; slot++) begin
-            clash_trial(0, 0, slot, clash_offset, slot_latency[slot]);
-            if (slot_latency[slot] < base)
-                base = slot_latency[slot];
-        end
-        for (int slot = 0; slot < 16; slot++)
-            if (slot_latency[slot] >= base + CLASH_HELD) begin
+            clash_trial(0, 0, slot, clash_offset, found);
+            if (least_hold(found) >= CLASH_HELD) begin
                 clash_slot = slot;
                 clash_count++;
-            end
+            end else if (least_hold(found) > 1)
+                fail($sformatf("a frame at offset %0d holds the tap write to slot %0d for %0d to %0d cycles, neither a load nor one cycle",
+                               clash_offset, slot, least_hold(found), most_hold(found)));
+        end
         $display("INFO a frame at offset %0d holds the tap write to slot %0d only", clash_offset, clash_slot);
         if (clash_count != 1) begin
             fail($sformatf("a frame at offset %0d holds tap writes to %0d slots, expected exactly the one the sweep reads",
@@ -1155,35 +1411,115 @@ module tlc_tb;
             for (int lane = 0; lane < 4; lane++) begin
                 if (partition == 0 && lane == 0)
                     continue;
-                clash_trial(partition, lane, clash_slot, clash_offset, value);
-                if (value < base + CLASH_HELD)
-                    fail($sformatf("partition %0d lane %0d: a tap write to the word the sweep reads was not held (%0d cycles, base %0d)",
-                                   partition, lane, value, base));
-                clash_trial(partition, lane, (clash_slot + 1) % 16, clash_offset, value);
-                if (value >= base + CLASH_HELD)
-                    fail($sformatf("partition %0d lane %0d: a tap write to slot %0d was held (%0d cycles, base %0d)",
-                                   partition, lane, (clash_slot + 1) % 16, value, base));
+                clash_trial(partition, lane, clash_slot, clash_offset, found);
+                if (least_hold(found) < CLASH_HELD)
+                    fail($sformatf("partition %0d lane %0d: a tap write to the word the sweep reads was not held (%0d to %0d cycles)",
+                                   partition, lane, least_hold(found), most_hold(found)));
+                clash_trial(partition, lane, (clash_slot + 1) % 16, clash_offset, found);
+                if (least_hold(found) > 1)
+                    fail($sformatf("partition %0d lane %0d: a tap write to slot %0d was held (%0d to %0d cycles)",
+                                   partition, lane, (clash_slot + 1) % 16, least_hold(found), most_hold(found)));
             end
     endtask
 
     // =======================================================================
     // Run resets
     // =======================================================================
-    // register-port reset cycles tried at every phase of cfg_clk against clk
-    localparam int EARLY_CYCLES = 4;
+    // Each round resets the register port in every cfg_clk cycle of a
+    // register write and of a tap write, so that the drift of cfg_clk brings
+    // every position to several phases.
+    localparam int RESET_ROUNDS   = 6;
+    localparam int REGISTER_STEPS = 20;
+    localparam int TAP_STEPS      = 14;
+    localparam int POSITIONS      = REGISTER_STEPS + TAP_STEPS;
+
+    int       reset_trials [0:1]         = '{default: 0};
+    int       reset_seen [0:1]           = '{default: 0};
+    int       reset_landed [0:1]         = '{default: 0};
+    bit [9:0] reset_tenths [0:POSITIONS-1];
+    bit [9:0] reset_tenths_all           = 10'd0;
+
+    // A write to address with cfg_rst_n asserted the given number of
+    // cfg_clk edges after the raise. The requester's fields return to 0 with
+    // the reset. A write whose acknowledgement was seen must have landed,
+    // any other may be lost but never replaced by another value.
+    task automatic port_reset_trial(input logic [11:0] address, input int cycles, input int position,
+                                    input logic [31:0] data, inout logic [31:0] last);
+        logic [31:0] value;
+        longint      raise_ps;
+        longint      ack_ps;
+        bit          acked;
+        bit          settled;
+        crossing_t   found;
+        int          kind;
+
+        // A random wait of up to two cfg_clk cycles moves C to another of
+        // the clk phases that a cfg_clk edge can meet at the moment.
+        kind  = address == REG_TAP_DATA;
+        acked = 1'b0;
+        repeat (1 + next_random() % 3) @(posedge cfg_clk);
+        #1;
+        wait_port_free();
+        reg_write = 1'b1;
+        reg_addr  = address;
+        reg_wdata = data;
+        reg_req   = 1'b1;
+        raise_ps  = now_ps();
+        found     = find_crossing(raise_ps, raise_ps);
+        settled   = port_settled(found.c_ps);
+        for (int index = 0; index < cycles; index++) begin
+            @(posedge cfg_clk);
+            #1;
+            if (reg_req && reg_ack) begin
+                acked        = 1'b1;
+                ack_ps       = now_ps();
+                reg_ack_edge = reg_cfg_edges;
+                reg_req      = 1'b0;
+            end
+        end
+        cfg_rst_n = 1'b0;
+        reg_req   = 1'b0;
+        reg_write = 1'b0;
+        reg_addr  = 12'd0;
+        reg_wdata = 32'd0;
+        repeat (4) @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b1;
+
+        // the port took the request on C if it was still high there
+        if (cycles > 0 && settled) begin
+            reset_tenths[position][found.tenth] = 1'b1;
+            reset_tenths_all[found.tenth]       = 1'b1;
+            if (acked)
+                judge_crossing(find_crossing(raise_ps, ack_ps), address, "write before a register-port reset");
+            else
+                count_tenth(found.tenth);
+        end
+
+        reg_transfer(1'b0, address, 32'd0, value, 1'b1);
+        if (acked ? value !== data : value !== data && value !== last)
+            fail($sformatf("register-port reset %0d cycles into a %s (C at %0.3f ns): %s reads 0x%08h, expected 0x%08h%s",
+                           cycles, kind ? "tap write" : "write", found.c_ps / 1000.0,
+                           kind ? "the tap word" : "SEED_B1", value, data,
+                           acked ? "" : $sformatf(" or 0x%08h", last)));
+        last = value;
+        reset_trials[kind]++;
+        if (value === data)
+            reset_landed[kind]++;
+        if (acked)
+            reset_seen[kind]++;
+    endtask
 
     task automatic run_resets();
         logic [31:0] value;
         logic [31:0] stored [0:7];
-        logic [31:0] last_seed;
-        logic [31:0] seed;
+        logic [31:0] last_register;
+        logic [31:0] last_tap;
         longint      release_cycle;
-        bit          acked;
-        int          index;
-        int          seen;
-        int          landed;
-        int          trials;
-        int          k;
+        longint      r_cycle;
+        int          fewest;
+        int          most;
+        int          met;
 
         watchdog_cycles = clk_cycle + 30000;
         reset_all();
@@ -1201,18 +1537,21 @@ module tlc_tb;
         start_frame(4'd4);
         wait_cycles(150);
 
-        // core reset in the middle of a register write
+        // core reset in the middle of a register write: the core enters
+        // reset on R of the write, before it can perform it on R + 1
         fork
             reg_wr(REG_CODE_DELAY, 32'h40);
             begin
                 wait (reg_req);
-                wait_cycles(2);
+                r_cycle = clk_edge_at(cfg_edge_ps(cfg_edge_at(now_ps()) + 1)) + 2;
+                wait_until_cycle(r_cycle - 2);
                 pulse_core_reset(10);
                 release_cycle = clk_cycle;
             end
         join
-        if (reg_ack_cycle <= release_cycle)
-            fail("a write taken before a core reset was acknowledged during the reset");
+        if (crossing.last_flag < release_cycle + 17)
+            fail($sformatf("a write taken before a core reset was acknowledged before the core could serve it again (%s, reset released in cycle %0d)",
+                           crossing_text(crossing), release_cycle));
         wait_cycles(8);
         for (int n = 0; n < 16; n++) begin
             @(cycle_done);
@@ -1238,8 +1577,9 @@ module tlc_tb;
                 reg_wr(REG_TX_ENABLE, 32'h5);
             end
         join
-        if (reg_ack_cycle <= release_cycle)
-            fail("a write raised during a core reset was acknowledged before the reset ended");
+        if (crossing.last_flag < release_cycle + 17)
+            fail($sformatf("a write raised during a core reset was acknowledged before the core could serve it (%s, reset released in cycle %0d)",
+                           crossing_text(crossing), release_cycle));
         reg_expect(REG_TX_ENABLE, 32'h5, "write raised during a core reset");
 
         // requests in the first cycle after a core reset
@@ -1293,105 +1633,40 @@ module tlc_tb;
         join
         check_reset_values("after both resets of minimum length");
 
-        // register-port reset in each cycle of one write in turn; a write
-        // whose acknowledgement was seen must have landed, any other may be
-        // lost but never replaced by another value. The requester's fields
-        // return to 0 with the reset. The first cycles are tried at each of
-        // the three phases of cfg_clk against clk.
-        last_seed = RESET_SEEDS[5];
-        seen      = 0;
-        landed    = 0;
-        trials    = 0;
-        for (int step = 0; step < 20 + 2 * EARLY_CYCLES; step++) begin
-            k     = step < 3 * EARLY_CYCLES ? step / 3 : step - 2 * EARLY_CYCLES;
-            seed  = (next_random() & 32'h1FFF_FFFF) | 32'h100;
-            acked = 1'b0;
-            trials++;
-            do
-                @(posedge cfg_clk);
-            while (step < 3 * EARLY_CYCLES && cfg_cycle % 3 != step % 3);
-            #1;
-            reg_write = 1'b1;
-            reg_addr  = REG_SEED_BASE + 12'd5;
-            reg_wdata = seed;
-            reg_req   = 1'b1;
-            for (index = 0; index < k; index++) begin
-                @(posedge cfg_clk);
-                #1;
-                if (reg_req && reg_ack) begin
-                    acked   = 1'b1;
-                    reg_req = 1'b0;
-                end
-            end
-            cfg_rst_n = 1'b0;
-            reg_req   = 1'b0;
-            reg_write = 1'b0;
-            reg_addr  = 12'd0;
-            reg_wdata = 32'd0;
-            repeat (4) @(posedge cfg_clk);
-            #1;
-            cfg_rst_n = 1'b1;
-            reg_transfer(1'b0, REG_SEED_BASE + 12'd5, 32'd0, value, 1'b1);
-            if (acked ? value !== seed : value !== seed && value !== last_seed)
-                fail($sformatf("register-port reset %0d cycles into a write: SEED_B1 reads 0x%08h, expected 0x%08h%s",
-                               k, value, seed, acked ? "" : $sformatf(" or 0x%08h", last_seed)));
-            last_seed = value;
-            if (value === seed)
-                landed++;
-            if (acked)
-                seen++;
+        // register-port reset in each cycle of a write and of a tap write,
+        // which the core completes in the partition after the port is reset
+        tap_wr(1, 2, 6, 4, 32'h0F0F_0F0F);
+        last_register = RESET_SEEDS[5];
+        last_tap      = 32'h0F0F_0F0F;
+        for (int round = 0; round < RESET_ROUNDS; round++) begin
+            for (int step = 0; step < REGISTER_STEPS; step++)
+                port_reset_trial(REG_SEED_BASE + 12'd5, step, step,
+                                 (next_random() & 32'h1FFF_FFFF) | 32'h100, last_register);
+            for (int step = 0; step < TAP_STEPS; step++)
+                port_reset_trial(REG_TAP_DATA, step, REGISTER_STEPS + step, next_random() | 32'h1, last_tap);
         end
         $display("INFO register-port reset loop: %0d of %0d writes acknowledged before the reset, %0d landed",
-                 seen, trials, landed);
-
-        // the same for a tap write, which the core completes in the partition
-        // after the register-port side has been reset
-        tap_wr(1, 2, 6, 4, 32'h0F0F_0F0F);
-        last_seed = 32'h0F0F_0F0F;
-        seen      = 0;
-        landed    = 0;
-        trials    = 0;
-        for (int step = 0; step < 14 + 2 * EARLY_CYCLES; step++) begin
-            k     = step < 3 * EARLY_CYCLES ? step / 3 : step - 2 * EARLY_CYCLES;
-            seed  = next_random() | 32'h1;
-            acked = 1'b0;
-            trials++;
-            do
-                @(posedge cfg_clk);
-            while (step < 3 * EARLY_CYCLES && cfg_cycle % 3 != step % 3);
-            #1;
-            reg_write = 1'b1;
-            reg_addr  = REG_TAP_DATA;
-            reg_wdata = seed;
-            reg_req   = 1'b1;
-            for (index = 0; index < k; index++) begin
-                @(posedge cfg_clk);
-                #1;
-                if (reg_req && reg_ack) begin
-                    acked   = 1'b1;
-                    reg_req = 1'b0;
-                end
-            end
-            cfg_rst_n = 1'b0;
-            reg_req   = 1'b0;
-            reg_write = 1'b0;
-            reg_addr  = 12'd0;
-            reg_wdata = 32'd0;
-            repeat (4) @(posedge cfg_clk);
-            #1;
-            cfg_rst_n = 1'b1;
-            reg_transfer(1'b0, REG_TAP_DATA, 32'd0, value, 1'b1);
-            if (acked ? value !== seed : value !== seed && value !== last_seed)
-                fail($sformatf("register-port reset %0d cycles into a tap write: the word reads 0x%08h, expected 0x%08h%s",
-                               k, value, seed, acked ? "" : $sformatf(" or 0x%08h", last_seed)));
-            last_seed = value;
-            if (value === seed)
-                landed++;
-            if (acked)
-                seen++;
-        end
+                 reset_seen[0], reset_trials[0], reset_landed[0]);
         $display("INFO register-port reset loop: %0d of %0d tap writes acknowledged before the reset, %0d landed",
-                 seen, trials, landed);
+                 reset_seen[1], reset_trials[1], reset_landed[1]);
+
+        // tenths of the clk period met at each reset position after C
+        fewest = 10;
+        most   = 0;
+        for (int position = 0; position < POSITIONS; position++) begin
+            if (position == 0 || position == REGISTER_STEPS)
+                continue;
+            met = $countones(reset_tenths[position]);
+            if (met < fewest)
+                fewest = met;
+            if (met > most)
+                most = met;
+        end
+        $display("INFO register-port resets after C met %0d to %0d tenths of the clk period at each position, %0d in all",
+                 fewest, most, $countones(reset_tenths_all));
+        if (reset_tenths_all != 10'h3FF)
+            fail($sformatf("the register-port resets met only %0d of the 10 tenths of the clk period",
+                           $countones(reset_tenths_all)));
         reg_expect(REG_ID, id_value, "ID after the register-port reset loops");
         reg_expect(REG_STATUS, 32'd0, "STATUS after the register-port reset loops");
     endtask
@@ -1458,9 +1733,11 @@ module tlc_tb;
         // until the synchronized reset reaches them. reset_all turns them on.
         $assertoff;
 
+        set_clocks();
         test = "workload";
         void'($value$plusargs("test=%s", test));
-        $display("INFO test %s, clk %0.3f ns, cfg_clk %0.3f ns", test, clk_period, cfg_period);
+        $display("INFO test %s, clk %0.3f ns, cfg_clk %0.3f ns, first cfg_clk edge at %0.3f ns",
+                 test, clk_period, cfg_period, cfg_edge_ps(0) / 1000.0);
         case (test)
             "bist":     run_bist();
             "host":     begin
@@ -1472,6 +1749,7 @@ module tlc_tb;
             default:    run_case(test);
         endcase
 
+        report_phases(test == "host" || test == "resets");
         $display("INFO run ends at cycle %0d", clk_cycle);
         if (errors == 0)
             $display("BENCH PASS");

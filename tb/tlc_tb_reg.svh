@@ -78,6 +78,23 @@ longint      reg_ack_cycle   = 0;
 realtime     reg_raise_time  = 0;
 realtime     reg_ack_time    = 0;
 
+// cfg_clk edges so far, and the count at the last acknowledgement
+longint      reg_cfg_edges   = 0;
+longint      reg_ack_edge    = -8;
+
+always @(posedge cfg_clk)
+    reg_cfg_edges++;
+
+// After reg_ack rose on edge D the port takes a new request on edge D+3 or
+// D+4. Raising it no earlier than 1 ns after D+3 makes the port take it on
+// the first edge that sees it, so the bench knows that edge exactly.
+task automatic wait_port_free();
+    while (reg_cfg_edges < reg_ack_edge + 3) begin
+        @(posedge cfg_clk);
+        #1;
+    end
+endtask
+
 task automatic reg_transfer(input logic write, input logic [11:0] addr,
                             input logic [31:0] wdata, output logic [31:0] rdata,
                             input bit start_now = 1'b0);
@@ -87,6 +104,7 @@ task automatic reg_transfer(input logic write, input logic [11:0] addr,
         @(posedge cfg_clk);
         #1;
     end
+    wait_port_free();
     reg_write       = write;
     reg_addr        = addr;
     reg_wdata       = wdata;
@@ -109,7 +127,11 @@ task automatic reg_transfer(input logic write, input logic [11:0] addr,
     rdata         = reg_rdata;
     reg_ack_cycle = clk_cycle;
     reg_ack_time  = $realtime;
+    reg_ack_edge  = reg_cfg_edges;
     reg_req       = 1'b0;
+`ifdef REG_TRANSFER_DONE
+    `REG_TRANSFER_DONE
+`endif
 
     waited = 0;
     do begin
