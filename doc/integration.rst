@@ -415,9 +415,8 @@ latest ``clk`` register lies 2.7 ns after the pin at slow and 1.26 ns at
 fast (Section 5). Scan shift stays at 20 MHz, and the memory BIST runs
 5,146 cycles at the core clock, 34.3 us at 150 MHz.
 
-The testbench's ``host`` run is open at 150 MHz. It aims tap writes by the
-phase of ``cfg_clk`` against ``clk`` that it learned earlier, and at
-6.666 ns against 20 ns that phase drifts. The run passes with ``cfg_clk`` at
-19.998 or 17.776 ns, where the phases repeat (run H8). A chip-level test of
-the register port at 150 MHz should therefore sweep the phase of ``cfg_clk``
-rather than rely on a fixed one.
+The testbench runs ``cfg_clk`` 500 ppm off 20 ns, so that its edges meet
+every phase of ``clk`` at both grades, and times every register-port check
+from the crossing's own edges (interface document, Section 2.3). A
+chip-level test of the register port should likewise sweep the phase of
+``cfg_clk`` rather than rely on a fixed one.

@@ -1150,7 +1150,7 @@ changes one register bit (R = 1, bit 2) and one revision bit (B = 1). A
 delay under 12 acts as 12, so only a read of ``CODE_DELAY`` shows the change
 and the bench's cases keep their timing; 13 was tried first and moved every
 case that runs on the reset delay. Its sign-off
-holds the layout to release 1.3's final routed top: ports, pin shapes and
+holds the layout to the release's final routed top: ports, pin shapes and
 order, outline, the place of every cell, the clock tree and the base layers.
 Its ceilings are derived from the patch before the stage runs. A changed
 register reroutes its D and Q nets, the two new nets and the tie nets of its
@@ -1168,6 +1168,11 @@ cells_resized   0        none
 cells_moved     0        none
 nets_rerouted   35       (6R + B) x 5
 ==============  =======  ========================
+
+The rehearsal is signed off at both grades, ``tlc_rehearsal`` at 133.33 MHz
+and ``tlc_rehearsal-150`` at 150 MHz with that grade's constraints. Its
+netlist keeps the base's scan chains and is shifted through every chain in
+the own scan simulation, as the base's is.
 
 18. Speed Grades
 ================
@@ -1296,11 +1301,13 @@ the pin (run F14).
 18.4 Testbench at 150 MHz
 -------------------------
 
-The testbench runs at each grade's period, with ``cfg_clk`` at 20 ns. Its
-``host`` run learns the register port's acknowledgement time for each phase
-of ``cfg_clk`` against ``clk`` and aims later tap writes by it. At 6.666 ns
-the phase drifts by 2 ps in each ``cfg_clk`` cycle, so later writes meet
-phases that it has not learned, and the run fails. The same run passes with
-``cfg_clk`` at 19.998 or 17.776 ns, where the phases repeat (run H8). The
-bench must change for the grade and is locked, so the run stands open at
-150 MHz.
+The testbench runs at each grade's period. ``cfg_clk`` is a free oscillator
+500 ppm slower than 20 ns, so its edges walk through the ``clk`` period at
+both grades, and every check of the register port counts ``clk`` cycles from
+the crossing's own edges (interface document, Section 2.3). The bench of
+release 1.4 ran ``cfg_clk`` at exactly 20 ns and learned an acknowledgement
+time for each phase. At 7.5 ns it met three phases only, and at 6.666 ns,
+where the phase drifts by 2 ps a cycle, its ``host`` run failed on phases it
+had not learned (run H8). The bench of release 1.5 passes at both grades, and
+its ``host`` and ``resets`` runs meet every tenth of the ``clk`` period
+(run W1).
