@@ -168,12 +168,14 @@ access. After ``reg_ack`` rose on edge D, a new request is taken on the
 third or the fourth ``cfg_clk`` edge after D at the earliest, and a request
 that is high at the fourth edge after D is taken on it.
 
-After a core reset the core raises its flag for a waiting access on the 18th
-``clk`` rising edge after ``rst_n`` rises, or on R + 1 if that is later: the
-reset synchronizer releases the core on the second edge, and no access
-starts in the 16 cycles after that. After a register-port reset the port
-takes a request on the third ``cfg_clk`` rising edge after ``cfg_rst_n``
-rises at the earliest, once it has seen the core's flag low.
+After a core reset no access starts before the 17th ``clk`` rising edge after
+``rst_n`` rises, because the reset synchronizer releases the core on the
+second edge and no access starts in the 16 cycles after that. A waiting
+access then counts from S, the later of R and that 17th edge, in place of R,
+so its flag rises on S + 1 for a register access and on S + 10 + h for a tap
+access. After a register-port reset the port takes a request on the third
+``cfg_clk`` rising edge after ``cfg_rst_n`` rises at the earliest, once it
+has seen the core's flag low.
 
 3. Outcome of Meeting Requests
 ==============================
