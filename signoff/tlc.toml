@@ -92,3 +92,16 @@ reason = "the top's flops are swapped for scan flops and stitched by place into 
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Faults planted in a copy of the design: the host run must catch each
+[[fault]]
+patch = "tests/faults/race_not_held.patch"
+fails = "bench:run/test=host"
+
+[[fault]]
+patch = "tests/faults/load_not_held.patch"
+fails = "bench:run/test=host"
+
+[[fault]]
+patch = "tests/faults/phases_repeat_133.patch"
+fails = "bench:run/test=host"

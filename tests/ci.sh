@@ -38,13 +38,14 @@ step cases_current bash -c 'python3 model/gen_cases.py && git diff --exit-code -
 step signoff_slice_bench signoff run signoff/tlc_slice.toml --only lock,design,bench,coverage --out build/ci/signoff_slice
 step signoff_top_bench signoff run signoff/tlc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
-# the testbench again at the 150 MHz grade's period
-step signoff_slice_bench_150 signoff run signoff/tlc_slice_150.toml --only lock,design,bench --out build/ci/signoff_slice_150
-step signoff_top_bench_150 signoff run signoff/tlc_150.toml -j 8 --only lock,design,bench --out build/ci/signoff_top_150
+# the testbench and its coverage again at the 150 MHz grade's period
+step signoff_slice_bench_150 signoff run signoff/tlc_slice_150.toml --only lock,design,bench,coverage --out build/ci/signoff_slice_150
+step signoff_top_bench_150 signoff run signoff/tlc_150.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_top_150
 
 # the metal-only ECO rehearsal's patched copy: model, testbench, coverage
 step eco_model make eco-model-tests
 step signoff_eco_bench signoff run signoff/tlc_rehearsal.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_rehearsal
+step signoff_eco_bench_150 signoff run signoff/tlc_rehearsal_150.toml -j 8 --only lock,design,bench --out build/ci/signoff_rehearsal_150
 
 # partition through placement, its floorplan and scan targets, and equivalence
 step slice_place make place-slice detail-slice
