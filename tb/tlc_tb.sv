@@ -319,6 +319,8 @@ module tlc_tb;
                 last_frame_cycle = clk_cycle;
             end
         end
+        if (frame_start)
+            note_frame(frame_profile);
         ring_raw_valid[slot] = raw_valid;
         ring_raw_i[slot]     = raw_i;
         ring_raw_q[slot]     = raw_q;
@@ -500,17 +502,88 @@ module tlc_tb;
                          x.first_flag, x.last_flag);
     endfunction
 
+    // -----------------------------------------------------------------------
+    // Tap accesses that nothing can hold
+    // -----------------------------------------------------------------------
+    // The bench follows what can hold a tap access: adaptation and BIST
+    // (refused), a write-back after adaptation stops, a profile load after
+    // a frame, and the sweep reading the profile that a write goes to.
+    // A frame that may have been ignored adds its profile to those in use.
+    localparam int WRITE_BACK_CYCLES = 16;
+    localparam int LOAD_CYCLES       = 48;
+
+    bit          adapt_on          = 1'b0;
+    longint      adapt_off_cycle   = -1000;
+    bit          bist_running      = 1'b0;
+    logic [11:0] tap_address_now   = 12'd0;
+    int          code_delay_now    = MIN_DELAY;
+    int          frame_delay       = MIN_DELAY;
+    logic [15:0] profiles_in_use   = 16'h0001;
+    longint      frame_cycle_seen  = -100000;
+    int          unheld_count      = 0;
+
+    task automatic note_frame(input logic [3:0] profile);
+        if (clk_cycle - frame_cycle_seen > frame_delay + LOAD_CYCLES)
+            profiles_in_use = 16'd0;
+        profiles_in_use[profile] = 1'b1;
+        frame_delay      = code_delay_now;
+        frame_cycle_seen = clk_cycle;
+    endtask
+
+    always @(negedge rst_n) begin
+        adapt_on        = 1'b0;
+        bist_running    = 1'b0;
+        tap_address_now = 12'd0;
+        code_delay_now  = MIN_DELAY;
+        profiles_in_use = 16'h0001;
+    end
+
+    // register writes and reads that change what can hold a tap access
+    task automatic note_transfer(input crossing_t x, input logic write, input logic [11:0] address,
+                                 input logic [31:0] wdata, input logic [31:0] rdata);
+        if (write && address == REG_CONTROL) begin
+            if (adapt_on && !wdata[0])
+                adapt_off_cycle = x.last_r + FLAG_REGISTER;
+            adapt_on = wdata[0];
+        end
+        if (write && address == REG_CODE_DELAY)
+            code_delay_now = wdata[7:0] < MIN_DELAY ? MIN_DELAY : int'(wdata[7:0]);
+        if (write && address == REG_TAP_ADDR)
+            tap_address_now = wdata[11:0];
+        if (write && address == REG_BIST_CONTROL && wdata[0])
+            bist_running = 1'b1;
+        if (!write && address == REG_BIST_STATUS && rdata[16] && !rdata[17])
+            bist_running = 1'b0;
+    endtask
+
+    function automatic bit tap_unheld(input crossing_t x, input logic write);
+        int delay;
+        delay = frame_delay > code_delay_now ? frame_delay : code_delay_now;
+        return !adapt_on && !bist_running &&
+               x.first_r > adapt_off_cycle + WRITE_BACK_CYCLES &&
+               x.first_r > frame_cycle_seen + delay + LOAD_CYCLES &&
+               !(write && profiles_in_use[tap_address_now[7:4]]);
+    endfunction
+
     // Every transfer on a free port, away from resets, is judged against
     // the crossing: a register access (or a refused tap access) raises the
     // flag on R + 1, a served tap access on R + 10 + h with h at most
-    // TAPS + 2 (one cycle behind the sweep, then a whole load).
-    task automatic judge_crossing(input crossing_t x, input logic [11:0] address, input string what);
+    // TAPS + 2 (one cycle behind the sweep, then a whole load). A tap access
+    // that nothing can hold must fit h = 0.
+    task automatic judge_crossing(input crossing_t x, input logic write, input logic [11:0] address,
+                                  input string what);
         if (address != REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER))
             fail($sformatf("%s 0x%03h: %s, expected R + %0d", what, address, crossing_text(x), FLAG_REGISTER));
         if (address == REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER) &&
             !flag_within(x, FLAG_TAP, FLAG_TAP + TAPS + 2))
             fail($sformatf("%s 0x%03h: %s, expected R + %0d or R + %0d to R + %0d",
                            what, address, crossing_text(x), FLAG_REGISTER, FLAG_TAP, FLAG_TAP + TAPS + 2));
+        if (address == REG_TAP_DATA && tap_unheld(x, write)) begin
+            unheld_count++;
+            if (least_hold(x) > 0 || most_hold(x) < 0)
+                fail($sformatf("%s 0x%03h that nothing can hold: %s, hold %0d to %0d cycles, expected 0",
+                               what, address, crossing_text(x), least_hold(x), most_hold(x)));
+        end
         count_tenth(x.tenth);
     endtask
 
@@ -537,7 +610,8 @@ module tlc_tb;
         previous_ack_ps = ack_ps;
         port_known      = cfg_rst_n === 1'b1;
         if (crossing.timed)
-            judge_crossing(crossing, reg_addr, reg_write ? "write" : "read");
+            judge_crossing(crossing, reg_write, reg_addr, reg_write ? "write" : "read");
+        note_transfer(crossing, reg_write, reg_addr, reg_wdata, reg_rdata);
     endtask
 
     // a check that needs the crossing of the last transfer
@@ -558,6 +632,7 @@ module tlc_tb;
             else
                 missing++;
         $display("INFO crossing phases met:%s (%0d transfers)", list, tenths_count);
+        $display("INFO %0d tap accesses that nothing can hold were timed", unheld_count);
         if (required && missing > 0)
             fail($sformatf("the crossing checks met only %0d of the 10 tenths of the clk period", 10 - missing));
     endtask
@@ -1198,22 +1273,6 @@ module tlc_tb;
             end
         end
 
-        // writes racing the sweep: profile 3 is in use, so every word is
-        // read on port A once in 2 x TAPS cycles
-        for (int word = 0; word < 6; word++) begin
-            reg_wr(REG_TAP_ADDR, tap_address(word % 4, 1 + word % 3, 3, (word * 5) % 16));
-            for (int n = 0; n < 8; n++) begin
-                written = next_random();
-                repeat (n) @(posedge cfg_clk);
-                reg_wr(REG_TAP_DATA, written);
-                need_timed("tap write racing the sweep");
-                if (!flag_within(crossing, FLAG_TAP, FLAG_TAP + 1))
-                    fail($sformatf("tap write racing the sweep: %s, expected R + %0d or R + %0d",
-                                   crossing_text(crossing), FLAG_TAP, FLAG_TAP + 1));
-                reg_expect(REG_TAP_DATA, written, "tap word written while the sweep runs");
-            end
-        end
-
         // profile 7 holds zeros; profile 8 only tap SWITCH_TAP of receiver 1
         for (int slot = 0; slot < 16; slot++) begin
             tap_wr(0, 0, 7, slot, 32'd0);
@@ -1264,6 +1323,7 @@ module tlc_tb;
             fail($sformatf("no tap write was held by a profile load for %0d cycles or more (at least %0d)",
                            CLASH_HELD, held_max));
         check_sweep_clash();
+        race_sweep();
         reg_expect(REG_STATUS, 32'd0, "STATUS after the host run");
     endtask
 
@@ -1282,6 +1342,7 @@ module tlc_tb;
     task automatic clash_trial(input int partition, input int lane, input int slot, input int offset,
                                output crossing_t found);
         logic [31:0] ignored;
+        logic [31:0] written;
         longint      raise_edge;
         longint      c_ps;
         longint      prior;
@@ -1306,13 +1367,14 @@ module tlc_tb;
         if (last_frame_cycle != first_frame)
             fail($sformatf("a frame meant for cycle %0d went out in cycle %0d", first_frame, last_frame_cycle));
 
+        written = next_random();
         fork
             begin
                 while (cfg_rises <= raise_edge) begin
                     @(posedge cfg_clk);
                     #1;
                 end
-                reg_transfer(1'b1, REG_TAP_DATA, next_random(), ignored, 1'b1);
+                reg_transfer(1'b1, REG_TAP_DATA, written, ignored, 1'b1);
             end
             begin
                 wait_until_cycle(first_frame + offset - 1);
@@ -1324,6 +1386,71 @@ module tlc_tb;
             fail($sformatf("tap write against the sweep: %s, R predicted in cycle %0d",
                            crossing_text(crossing), r_cycle));
         found = crossing;
+        reg_expect(REG_TAP_DATA, written, $sformatf("tap word %0d/%0d/%0d written against the sweep, frame at offset %0d",
+                                                    partition, lane, slot, offset));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Tap writes racing the sweep
+    // -----------------------------------------------------------------------
+    // The profile in use is read on port A once in 2 x TAPS cycles. A frame
+    // CLASH_LEAD cycles before R puts the sweep on sweep_slot at R, so from
+    // one frame the bench knows the word that the sweep reads at any R. Half
+    // of the writes go to that word and must be held exactly one cycle, the
+    // others none. A write whose R is open by one keeps the range check.
+    localparam int RACE_WRITES = 48;
+
+    int sweep_slot = -1;
+
+    task automatic race_sweep();
+        logic [31:0] ignored;
+        logic [31:0] written;
+        longint      frame;
+        longint      raise_edge;
+        longint      r_cycle;
+        int          predicted;
+        int          slot;
+        int          hold;
+        int          exact;
+
+        if (sweep_slot < 0) begin
+            fail("the writes racing the sweep need the slot that the sweep reads, and the clash scan gave none");
+            return;
+        end
+        wait_until_cycle(last_frame_cycle + 64);
+        start_frame(CLASH_PROFILE);
+        frame = last_frame_cycle;
+        exact = 0;
+        for (int n = 0; n < RACE_WRITES; n++) begin
+            raise_edge = cfg_edge_at(now_ps()) + 14 + next_random() % 3;
+            r_cycle    = clk_edge_at(cfg_edge_ps(raise_edge + 1)) + 2;
+            predicted  = int'((sweep_slot + r_cycle - frame - CLASH_LEAD) % 16 + 16) % 16;
+            slot       = n % 2 == 0 ? predicted : (predicted + 1 + next_random() % 15) % 16;
+            reg_wr(REG_TAP_ADDR, tap_address(n % 4, n / 4 % 4, CLASH_PROFILE, slot));
+            while (cfg_rises <= raise_edge) begin
+                @(posedge cfg_clk);
+                #1;
+            end
+            written = next_random();
+            reg_transfer(1'b1, REG_TAP_DATA, written, ignored, 1'b1);
+            need_timed("tap write racing the sweep");
+            if (!flag_within(crossing, FLAG_TAP, FLAG_TAP + 1))
+                fail($sformatf("tap write racing the sweep: %s, expected R + %0d or R + %0d",
+                               crossing_text(crossing), FLAG_TAP, FLAG_TAP + 1));
+            if (crossing.first_r == crossing.last_r) begin
+                hold = slot == predicted;
+                exact++;
+                if (crossing.first_r != r_cycle)
+                    fail($sformatf("tap write racing the sweep: %s, R predicted in cycle %0d",
+                                   crossing_text(crossing), r_cycle));
+                else if (least_hold(crossing) > hold || most_hold(crossing) < hold)
+                    fail($sformatf("tap write to slot %0d with the sweep on slot %0d: %s, hold %0d to %0d cycles, expected %0d",
+                                   slot, predicted, crossing_text(crossing), least_hold(crossing),
+                                   most_hold(crossing), hold));
+            end
+            reg_expect(REG_TAP_DATA, written, "tap word written while the sweep runs");
+        end
+        $display("INFO %0d of %0d tap writes racing the sweep had their hold predicted", exact, RACE_WRITES);
     endtask
 
     task automatic check_sweep_clash();
@@ -1406,6 +1533,16 @@ module tlc_tb;
             return;
         end
 
+        // two cycles after the access the held write has gone, so a load
+        // that starts then holds no slot
+        for (int slot = 0; slot < 16; slot++) begin
+            clash_trial(0, 0, slot, clash_offset + 1, found);
+            if (least_hold(found) > 1)
+                fail($sformatf("a frame at offset %0d holds the tap write to slot %0d for %0d to %0d cycles, so the sweep held it more than one cycle",
+                               clash_offset + 1, slot, least_hold(found), most_hold(found)));
+        end
+        sweep_slot = clash_slot;
+
         // the same in every lane of every partition
         for (int partition = 0; partition < 4; partition++)
             for (int lane = 0; lane < 4; lane++) begin
@@ -1419,6 +1556,10 @@ module tlc_tb;
                 if (least_hold(found) > 1)
                     fail($sformatf("partition %0d lane %0d: a tap write to slot %0d was held (%0d to %0d cycles)",
                                    partition, lane, (clash_slot + 1) % 16, least_hold(found), most_hold(found)));
+                clash_trial(partition, lane, clash_slot, clash_offset + 1, found);
+                if (least_hold(found) > 1)
+                    fail($sformatf("partition %0d lane %0d: a frame at offset %0d holds the tap write to the word the sweep read (%0d to %0d cycles)",
+                                   partition, lane, clash_offset + 1, least_hold(found), most_hold(found)));
             end
     endtask
 
@@ -1491,7 +1632,7 @@ module tlc_tb;
             reset_tenths[position][found.tenth] = 1'b1;
             reset_tenths_all[found.tenth]       = 1'b1;
             if (acked)
-                judge_crossing(find_crossing(raise_ps, ack_ps), address, "write before a register-port reset");
+                judge_crossing(find_crossing(raise_ps, ack_ps), 1'b1, address, "write before a register-port reset");
             else
                 count_tenth(found.tenth);
         end
