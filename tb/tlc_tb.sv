@@ -570,21 +570,55 @@ module tlc_tb;
     // flag on R + 1, a served tap access on R + 10 + h with h at most
     // TAPS + 2 (one cycle behind the sweep, then a whole load). A tap access
     // that nothing can hold must fit h = 0.
-    task automatic judge_crossing(input crossing_t x, input logic write, input logic [11:0] address,
-                                  input string what);
+    function automatic string crossing_fault(input crossing_t x, input logic write, input logic [11:0] address);
         if (address != REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER))
-            fail($sformatf("%s 0x%03h: %s, expected R + %0d", what, address, crossing_text(x), FLAG_REGISTER));
+            return $sformatf("%s, expected R + %0d", crossing_text(x), FLAG_REGISTER);
         if (address == REG_TAP_DATA && !flag_within(x, FLAG_REGISTER, FLAG_REGISTER) &&
             !flag_within(x, FLAG_TAP, FLAG_TAP + TAPS + 2))
-            fail($sformatf("%s 0x%03h: %s, expected R + %0d or R + %0d to R + %0d",
-                           what, address, crossing_text(x), FLAG_REGISTER, FLAG_TAP, FLAG_TAP + TAPS + 2));
-        if (address == REG_TAP_DATA && tap_unheld(x, write)) begin
+            return $sformatf("%s, expected R + %0d or R + %0d to R + %0d",
+                             crossing_text(x), FLAG_REGISTER, FLAG_TAP, FLAG_TAP + TAPS + 2);
+        if (address == REG_TAP_DATA && tap_unheld(x, write) && (least_hold(x) > 0 || most_hold(x) < 0))
+            return $sformatf("%s, hold %0d to %0d cycles, expected 0 as nothing can hold it",
+                             crossing_text(x), least_hold(x), most_hold(x));
+        return "";
+    endfunction
+
+    task automatic judge_crossing(input crossing_t x, input logic write, input logic [11:0] address,
+                                  input string what);
+        string fault;
+
+        fault = crossing_fault(x, write, address);
+        if (fault != "")
+            fail($sformatf("%s 0x%03h: %s", what, address, fault));
+        if (address == REG_TAP_DATA && tap_unheld(x, write))
             unheld_count++;
-            if (least_hold(x) > 0 || most_hold(x) < 0)
-                fail($sformatf("%s 0x%03h that nothing can hold: %s, hold %0d to %0d cycles, expected 0",
-                               what, address, crossing_text(x), least_hold(x), most_hold(x)));
-        end
         count_tenth(x.tenth);
+    endtask
+
+    // A request raised as soon as reg_ack is low is taken on edge D + 3 or
+    // D + 4, so it must fit one of the two.
+    int early_count = 0;
+
+    task automatic judge_early(input longint raise_ps, input longint ack_ps, input logic write,
+                               input logic [11:0] address);
+        longint    ack_edge;
+        crossing_t third;
+        crossing_t fourth;
+        string     fault_third;
+        string     fault_fourth;
+
+        ack_edge     = cfg_edge_at(previous_ack_ps);
+        third        = find_crossing(raise_ps > cfg_edge_ps(ack_edge + 2) ? raise_ps : cfg_edge_ps(ack_edge + 2), ack_ps);
+        fourth       = find_crossing(raise_ps > cfg_edge_ps(ack_edge + 3) ? raise_ps : cfg_edge_ps(ack_edge + 3), ack_ps);
+        crossing     = fourth;
+        if (!port_settled(fourth.c_ps))
+            return;
+        early_count++;
+        fault_third  = crossing_fault(third, write, address);
+        fault_fourth = crossing_fault(fourth, write, address);
+        if (fault_third != "" && fault_fourth != "")
+            fail($sformatf("%s 0x%03h raised as soon as reg_ack fell: taken on D + 3, %s; taken on D + 4, %s",
+                           write ? "write" : "read", address, fault_third, fault_fourth));
     endtask
 
     task automatic count_tenth(input int tenth);
@@ -605,8 +639,13 @@ module tlc_tb;
         longint ack_ps;
 
         ack_ps         = to_ps(reg_ack_time);
-        crossing       = find_crossing(to_ps(reg_raise_time), ack_ps);
-        crossing.timed = port_settled(crossing.c_ps);
+        if (reg_raised_early) begin
+            judge_early(to_ps(reg_raise_time), ack_ps, reg_write, reg_addr);
+            crossing.timed = 1'b0;
+        end else begin
+            crossing       = find_crossing(to_ps(reg_raise_time), ack_ps);
+            crossing.timed = port_settled(crossing.c_ps);
+        end
         previous_ack_ps = ack_ps;
         port_known      = cfg_rst_n === 1'b1;
         if (crossing.timed)
@@ -618,6 +657,33 @@ module tlc_tb;
     task automatic need_timed(input string what);
         if (!crossing.timed)
             fail($sformatf("%s: the transfer cannot be timed from its crossing", what));
+    endtask
+
+    // A request that waits through a core reset counts from S, the later
+    // of R and the 17th clk edge after rst_n rises in cycle release_cycle, so its
+    // flag rises on S + offset.
+    task automatic judge_core_restart(input crossing_t x, input longint release_cycle, input int offset,
+                                      input string what);
+        longint first_s;
+        longint last_s;
+
+        first_s = x.first_r > release_cycle + 16 ? x.first_r : release_cycle + 16;
+        last_s  = x.last_r > release_cycle + 16 ? x.last_r : release_cycle + 16;
+        if (x.first_flag > last_s + offset || x.last_flag < first_s + offset)
+            fail($sformatf("%s: %s, rst_n rose in cycle %0d, expected the flag on S + %0d with S in cycle %0d%s",
+                           what, crossing_text(x), release_cycle, offset, first_s,
+                           last_s != first_s ? $sformatf(" or %0d", last_s) : ""));
+    endtask
+
+    // After a register-port reset that rose just after cfg_clk edge E, with
+    // the core's flag low, the port takes the request raised at once on E + 3.
+    task automatic judge_port_restart(input longint rise_ps, input string what);
+        crossing_t x;
+
+        x = find_crossing(cfg_edge_ps(cfg_edge_at(rise_ps) + 2), to_ps(reg_ack_time));
+        if (!flag_within(x, FLAG_REGISTER, FLAG_REGISTER))
+            fail($sformatf("%s: %s, expected C on the third cfg_clk edge after cfg_rst_n rose and the flag on R + %0d",
+                           what, crossing_text(x), FLAG_REGISTER));
     endtask
 
     task automatic report_phases(input bit required);
@@ -633,6 +699,8 @@ module tlc_tb;
                 missing++;
         $display("INFO crossing phases met:%s (%0d transfers)", list, tenths_count);
         $display("INFO %0d tap accesses that nothing can hold were timed", unheld_count);
+        if (early_count > 0)
+            $display("INFO %0d transfers raised as soon as reg_ack fell were timed", early_count);
         if (required && missing > 0)
             fail($sformatf("the crossing checks met only %0d of the 10 tenths of the clk period", 10 - missing));
     endtask
@@ -1160,6 +1228,35 @@ module tlc_tb;
         end
     endtask
 
+    // Each request raised as soon as reg_ack is seen low: every register
+    // written and read back at once, then all read again, and tap words of
+    // a profile that no frame has used.
+    task automatic early_burst();
+        logic [31:0] written [0:RW_COUNT-1];
+        logic [31:0] taps [0:7];
+
+        reg_early = 1'b1;
+        for (int i = 0; i < RW_COUNT; i++) begin
+            written[i] = next_random() & rw_mask(i);
+            if (i == 0)
+                written[i][0] = 1'b0;
+            if (i == 1 && written[i] < MIN_DELAY)
+                written[i] = written[i] | 32'h80;
+            reg_wr(rw_address(i), written[i]);
+            reg_expect(rw_address(i), written[i], "register written and read back as soon as reg_ack fell");
+        end
+        for (int i = 0; i < RW_COUNT; i++)
+            reg_expect(rw_address(i), written[i], "register read as soon as reg_ack fell");
+        for (int n = 0; n < 8; n++) begin
+            taps[n] = next_random();
+            tap_wr(n % 4, n / 2 % 4, 5, 2 * n + 1, taps[n]);
+            tap_expect(n % 4, n / 2 % 4, 5, 2 * n + 1, taps[n], "tap word written and read as soon as reg_ack fell");
+        end
+        for (int n = 0; n < 8; n++)
+            tap_expect(n % 4, n / 2 % 4, 5, 2 * n + 1, taps[n], "tap word read as soon as reg_ack fell");
+        reg_early = 1'b0;
+    endtask
+
     task automatic run_host();
         logic [31:0] value;
         logic [31:0] written;
@@ -1191,6 +1288,7 @@ module tlc_tb;
                 reg_expect(rw_address(i), value & rw_mask(i), "read/write register");
             end
         end
+        early_burst();
         for (int i = 0; i < RW_COUNT; i++)
             reg_wr(rw_address(i), rw_reset(i));
 
@@ -1693,6 +1791,7 @@ module tlc_tb;
         if (crossing.last_flag < release_cycle + 17)
             fail($sformatf("a write taken before a core reset was acknowledged before the core could serve it again (%s, reset released in cycle %0d)",
                            crossing_text(crossing), release_cycle));
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write taken before a core reset");
         wait_cycles(8);
         for (int n = 0; n < 16; n++) begin
             @(cycle_done);
@@ -1721,15 +1820,20 @@ module tlc_tb;
         if (crossing.last_flag < release_cycle + 17)
             fail($sformatf("a write raised during a core reset was acknowledged before the core could serve it (%s, reset released in cycle %0d)",
                            crossing_text(crossing), release_cycle));
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write raised during a core reset");
         reg_expect(REG_TX_ENABLE, 32'h5, "write raised during a core reset");
 
         // requests in the first cycle after a core reset
         scramble_registers();
         pulse_core_reset(6);
+        release_cycle = clk_cycle;
         reg_wr(REG_FRAME_LENGTH, 32'h1234);
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write just after a core reset");
         reg_expect(REG_FRAME_LENGTH, 32'h1234, "write just after a core reset");
         pulse_core_reset(6);
+        release_cycle = clk_cycle;
         reg_expect(REG_SEED_BASE + 12'd4, RESET_SEEDS[4], "read just after a core reset");
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "read just after a core reset");
 
         // core reset of minimum length, alone
         scramble_registers();
@@ -1753,6 +1857,7 @@ module tlc_tb;
         #1;
         cfg_rst_n = 1'b1;
         reg_transfer(1'b0, REG_ID, 32'd0, value, 1'b1);
+        judge_port_restart(to_ps(reg_raise_time), "ID read just after an idle register-port reset");
         if (value !== id_value)
             fail($sformatf("ID reads 0x%08h just after a register-port reset, expected 0x%08h", value, id_value));
         reg_expect(REG_CONTROL, 32'h31, "CONTROL kept through a register-port reset");
@@ -1848,6 +1953,7 @@ module tlc_tb;
         #1;
         cfg_rst_n = 1'b1;
         check_id("just after a register-port reset", 1'b1);
+        judge_port_restart(to_ps(reg_raise_time), "ID read just after a register-port reset");
         check_id("after a register-port reset");
 
         // core reset

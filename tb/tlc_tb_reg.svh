@@ -82,6 +82,10 @@ realtime     reg_ack_time    = 0;
 longint      reg_cfg_edges   = 0;
 longint      reg_ack_edge    = -8;
 
+// with reg_early set, a request is raised as soon as reg_ack is seen low
+bit          reg_early       = 1'b0;
+bit          reg_raised_early = 1'b0;
+
 always @(posedge cfg_clk)
     reg_cfg_edges++;
 
@@ -100,11 +104,19 @@ task automatic reg_transfer(input logic write, input logic [11:0] addr,
                             input bit start_now = 1'b0);
     int waited;
 
-    if (!start_now) begin
-        @(posedge cfg_clk);
-        #1;
+    if (reg_early) begin
+        while (reg_ack) begin
+            @(posedge cfg_clk);
+            #1;
+        end
+    end else begin
+        if (!start_now) begin
+            @(posedge cfg_clk);
+            #1;
+        end
+        wait_port_free();
     end
-    wait_port_free();
+    reg_raised_early = reg_early;
     reg_write       = write;
     reg_addr        = addr;
     reg_wdata       = wdata;
