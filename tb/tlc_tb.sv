@@ -663,15 +663,16 @@ module tlc_tb;
     // of R and the 17th clk edge after rst_n rises in cycle release_cycle, so its
     // flag rises on S + offset.
     task automatic judge_core_restart(input crossing_t x, input longint release_cycle, input int offset,
-                                      input string what);
+                                      input int spread, input string what);
         longint first_s;
         longint last_s;
 
         first_s = x.first_r > release_cycle + 16 ? x.first_r : release_cycle + 16;
         last_s  = x.last_r > release_cycle + 16 ? x.last_r : release_cycle + 16;
-        if (x.first_flag > last_s + offset || x.last_flag < first_s + offset)
-            fail($sformatf("%s: %s, rst_n rose in cycle %0d, expected the flag on S + %0d with S in cycle %0d%s",
-                           what, crossing_text(x), release_cycle, offset, first_s,
+        if (x.first_flag > last_s + offset + spread || x.last_flag < first_s + offset)
+            fail($sformatf("%s: %s, rst_n rose in cycle %0d, expected the flag on S + %0d%s with S in cycle %0d%s",
+                           what, crossing_text(x), release_cycle, offset,
+                           spread > 0 ? $sformatf(" to S + %0d", offset + spread) : "", first_s,
                            last_s != first_s ? $sformatf(" or %0d", last_s) : ""));
     endtask
 
@@ -1667,10 +1668,27 @@ module tlc_tb;
     // Each round resets the register port in every cfg_clk cycle of a
     // register write and of a tap write, so that the drift of cfg_clk brings
     // every position to several phases.
-    localparam int RESET_ROUNDS   = 6;
-    localparam int REGISTER_STEPS = 20;
-    localparam int TAP_STEPS      = 14;
-    localparam int POSITIONS      = REGISTER_STEPS + TAP_STEPS;
+    localparam int RESET_ROUNDS      = 6;
+    localparam int REGISTER_STEPS    = 20;
+    localparam int TAP_STEPS         = 14;
+    localparam int POSITIONS         = REGISTER_STEPS + TAP_STEPS;
+    localparam int REGISTER_INFLIGHT = 6;
+    localparam int TAP_INFLIGHT      = 10;
+    localparam int RESET_TRIAL_LIMIT = 1500;
+
+    int       reset_position_trials [0:POSITIONS-1] = '{default: 0};
+
+    // resets while a write is in flight must meet every tenth
+    function automatic bit in_flight(input int position);
+        return (position >= 1 && position <= REGISTER_INFLIGHT) ||
+               (position >= REGISTER_STEPS + 1 && position <= REGISTER_STEPS + TAP_INFLIGHT);
+    endfunction
+
+    function automatic int edge_tenth(input longint raise_edge);
+        crossing_t x;
+        x = find_crossing(cfg_edge_ps(raise_edge), cfg_edge_ps(raise_edge));
+        return x.tenth;
+    endfunction
 
     int       reset_trials [0:1]         = '{default: 0};
     int       reset_seen [0:1]           = '{default: 0};
@@ -1683,7 +1701,7 @@ module tlc_tb;
     // the reset. A write whose acknowledgement was seen must have landed,
     // any other may be lost but never replaced by another value.
     task automatic port_reset_trial(input logic [11:0] address, input int cycles, input int position,
-                                    input logic [31:0] data, inout logic [31:0] last);
+                                    input longint raise_edge, input logic [31:0] data, inout logic [31:0] last);
         logic [31:0] value;
         longint      raise_ps;
         longint      ack_ps;
@@ -1692,12 +1710,12 @@ module tlc_tb;
         crossing_t   found;
         int          kind;
 
-        // A random wait of up to two cfg_clk cycles moves C to another of
-        // the clk phases that a cfg_clk edge can meet at the moment.
         kind  = address == REG_TAP_DATA;
         acked = 1'b0;
-        repeat (1 + next_random() % 3) @(posedge cfg_clk);
-        #1;
+        while (cfg_rises <= raise_edge) begin
+            @(posedge cfg_clk);
+            #1;
+        end
         wait_port_free();
         reg_write = 1'b1;
         reg_addr  = address;
@@ -1749,6 +1767,141 @@ module tlc_tb;
             reset_seen[kind]++;
     endtask
 
+    // -----------------------------------------------------------------------
+    // Register-port reset during a held tap write
+    // -----------------------------------------------------------------------
+    // cfg_rst_n falls with the raise (the synchronized reset reaches the port
+    // on C + 1) or just after C, and reg_req drops after C. A frame near R
+    // makes a load hold the write, so the port can take the next request
+    // while the core still serves the dropped one, whose acknowledgement it
+    // must discard. The port took the write on C, so it must land.
+    localparam int HELD_RESET_PROFILE = 9;
+    localparam int HELD_RESET_FIRST   = -10;
+    localparam int HELD_RESET_LAST    = 4;
+
+    task automatic held_port_reset_trial(input int offset, input int after_c, input logic [31:0] data,
+                                         inout logic [31:0] last);
+        logic [31:0] value;
+        longint      raise_edge;
+        longint      r_cycle;
+
+        wait_until_cycle(last_frame_cycle + 64);
+        wait_port_free();
+        raise_edge = cfg_edge_at(now_ps()) + 5;
+        r_cycle    = clk_edge_at(cfg_edge_ps(raise_edge + 1)) + 2;
+        fork
+            begin
+                while (cfg_rises <= raise_edge) begin
+                    @(posedge cfg_clk);
+                    #1;
+                end
+                reg_write = 1'b1;
+                reg_addr  = REG_TAP_DATA;
+                reg_wdata = data;
+                reg_req   = 1'b1;
+                if (!after_c)
+                    cfg_rst_n = 1'b0;
+                @(posedge cfg_clk);
+                #1;
+                cfg_rst_n = 1'b0;
+                reg_req   = 1'b0;
+                reg_write = 1'b0;
+                reg_addr  = 12'd0;
+                reg_wdata = 32'd0;
+                repeat (after_c ? 4 : 3) @(posedge cfg_clk);
+                #1;
+                cfg_rst_n = 1'b1;
+                reg_transfer(1'b0, REG_ID, 32'd0, value, 1'b1);
+                if (value !== id_value)
+                    fail($sformatf("ID reads 0x%08h at once after a register-port reset %s C of a tap write with a frame %0d cycles from R, expected 0x%08h",
+                                   value, after_c ? "after" : "before", offset, id_value));
+            end
+            begin
+                wait_until_cycle(r_cycle + offset - 1);
+                start_frame(HELD_RESET_PROFILE);
+            end
+        join
+        reg_expect(REG_TAP_DATA, data, $sformatf("tap write taken before a register-port reset %s C, frame %0d cycles from R",
+                                                 after_c ? "after" : "before", offset));
+        last = data;
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Core reset during a write
+    // -----------------------------------------------------------------------
+    // rst_n falls position cycles after the raise for 4 cycles. A write that
+    // the core acknowledged before the reset (reg_ack seen by the third
+    // cfg_clk edge into it) is then cleared with the register file. Any
+    // other is performed again after the reset on reset values, so its flag
+    // rises on S + 1 (S + 10 + h for a tap write) and a tap write then goes
+    // to word 0 of partition 0, lane 0, profile 0, as TAP_ADDR is 0. The
+    // word it was meant for keeps its value or takes the new one.
+    localparam int CORE_RESET_STEPS   = 48;
+    localparam int CORE_RESET_PROFILE = 11;
+
+    int       core_reset_hits [0:2][0:1];
+    bit [9:0] core_reset_tenths [0:2];
+
+    task automatic core_reset_trial(input int kind, input int position, output bit past_ack);
+        logic [31:0] data;
+        logic [31:0] previous_word;
+        logic [31:0] value;
+        longint      release_cycle;
+        longint      ack_ps;
+        bit          early;
+        int          slot;
+        string       what;
+
+        what = $sformatf("core reset %0d cycles into a %s", position,
+                         kind == 0 ? "write" : kind == 1 ? "tap write" : "tap write held by a load");
+        slot = 1 + position % 15;
+        if (kind > 0) begin
+            tap_rd(1, 2, CORE_RESET_PROFILE, slot, previous_word);
+            reg_wr(REG_TAP_ADDR, tap_address(1, 2, CORE_RESET_PROFILE, slot));
+            data = next_random();
+        end else
+            data = (next_random() & 32'h7FFF_FFFF) | 32'h100;
+        if (kind == 2)
+            wait_until_cycle(last_frame_cycle + 64);
+        fork
+            reg_wr(kind == 0 ? REG_SEED_BASE + 12'd6 : REG_TAP_DATA, data);
+            begin
+                wait (reg_req);
+                wait_cycles(position);
+                pulse_core_reset(4);
+                release_cycle = clk_cycle;
+            end
+            if (kind == 2) begin
+                wait (reg_req);
+                wait_cycles(1);
+                start_frame(HELD_RESET_PROFILE);
+            end
+        join
+        ack_ps   = to_ps(reg_ack_time);
+        past_ack = ack_ps < core_fall_ps;
+        early    = cfg_edge_at(ack_ps) <= cfg_edge_at(ack_stop_ps);
+        core_reset_hits[kind][0]++;
+        if (early)
+            core_reset_hits[kind][1]++;
+        core_reset_tenths[kind][crossing.tenth] = 1'b1;
+        if (!early)
+            judge_core_restart(crossing, release_cycle, kind == 0 ? FLAG_REGISTER : FLAG_TAP,
+                               kind == 0 ? 0 : kind == 1 ? 1 : TAPS + 1, what);
+        wait_cycles(CORE_SETTLE);
+
+        if (kind == 0)
+            reg_expect(REG_SEED_BASE + 12'd6, early ? RESET_SEEDS[6] : data, what);
+        else if (early)
+            tap_expect(1, 2, CORE_RESET_PROFILE, slot, data, what);
+        else begin
+            tap_expect(0, 0, 0, 0, data, {what, ", performed again on reset values"});
+            tap_rd(1, 2, CORE_RESET_PROFILE, slot, value);
+            if (value !== previous_word && value !== data)
+                fail($sformatf("%s: the word it was meant for reads 0x%08h, expected 0x%08h or 0x%08h",
+                               what, value, previous_word, data));
+        end
+    endtask
+
     task automatic run_resets();
         logic [31:0] value;
         logic [31:0] stored [0:7];
@@ -1759,8 +1912,16 @@ module tlc_tb;
         int          fewest;
         int          most;
         int          met;
+        int          rotation;
+        int          trials;
+        int          chosen;
+        bit          covered;
+        longint      base;
+        longint      raise_edge;
+        logic [31:0] last_held;
+        bit          past_ack;
 
-        watchdog_cycles = clk_cycle + 30000;
+        watchdog_cycles = clk_cycle + 150000;
         reset_all();
 
         // a stored profile, then adaptation on another one
@@ -1791,7 +1952,7 @@ module tlc_tb;
         if (crossing.last_flag < release_cycle + 17)
             fail($sformatf("a write taken before a core reset was acknowledged before the core could serve it again (%s, reset released in cycle %0d)",
                            crossing_text(crossing), release_cycle));
-        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write taken before a core reset");
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, "write taken before a core reset");
         wait_cycles(8);
         for (int n = 0; n < 16; n++) begin
             @(cycle_done);
@@ -1820,7 +1981,7 @@ module tlc_tb;
         if (crossing.last_flag < release_cycle + 17)
             fail($sformatf("a write raised during a core reset was acknowledged before the core could serve it (%s, reset released in cycle %0d)",
                            crossing_text(crossing), release_cycle));
-        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write raised during a core reset");
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, "write raised during a core reset");
         reg_expect(REG_TX_ENABLE, 32'h5, "write raised during a core reset");
 
         // requests in the first cycle after a core reset
@@ -1828,12 +1989,12 @@ module tlc_tb;
         pulse_core_reset(6);
         release_cycle = clk_cycle;
         reg_wr(REG_FRAME_LENGTH, 32'h1234);
-        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "write just after a core reset");
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, "write just after a core reset");
         reg_expect(REG_FRAME_LENGTH, 32'h1234, "write just after a core reset");
         pulse_core_reset(6);
         release_cycle = clk_cycle;
         reg_expect(REG_SEED_BASE + 12'd4, RESET_SEEDS[4], "read just after a core reset");
-        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, "read just after a core reset");
+        judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, "read just after a core reset");
 
         // core reset of minimum length, alone
         scramble_registers();
@@ -1884,12 +2045,46 @@ module tlc_tb;
         tap_wr(1, 2, 6, 4, 32'h0F0F_0F0F);
         last_register = RESET_SEEDS[5];
         last_tap      = 32'h0F0F_0F0F;
-        for (int round = 0; round < RESET_ROUNDS; round++) begin
-            for (int step = 0; step < REGISTER_STEPS; step++)
-                port_reset_trial(REG_SEED_BASE + 12'd5, step, step,
+        // Each trial takes the first of the next three raise edges whose
+        // tenth an in-flight position still lacks, else the next position of
+        // a rotation over all of them. The loop ends once every in-flight
+        // position has met every tenth and every position RESET_ROUNDS trials.
+        rotation = 0;
+        trials   = 0;
+        forever begin
+            covered = 1'b1;
+            for (int position = 0; position < POSITIONS; position++)
+                if ((in_flight(position) && reset_tenths[position] != 10'h3FF) ||
+                    reset_position_trials[position] < RESET_ROUNDS)
+                    covered = 1'b0;
+            if (covered || trials == RESET_TRIAL_LIMIT)
+                break;
+            base   = cfg_edge_at(now_ps()) + 1;
+            if (base < reg_ack_edge + 2)
+                base = reg_ack_edge + 2;
+            chosen = -1;
+            for (longint candidate = base; candidate < base + 3 && chosen < 0; candidate++)
+                for (int n = 0; n < POSITIONS && chosen < 0; n++) begin
+                    int position;
+                    position = (rotation + n) % POSITIONS;
+                    if (in_flight(position) && !reset_tenths[position][edge_tenth(candidate)]) begin
+                        chosen     = position;
+                        raise_edge = candidate;
+                    end
+                end
+            if (chosen < 0) begin
+                chosen     = rotation;
+                raise_edge = base;
+            end
+            rotation = (rotation + 1) % POSITIONS;
+            reset_position_trials[chosen]++;
+            trials++;
+            if (chosen < REGISTER_STEPS)
+                port_reset_trial(REG_SEED_BASE + 12'd5, chosen, chosen, raise_edge,
                                  (next_random() & 32'h1FFF_FFFF) | 32'h100, last_register);
-            for (int step = 0; step < TAP_STEPS; step++)
-                port_reset_trial(REG_TAP_DATA, step, REGISTER_STEPS + step, next_random() | 32'h1, last_tap);
+            else
+                port_reset_trial(REG_TAP_DATA, chosen - REGISTER_STEPS, chosen, raise_edge,
+                                 next_random() | 32'h1, last_tap);
         end
         $display("INFO register-port reset loop: %0d of %0d writes acknowledged before the reset, %0d landed",
                  reset_seen[0], reset_trials[0], reset_landed[0]);
@@ -1908,13 +2103,51 @@ module tlc_tb;
             if (met > most)
                 most = met;
         end
-        $display("INFO register-port resets after C met %0d to %0d tenths of the clk period at each position, %0d in all",
-                 fewest, most, $countones(reset_tenths_all));
+        $display("INFO register-port resets after C met %0d to %0d tenths of the clk period at each position, %0d in all, in %0d trials",
+                 fewest, most, $countones(reset_tenths_all), trials);
+        for (int position = 0; position < POSITIONS; position++)
+            if (in_flight(position)) begin
+                $display("INFO register-port reset %0d cycles into a %s: %0d trials, tenths %b",
+                         position < REGISTER_STEPS ? position : position - REGISTER_STEPS,
+                         position < REGISTER_STEPS ? "write" : "tap write",
+                         reset_position_trials[position], reset_tenths[position]);
+                if (reset_tenths[position] != 10'h3FF)
+                    fail($sformatf("register-port resets %0d cycles into a %s met only %0d of the 10 tenths",
+                                   position < REGISTER_STEPS ? position : position - REGISTER_STEPS,
+                                   position < REGISTER_STEPS ? "write" : "tap write",
+                                   $countones(reset_tenths[position])));
+            end
         if (reset_tenths_all != 10'h3FF)
             fail($sformatf("the register-port resets met only %0d of the 10 tenths of the clk period",
                            $countones(reset_tenths_all)));
         reg_expect(REG_ID, id_value, "ID after the register-port reset loops");
         reg_expect(REG_STATUS, 32'd0, "STATUS after the register-port reset loops");
+
+        // register-port reset during a tap write that a load holds
+        reg_wr(REG_TAP_ADDR, tap_address(2, 3, HELD_RESET_PROFILE, 5));
+        last_held = 32'hxxxx_xxxx;
+        for (int offset = HELD_RESET_FIRST; offset <= HELD_RESET_LAST; offset++)
+            for (int after_c = 0; after_c < 2; after_c++)
+                held_port_reset_trial(offset, after_c, next_random(), last_held);
+
+        // core reset of minimum length in each cycle of a write, a tap write
+        // and a tap write held by a load
+        core_reset_hits = '{default: 0};
+        core_reset_tenths = '{default: 0};
+        for (int kind = 0; kind < 3; kind++) begin
+            past_ack = 1'b0;
+            for (int position = 0; !past_ack && position < CORE_RESET_STEPS; position++)
+                core_reset_trial(kind, position, past_ack);
+            $display("INFO core reset in %0d cycles of a %s: %0d acknowledged before it, tenths %b",
+                     core_reset_hits[kind][0], kind == 0 ? "write" : kind == 1 ? "tap write" : "tap write held by a load",
+                     core_reset_hits[kind][1], core_reset_tenths[kind]);
+            if (!past_ack)
+                fail($sformatf("no core reset came after the acknowledgement of a %s within %0d cycles",
+                               kind == 0 ? "write" : "tap write", CORE_RESET_STEPS));
+        end
+        wait_cycles(CORE_SETTLE);
+        for (int n = 0; n < 8; n++)
+            tap_expect(n % 4, n / 2 % 4, 2, 3 * n % 16, stored[n], "stored tap after the core reset loop");
     endtask
 
     // =======================================================================
