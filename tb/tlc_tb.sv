@@ -2132,9 +2132,10 @@ module tlc_tb;
 
         // core reset of minimum length in each cycle of a write, a tap write
         // and a tap write held by a load
-        core_reset_hits = '{default: 0};
-        core_reset_tenths = '{default: 0};
         for (int kind = 0; kind < 3; kind++) begin
+            core_reset_hits[kind][0] = 0;
+            core_reset_hits[kind][1] = 0;
+            core_reset_tenths[kind]  = 10'd0;
             past_ack = 1'b0;
             for (int position = 0; !past_ack && position < CORE_RESET_STEPS; position++)
                 core_reset_trial(kind, position, past_ack);
