@@ -704,6 +704,8 @@ module tlc_tb;
             $display("INFO %0d transfers raised as soon as reg_ack fell were timed", early_count);
         if (required && missing > 0)
             fail($sformatf("the crossing checks met only %0d of the 10 tenths of the clk period", 10 - missing));
+        if (required && unheld_count == 0)
+            fail("no tap access that nothing can hold was timed");
     endtask
 
     // With every stored tap zero the replica is zero, and the cleaned sample
@@ -1235,8 +1237,10 @@ module tlc_tb;
     task automatic early_burst();
         logic [31:0] written [0:RW_COUNT-1];
         logic [31:0] taps [0:7];
+        int          timed_before;
 
-        reg_early = 1'b1;
+        timed_before = early_count;
+        reg_early    = 1'b1;
         for (int i = 0; i < RW_COUNT; i++) begin
             written[i] = next_random() & rw_mask(i);
             if (i == 0)
@@ -1256,6 +1260,8 @@ module tlc_tb;
         for (int n = 0; n < 8; n++)
             tap_expect(n % 4, n / 2 % 4, 5, 2 * n + 1, taps[n], "tap word read as soon as reg_ack fell");
         reg_early = 1'b0;
+        if (early_count == timed_before)
+            fail("no request raised as soon as reg_ack fell could be timed");
     endtask
 
     task automatic run_host();
