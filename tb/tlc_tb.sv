@@ -104,7 +104,18 @@ module tlc_tb;
     wire  [31:0] reg_rdata;
     wire  [28:0] scan_out;
 
-    `define REG_TRANSFER_DONE transfer_done();
+    // The driver hands each finished transfer to one judging process, so
+    // that the simulator builds the checks once rather than at every call
+    // of the driver (inlined there, they took its build from 4 s to 260 s).
+    longint transfer_count  = 0;
+    longint transfer_judged = 0;
+
+    always @(transfer_count) begin
+        transfer_done();
+        transfer_judged = transfer_count;
+    end
+
+    `define REG_TRANSFER_DONE begin transfer_count++; wait (transfer_judged == transfer_count); end
     `include "tlc_tb_reg.svh"
 
     tlc dut (
