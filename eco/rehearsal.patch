@@ -60,7 +60,7 @@
              tap_addr     <= 12'd0;
 --- a/tb/tlc_tb.sv
 +++ b/tb/tlc_tb.sv
-@@ -638,7 +638,7 @@
+@@ -795,7 +795,7 @@
  
      function automatic logic [31:0] rw_reset(input int index);
          case (index)
