@@ -22,7 +22,9 @@ the ECO's scripts added E2 to E7. Reading release 1.2 as a block that goes
 to tape-out added E8 to E10, which release 1.3 fixes, and a reviewer given
 only the requirements and the plan of release 1.3 added E11 to E18. A
 reviewer given only the requirements and the plan of the 150 MHz grade
-(specification, Section 18) added G1 to G6. Each
+(specification, Section 18) added G1 to G6. For release 1.5 a reviewer given
+the requirements and the testbenches of releases 1.4 and 1.5 added W1 to W8
+on the register port's crossing checks. Each
 finding gives the
 failing case, its severity, the fix now carried by the specification, and the
 test or run that covers it. No requirement was eased.
@@ -178,8 +180,8 @@ E14  medium    only asynchronous reset values and revision     stated as the sta
                a gate change and the partition have none       changes need a script of their own (17.3)
 E15  low       a rerouted net that breaks the antenna rule     stated; no spare diode is held (17.3)       stage checks antennas after routing
                stops the stage, with no metal-only remedy
-E16  low       17.3 did not say where the inverter ahead of    the scan multiplexer is inside the scan     rehearsal's scan shift on its netlist is
-               D sits with respect to the scan multiplexer     flop, so the inverter is on functional D    not run; base chains shifted
+E16  low       17.3 did not say where the inverter ahead of    the scan multiplexer is inside the scan     ``rehearsal_scan`` in make signoff shifts
+               D sits with respect to the scan multiplexer     flop, so the inverter is on functional D    the rehearsal's netlist (release 1.5)
 E17  low       none of the stage's stops was seen to fail      stop on reach seen failing                  ``eco-rehearsal-negative`` in make
                                                                                                            signoff
 E18  low       15 gave about 3,100 registers and chains of     measured figures given (3,523 scan flops,   own scan checks
@@ -199,13 +201,94 @@ G4   medium    hold margins after repair were not met at       routed hold margi
                sign-off (+0.079 ns in the partition, +0.050    (18.3); flat hold read after the routed     at both grades in make signoff, and on
                ns flat), and the routed ECO upsizes drivers    ECO and after the metal-only ECO            the rehearsal's layout at 150 MHz
                after hold repair
-G5   medium    if the inverter after Q drove the next scan     none: the stage keeps the scan path on the  rehearsal's equivalence with scan_en low;
-               input, shift data would invert from that flop   flop's own output (17.3, E16)               its netlist is not shifted (listed open)
+G5   medium    if the inverter after Q drove the next scan     none: the stage keeps the scan path on the  rehearsal's equivalence with scan_en low
+               input, shift data would invert from that flop   flop's own output (17.3, E16)               and its scan shift (release 1.5)
 G6   low       a clock edge limit of 0.27 ns is above 4% of    0.26 ns at 150 MHz (14.3, 18.1)             own clock slew check and sign-off's
                6.666 ns (0.267 ns)                                                                         electrical check at 150 MHz
+W1   high      at 6.666 ns ``cfg_clk`` is nearly three         tap writes that nothing can hold must fit   ``host`` run at both grades; a design that
+               ``clk`` periods, so ``reg_ack`` places the      h = 0; the clash scan starts a load two     holds the race two cycles, and one that
+               core's flag only to within three cycles; a      cycles after the access, where no slot may  serves every tap access a cycle late, fail
+               race held two cycles and every tap access a     be held; racing writes aimed by R must fit  it at both grades (run W2)
+               cycle late passed at 6.666 ns                   h = 1 on the swept word and 0 elsewhere
+W2   medium    a register-port reset during a tap write held   such resets, before and after C, each       ``resets`` run; a core that acknowledges
+               by a load, then a new request, was never made,  followed at once by an ``ID`` read that     the next request with the withdrawn access
+               so the withdrawn access was never exercised     must read right                             fails it (run W2)
+W3   medium    the clash scan's tap writes were never read     every clash write read back                 ``host`` run; a held write whose data
+               back (so too in release 1.4)                                                                changes at a load's start fails it (run
+                                                                                                           W2)
+W4   medium    every request was raised late, so the port's    a burst of writes and reads raised as soon  ``host`` run; a port that takes a request
+               wait for the core's flag to fall was never      as ``reg_ack`` falls, C on D + 3 or D + 4,  before the flag falls fails it (run W2)
+               needed                                          data read back
+W5   medium    the port resets in each cycle of a write met    each reset position aimed at every tenth    ``resets`` run fails on a tenth unmet at
+               the phases only in total; no in-flight          from the edge times                         any in-flight position (run W2)
+               position met tenths 8 and 9 at 7.5 ns
+W6   low       transfers after a reset had no upper time       the first transfer after each reset timed   ``host`` and ``resets`` runs; a core that
+               bound                                           exactly from S or from the third            waits 20 cycles and a port that sleeps 8
+                                                               ``cfg_clk`` edge (interface, 2.3)           after its reset fail them (run W2)
+W7   medium    the core reset was tried at one point of one    a 4-cycle core reset in each cycle of a     ``resets`` run at both grades (run W2)
+               register write only                             register write, a tap write and a held tap
+                                                               write
+W8   low       single checks met few tenths (the racing        racing and clash writes aimed by their C;   phase lines of every run (run W2)
+               writes never 8 or 9 at 7.5 ns)                  every run prints the tenths it met
 ===  ========  ==============================================  ==========================================  ==========================================
 
-3. Checked and Closed
+3. Checks Changed in Release 1.5
+================================
+
+Release 1.5 changes the testbench alone. Every register-port check that
+counts ``clk`` cycles across the crossing now counts them from the
+crossing's own edges, so it holds at any phase of ``cfg_clk`` against
+``clk``, and no check of release 1.4 was dropped or given a looser bound.
+The changed checks are given in the following table with their old and new
+form.
+
+======================  ====================================  ====================================================
+Check                   Release 1.4                           Release 1.5
+======================  ====================================  ====================================================
+``cfg_clk``             20 ns with a 3.3 ns offset, three     free oscillator 500 ppm slow (20.010 ns); ``host``
+                        phases of ``clk`` at 7.5 ns           and ``resets`` fail unless their checks meet every
+                                                              tenth of the ``clk`` period
+timing reference        acknowledgement time learned for      edges C and R from the edge times, the core's flag
+                        each phase in 0.1 ns steps            placed from ``reg_ack`` (interface, 2.3)
+every transfer          not timed                             flag on R + 1, or R + 10 + h for a tap access with h
+                                                              up to ``TAPS`` + 2; h = 0 where nothing can hold it
+write held by a load    latency less the learned one at       least hold that fits ``reg_ack`` at least 4 for one
+                        least 4 for one write                 write, each at most ``TAPS`` + 1
+sweep clash             frames aligned by ``cfg_clk`` edge    frames placed from the predicted R; the same, and no
+                        count; exactly one slot held one      slot held with the load two cycles later; every
+                        cycle later, in every lane            write read back
+48 racing writes        read back                             R chosen ahead; h = 1 on the swept word and 0
+                                                              elsewhere; read back
+write through the       from the acknowledgement + 40 cycles  from the latest edge of the core's flag + 40 cycles
+sweep
+early requests          none                                  a burst raised as soon as ``reg_ack`` falls, C on D
+                                                              + 3 or D + 4, read back
+port reset in each      first four cycles at three fixed      each in-flight position aimed at every tenth, six
+cycle of a write        phases                                trials or more each
+port reset during a     none                                  before and after C; ``ID`` read at once must be
+held tap write                                                right
+core reset during a     one, two cycles after the raise       one on R of a write, and a 4-cycle reset in each
+write                                                         cycle of a register write, a tap write and a held
+                                                              tap write
+first transfer after a  not timed                             flag on S + 1, or C on the third ``cfg_clk`` edge
+reset                                                         after ``cfg_rst_n`` rises
+BIST length             from the raise and acknowledgement    from R + 1 of the start write to R + 1 of the first
+                        cycles                                done and the last busy read
+``reg_ack`` in a core   no rise after four ``cfg_clk``        no rise from the third ``cfg_clk`` edge after the
+reset                   cycles of reset                       core enters reset to the third after it may serve
+                                                              again
+phase report            none                                  each run prints the tenths it met
+======================  ====================================  ====================================================
+
+Two weaknesses remain. A core that let an access withdrawn by a
+register-port reset acknowledge the next request is caught at 7.5 ns only:
+at 6.666 ns the next request comes at least 18 cycles after the withdrawn
+one, which a load holds at most ``TAPS`` + 1 cycles, so no legal stimulus
+reaches the fault there. The hold of a tap access is read from ``reg_ack``
+to within one cycle at 7.5 ns and three at 6.666 ns, so the one-cycle bounds
+rest on the clash scan's loads, whose start is exact to the cycle.
+
+4. Checked and Closed
 =====================
 
 The review also recomputed these budgets and found that they close: the input
