@@ -100,3 +100,28 @@ All modules    29 of 30
 Control logic  18 of 20
 =============  ========================
 
+
+M4: the bench of release 1.5
+============================
+
+Run W2 drew the top's mutants again with the reworked bench at both grades
+(commit d0b7a69, on release 1.4's build). The figures are given in the
+following table.
+
+=============  ==============  ==============
+Figure         133.33 MHz      150 MHz
+=============  ==============  ==============
+All modules    28 of 30        28 of 30
+Control logic  19 of 20        18 of 20
+Coverage       100% of lines   100% of lines
+               and branches    and branches
+=============  ==============  ==============
+
+The survivors 13, 28 and 108 are those of M2 at both grades. At 150 MHz
+mutant 102 survives too: ``take`` stuck at 1 as the load condition of the
+held request fields, so that they follow the pins on every ``cfg_clk`` edge.
+The core reads the fields by R + 1, at most three ``clk`` periods after C
+(19.998 ns at 6.666 ns), and the next ``cfg_clk`` edge that could load new
+ones comes 20.010 ns after C, so no output changes at that grade. At 7.5 ns
+R + 1 can fall 22.5 ns after C, and the ``resets`` run, whose requester
+clears the fields with a register-port reset, kills it there.

@@ -137,6 +137,9 @@ R2   2026-12-26  e7b0dbd  sign-off record pass     +1.061    0         +0.069   
 F14  2026-12-26  e658ef8  make signoff, clean     +1.061    0         +0.069     --         0    30 of 30 steps; PASS at 133.33 MHz and for the rehearsal, OPEN at 150 MHz (bench host run), 149 min
 F15  2026-12-26  e658ef8  signoff --release       +1.061    0         +0.069     --         0    both levels at 133.33 MHz on F14's build
 F16  2026-12-26  cd5e7c0  hand-off                --        --        --         --         --   make handoff on F14's build, both grades' constraints, manifest cd5e7c0
+W1   2026-12-26  f53dbad  bench, both grades      --        --        --         --         --   crossing timed from C and R, cfg_clk 500 ppm slow; every tenth met; mutants 28/30, 19/20 and 18/20
+W2   2026-12-26  d0b7a69  bench, both grades      --        --        --         --         --   review W1 to W8 answered; seven bad designs caught (one at 7.5 ns only); build 4 s
+R10  2026-12-26  7de1b13  sign-off record pass    --        --        --         --         --   bench and power figures of every configuration, tlc_rehearsal-150 whole but decks
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on

@@ -2,8 +2,8 @@ name,figure,value
 tlc,bench_bist_cycles,5146
 tlc,bench_latency_cycles,4
 tlc,bench_throughput_pct,100
-tlc,bench_window_end_ns,122865
-tlc,bench_window_start_ns,48322.5
+tlc,bench_window_end_ns,125190
+tlc,bench_window_start_ns,50647.5
 tlc,cell_area_um2,674599
 tlc,core_area_um2,1.57763e+07
 tlc,die_area_um2,1.59515e+07
@@ -20,8 +20,8 @@ tlc,wire_length_um,5.84411e+06
 tlc-150,bench_bist_cycles,5146
 tlc-150,bench_latency_cycles,4
 tlc-150,bench_throughput_pct,100
-tlc-150,bench_window_end_ns,110236
-tlc-150,bench_window_start_ns,43982.3
+tlc-150,bench_window_end_ns,111802
+tlc-150,bench_window_start_ns,45548.8
 tlc-150,cell_area_um2,674599
 tlc-150,core_area_um2,1.57763e+07
 tlc-150,die_area_um2,1.59515e+07
@@ -30,7 +30,7 @@ tlc-150,exceptions,10
 tlc-150,hold_slack_ns,0.068767
 tlc-150,max_delays_ns,76.666
 tlc-150,period_ns,6.666
-tlc-150,power_mw,301.233
+tlc-150,power_mw,301.235
 tlc-150,setup_slack_ns,0.535128
 tlc-150,synth_cells,18842
 tlc-150,timed_endpoints,43895
@@ -38,8 +38,8 @@ tlc-150,wire_length_um,5.84411e+06
 tlc_rehearsal,bench_bist_cycles,5146
 tlc_rehearsal,bench_latency_cycles,4
 tlc_rehearsal,bench_throughput_pct,100
-tlc_rehearsal,bench_window_end_ns,122865
-tlc_rehearsal,bench_window_start_ns,48322.5
+tlc_rehearsal,bench_window_end_ns,125190
+tlc_rehearsal,bench_window_start_ns,50647.5
 tlc_rehearsal,cell_area_um2,674599
 tlc_rehearsal,core_area_um2,1.57763e+07
 tlc_rehearsal,die_area_um2,1.59515e+07
@@ -53,11 +53,29 @@ tlc_rehearsal,setup_slack_ns,1.06068
 tlc_rehearsal,synth_cells,18963
 tlc_rehearsal,timed_endpoints,43895
 tlc_rehearsal,wire_length_um,5.84424e+06
+tlc_rehearsal-150,bench_bist_cycles,5146
+tlc_rehearsal-150,bench_latency_cycles,4
+tlc_rehearsal-150,bench_throughput_pct,100
+tlc_rehearsal-150,bench_window_end_ns,111802
+tlc_rehearsal-150,bench_window_start_ns,45548.8
+tlc_rehearsal-150,cell_area_um2,674599
+tlc_rehearsal-150,core_area_um2,1.57763e+07
+tlc_rehearsal-150,die_area_um2,1.59515e+07
+tlc_rehearsal-150,excepted_endpoints,3444
+tlc_rehearsal-150,exceptions,10
+tlc_rehearsal-150,hold_slack_ns,0.068767
+tlc_rehearsal-150,max_delays_ns,76.666
+tlc_rehearsal-150,period_ns,6.666
+tlc_rehearsal-150,power_mw,301.235
+tlc_rehearsal-150,setup_slack_ns,0.535128
+tlc_rehearsal-150,synth_cells,18963
+tlc_rehearsal-150,timed_endpoints,43895
+tlc_rehearsal-150,wire_length_um,5.84424e+06
 tlc_slice,bench_bist_cycles,5146
 tlc_slice,bench_latency_cycles,4
 tlc_slice,bench_throughput_pct,100
-tlc_slice,bench_window_end_ns,122865
-tlc_slice,bench_window_start_ns,48322.5
+tlc_slice,bench_window_end_ns,125190
+tlc_slice,bench_window_start_ns,50647.5
 tlc_slice,cell_area_um2,408474
 tlc_slice,core_area_um2,1.53428e+06
 tlc_slice,die_area_um2,1.60528e+06
@@ -65,7 +83,7 @@ tlc_slice,excepted_endpoints,0
 tlc_slice,exceptions,6
 tlc_slice,hold_slack_ns,0.083627
 tlc_slice,period_ns,7.5
-tlc_slice,power_mw,44.2599
+tlc_slice,power_mw,44.1349
 tlc_slice,setup_slack_ns,1.06895
 tlc_slice,synth_cells,16769
 tlc_slice,timed_endpoints,33553
@@ -73,8 +91,8 @@ tlc_slice,wire_length_um,1.42541e+06
 tlc_slice-150,bench_bist_cycles,5146
 tlc_slice-150,bench_latency_cycles,4
 tlc_slice-150,bench_throughput_pct,100
-tlc_slice-150,bench_window_end_ns,110236
-tlc_slice-150,bench_window_start_ns,43982.3
+tlc_slice-150,bench_window_end_ns,111802
+tlc_slice-150,bench_window_start_ns,45548.8
 tlc_slice-150,cell_area_um2,408474
 tlc_slice-150,core_area_um2,1.53428e+06
 tlc_slice-150,die_area_um2,1.60528e+06
@@ -82,7 +100,7 @@ tlc_slice-150,excepted_endpoints,0
 tlc_slice-150,exceptions,6
 tlc_slice-150,hold_slack_ns,0.083627
 tlc_slice-150,period_ns,6.666
-tlc_slice-150,power_mw,49.7259
+tlc_slice-150,power_mw,49.6209
 tlc_slice-150,setup_slack_ns,0.373154
 tlc_slice-150,synth_cells,16769
 tlc_slice-150,timed_endpoints,33553
