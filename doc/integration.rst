@@ -15,35 +15,36 @@ anabranch-tlc: Integration Notes
 
 The block is handed to chip integration as the top, ``tlc``, with four
 instances of the hardened partition ``tlc_slice`` inside. Both levels of
-release 1.4 are new layouts of release 1.3's RTL, closed at 6.666 ns for two
-speed grades (Section 9), with the spare cells of release 1.3 (Section 8). ``make handoff``
+release 1.5 are the layouts of release 1.4, new layouts of release 1.3's RTL
+closed at 6.666 ns for two speed grades (Section 9), with the spare cells of
+release 1.3 (Section 8). Release 1.5 changes the testbench alone. ``make handoff``
 builds the views from the routed layouts and the sign-off runs as it finds
 them, checks them and collects them in ``build/handoff/``, one folder a level.
 It reruns no placement or routing, and it stops if an input is missing or
 older than the layout it is made from, or if a sign-off netlist is not that of
 the routed database. The views are listed in the following table.
 
-=================  =========  ===========================================  ===============  =================
-View               Level      File                                         Corners          Modes
-=================  =========  ===========================================  ===============  =================
-Layout (GDS)       tlc        ``tlc/tlc.gds``                              \-               \-
-Abstract (LEF)     tlc        ``tlc/tlc.lef``                              \-               \-
-Timing (Liberty)   tlc        ``tlc/tlc_<corner>.lib``                     slow, typ, fast  func
-Netlist            tlc        ``tlc/tlc.v``                                \-               \-
-Parasitics (SPEF)  tlc        ``tlc/tlc_<corner>.spef``                    slow, fast       \-
-Constraints (SDC)  tlc        ``tlc/tlc_<mode>_<corner>.sdc``              slow, fast       func, shift, bist
-Constraints (SDC)  tlc        ``tlc/tlc_150_<mode>_<corner>.sdc``          slow, fast       func, shift, bist
-Layout (GDS)       tlc_slice  ``tlc_slice/tlc_slice.gds``                  \-               \-
-Abstract (LEF)     tlc_slice  ``tlc_slice/tlc_slice.lef``                  \-               \-
-Timing (Liberty)   tlc_slice  ``tlc_slice/tlc_slice_<corner>.lib``         slow, typ, fast  func
-Netlist            tlc_slice  ``tlc_slice/tlc_slice.v``                    \-               \-
-Parasitics (SPEF)  tlc_slice  ``tlc_slice/tlc_slice_<corner>.spef``        slow, fast       \-
-Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_<mode>_<corner>.sdc``  slow, fast       func, shift, bist
-Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_150_<mode>_<corner>.sdc``  slow, fast   func, shift, bist
-Flat timing        both       ``timing/``                                  slow, fast       func, shift, bist
-Flat timing        both       ``timing_150/``                              slow, fast       func, shift, bist
-Scan chains        both       ``scan_chains.rst``                          \-               \-
-=================  =========  ===========================================  ===============  =================
+=================  =========  ===============================================  ===============  =================
+View               Level      File                                             Corners          Modes
+=================  =========  ===============================================  ===============  =================
+Layout (GDS)       tlc        ``tlc/tlc.gds``                                  \-               \-
+Abstract (LEF)     tlc        ``tlc/tlc.lef``                                  \-               \-
+Timing (Liberty)   tlc        ``tlc/tlc_<corner>.lib``                         slow, typ, fast  func
+Netlist            tlc        ``tlc/tlc.v``                                    \-               \-
+Parasitics (SPEF)  tlc        ``tlc/tlc_<corner>.spef``                        slow, fast       \-
+Constraints (SDC)  tlc        ``tlc/tlc_<mode>_<corner>.sdc``                  slow, fast       func, shift, bist
+Constraints (SDC)  tlc        ``tlc/tlc_150_<mode>_<corner>.sdc``              slow, fast       func, shift, bist
+Layout (GDS)       tlc_slice  ``tlc_slice/tlc_slice.gds``                      \-               \-
+Abstract (LEF)     tlc_slice  ``tlc_slice/tlc_slice.lef``                      \-               \-
+Timing (Liberty)   tlc_slice  ``tlc_slice/tlc_slice_<corner>.lib``             slow, typ, fast  func
+Netlist            tlc_slice  ``tlc_slice/tlc_slice.v``                        \-               \-
+Parasitics (SPEF)  tlc_slice  ``tlc_slice/tlc_slice_<corner>.spef``            slow, fast       \-
+Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_<mode>_<corner>.sdc``      slow, fast       func, shift, bist
+Constraints (SDC)  tlc_slice  ``tlc_slice/tlc_slice_150_<mode>_<corner>.sdc``  slow, fast       func, shift, bist
+Flat timing        both       ``timing/``                                      slow, fast       func, shift, bist
+Flat timing        both       ``timing_150/``                                  slow, fast       func, shift, bist
+Scan chains        both       ``scan_chains.rst``                              \-               \-
+=================  =========  ===============================================  ===============  =================
 
 The constraints and flat timing come once for each speed grade, those of the
 150 MHz grade with ``150`` in their names (Section 9). The other views serve
@@ -333,7 +334,8 @@ Release    Commit       Revision  Told apart by
            4bfa74d
 1.2        0812775      0x01      seed registers reset a fifth of a period apart
 1.3        99ccdfa      0x02      ``ID``
-1.4        --           0x02      not by ``ID``: the same RTL in a new layout
+1.4        e658ef8      0x02      not by ``ID``: the same RTL in a new layout
+1.5        --           0x02      not by ``ID``: release 1.4's layout, new bench
 =========  ===========  ========  ================================================
 
 Every revision bit has a tie-high and a tie-low cell beside the register
@@ -380,8 +382,8 @@ green, and those of the partition in ``doc/layout.rst``.
 9.1 Grades and constraints
 --------------------------
 
-Release 1.4 is one layout that serves two speed grades, 133.33 MHz and
-150 MHz (specification, Section 18). The views, netlists, parasitics and GDS
+Release 1.5, as release 1.4, is one layout that serves two speed grades,
+133.33 MHz and 150 MHz (specification, Section 18). The views, netlists, parasitics and GDS
 are the same for both. Each grade has its own constraints and flat timing in
 the hand-off: ``tlc/tlc_<mode>_<corner>.sdc`` and ``timing/`` for
 133.33 MHz, ``tlc/tlc_150_<mode>_<corner>.sdc`` and ``timing_150/`` for
