@@ -140,6 +140,8 @@ F16  2026-12-26  cd5e7c0  hand-off                --        --        --        
 W1   2026-12-26  f53dbad  bench, both grades      --        --        --         --         --   crossing timed from C and R, cfg_clk 500 ppm slow; every tenth met; mutants 28/30, 19/20 and 18/20
 W2   2026-12-26  d0b7a69  bench, both grades      --        --        --         --         --   review W1 to W8 answered; seven bad designs caught (one at 7.5 ns only); build 4 s
 R10  2026-12-26  7de1b13  sign-off record pass    --        --        --         --         --   bench and power figures of every configuration, tlc_rehearsal-150 whole but decks
+F17  2026-12-26  d4c0c23  make signoff, clean     +1.061    0         +0.069     --         0    RELEASE=1, 33 of 33 steps; PASS at both grades, the rehearsal too; 88 min
+F18  2026-12-26  d4c0c23  hand-off                --        --        --         --         --   make handoff on F17's build, both grades' constraints, manifest d4c0c23
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
@@ -212,6 +214,8 @@ committed flow.
   150 MHz grade.
 - ``release14.rst``: R2 and F14 to F16, the sign-off of both grades and
   release 1.4.
+- ``release15.rst``: W1, W2, R10, F17 and F18, the testbench at every phase
+  of ``cfg_clk`` and release 1.5.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
