@@ -3,9 +3,9 @@
    release15.rst : the testbench at every phase, release 1.5
    ===========================================================================
 
-=========================================================
-Runs W1, W2, R10 and F17 to F18: Release 1.5, Every Phase
-=========================================================
+==========================================================
+Runs W1, W2, R10 and F17 to F19: Release 1.5, Every Phase
+==========================================================
 
 1. Aim
 ======
@@ -182,12 +182,23 @@ CI from a clean clone of d4c0c23, with an empty ``HOME`` and the locked
 files beside it, ended ``18 passed, 0 failed`` in 15 minutes, run beside
 F17.
 
-6. Not Run
+6. Whole Deck (F19)
+===================
+
+The release bars leave the kit's extra DRC rules out, so F19 ran
+``signoff run --only drc`` with each level's configuration on F17's GDS
+files after the release run, the partition's first. Both ran the whole deck
+of 862 rules with no marker::
+
+    PASS  drc          3 of 3 items passed, 598 s
+    SIGNOFF PARTIAL tlc_slice (not signed off): 1 passed; not run: ...
+    PASS  drc          3 of 3 items passed, 1804 s
+    SIGNOFF PARTIAL tlc (not signed off): 1 passed; not run: ...
+
+7. Not Run
 ==========
 
-The kit's extra DRC rules were not run on the level GDS files in F17, since
-the release bars leave them out; they ran on the rehearsal's GDS, and on
-F14's GDS, which equals F17's but for record dates. Each core-reset round
-tries each cycle of a transfer once, so it meets fewer tenths than the
-port-reset trials.
+The 150 MHz configurations ran the deck without its extra rules. Their
+GDS files are the ones that F19 checked with the whole deck. Each core-reset round tries each cycle of a
+transfer once, so it meets fewer tenths than the port-reset trials.
 

@@ -142,6 +142,7 @@ W2   2026-12-26  d0b7a69  bench, both grades      --        --        --        
 R10  2026-12-26  7de1b13  sign-off record pass    --        --        --         --         --   bench and power figures of every configuration, tlc_rehearsal-150 whole but decks
 F17  2026-12-26  d4c0c23  make signoff, clean     +1.061    0         +0.069     --         0    RELEASE=1, 33 of 33 steps; PASS at both grades, the rehearsal too; 88 min
 F18  2026-12-26  d4c0c23  hand-off                --        --        --         --         --   make handoff on F17's build, both grades' constraints, manifest d4c0c23
+F19  2026-12-26  d4c0c23  DRC, whole deck         --        --        --         --         0    862 rules on F17's GDS of both levels, 0 markers; 10 and 30 min
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
@@ -214,7 +215,7 @@ committed flow.
   150 MHz grade.
 - ``release14.rst``: R2 and F14 to F16, the sign-off of both grades and
   release 1.4.
-- ``release15.rst``: W1, W2, R10, F17 and F18, the testbench at every phase
+- ``release15.rst``: W1, W2, R10 and F17 to F19, the testbench at every phase
   of ``cfg_clk`` and release 1.5.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.

@@ -34,9 +34,10 @@ and gave:
   its netlist shifted through every chain.
 
 The release bars run the kit's DRC deck without its extra rules on these
-dies. The partition's GDS is byte for byte release 1.4's (run F14), and the
-top's differs from it only in the dates of its records, so the whole deck's
-clean result of F14 holds for both. `make handoff` on F17's build gives
+dies, so the whole deck (862 rules) then ran on F17's GDS of both levels
+and found no marker (run F19). The partition's GDS is byte for byte release
+1.4's (run F14), and the top's differs from it only in the dates of its
+records. `make handoff` on F17's build gives
 the views of both levels with each grade's constraints and flat timing
 (run F18). Every figure below is F17's.
 
@@ -135,7 +136,7 @@ equals F14's.
 | Top size | about 12,000 cells | 18,842 at synthesis | same | same |
 | Spare groups, distance from every planned register | within the stated bound (own check) | top: corner 49.4 um of 60, seeds 45.4 of 70, paths 99.6 of 110, port 66.6 of 110; partition 195.3 of 210 | same layout | same |
 | Release 1.2's seed change on the spares | 2 free inverters within 100 um of each of 162 registers (own check) | 324 of 1,144 taken, farthest 72.0 um | same layout | same |
-| DRC, LVS | clean, no waiver | 0 markers (the deck without its extra rules; the whole deck on the rehearsal); LVS pass | same GDS | 0 markers with the whole deck at both levels |
+| DRC, LVS | clean, no waiver | 0 markers with the kit's whole deck at both levels (F19) and on the rehearsal; LVS pass | same GDS | same |
 | Mutants caught (top's draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 at 133.33 MHz |
 | Power on the workload | (reported) | 267.5 mW at typical, 176.5 mW in the partitions (estimate) | 300.8 mW, 198.5 mW in the partitions (estimate) | 268.0 mW; 301.2 mW |
 | Rehearsal: cells added / removed / resized / moved | 0 / 0 / 0 / 0 (own ceilings) | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
