@@ -174,8 +174,9 @@ After a core reset no access starts before the 17th ``clk`` rising edge after
 ``rst_n`` rises, because the reset synchronizer releases the core on the
 second edge and no access starts in the 16 cycles after that. A waiting
 access then counts from S, the later of R and that 17th edge, in place of R,
-so its flag rises on S + 1 for a register access and on S + 10 + h for a tap
-access. After a register-port reset the port takes a request on the third
+so its flag rises on S + 1 for a register access and a refused tap access and
+on S + 10 + h for a served tap access. A ``TAP_DATA`` access whose request was
+still raised when the core left reset is refused (Section 3). After a register-port reset the port takes a request on the third
 ``cfg_clk`` rising edge after ``cfg_rst_n`` rises at the earliest, once it
 has seen the core's flag low.
 
@@ -205,10 +206,21 @@ or within 32 cycles of the last reload
 Frame during BIST                           generators reload and the partition takes the new profile
                                             number, but no load reads are made
 Register access while ``rst_n`` is low      not performed; ``reg_ack`` stays low until the core leaves
-                                            reset and 16 cycles have passed, then the access is performed
-Core reset during an access                 if the core had not yet acknowledged, the access is performed
-                                            again after the reset, on reset values; if it had, ``reg_ack``
-                                            can still rise up to 3 ``cfg_clk`` cycles into the reset
+                                            reset and 16 cycles have passed, then a register access is
+                                            performed and a ``TAP_DATA`` access is refused (acknowledged
+                                            without effect, ``STATUS.tap_error`` set, read 0)
+Core reset during an access                 if the core had not yet acknowledged, a register access is
+                                            performed again after the reset, on reset values, and a
+                                            ``TAP_DATA`` access is refused as above; if it had,
+                                            ``reg_ack`` can still rise up to 3 ``cfg_clk`` cycles into
+                                            the reset
+Core reset during a ``TAP_DATA`` write      the word at the ``TAP_ADDR`` of the access holds the new data
+                                            if ``rst_n`` falls after edge R + 3 + h or later and the old
+                                            data if it falls after edge R + 1 + h or earlier, with h the
+                                            cycles that the partition held the write; after edge R + 2 + h
+                                            the old data in a simulation without delays and either in
+                                            silicon, since the reset synchronizer can take one edge more;
+                                            no other word is written, and the access is then refused
 Register access while ``cfg_rst_n`` is low  ``reg_req`` ignored, ``reg_ack`` low
 Register-port reset during an access        ``reg_ack`` falls; the core completes the access and the port
                                             takes no new request until the core's flag has fallen

@@ -419,6 +419,16 @@ so slots ``2 x TAPS`` to 15 are unused. The engine of each lane sweeps the
 slots ``0, 1, .., 2 x TAPS - 1`` and again, one per cycle, so each tap is
 refreshed every ``2 x TAPS`` cycles.
 
+After a profile load or a BIST hold the sweep resumes at the lane's restart
+slot. The restart slot is 0 after a core reset and advances by one, from
+``2 x TAPS - 1`` back to 0, at every frame that the partition takes
+(``code_first``), before that frame's load. With fixed seeds every frame
+repeats one code, and a sweep that always resumed at one slot would update
+each tap from the same ``N / (2 x TAPS)`` samples of every frame of ``N``
+chips, an iteration that diverges on short frames. Advancing the slot moves
+those samples by one chip a frame, so each tap sees every sample of the frame
+over ``2 x TAPS`` frames of one profile.
+
 The sweep reads on port A in every cycle in which port A is not needed for a
 profile load (Section 7) and BIST is not holding the engines. The read data is
 captured at the macro pins and loads the working tap of that slot one cycle
@@ -491,8 +501,8 @@ same chips.
 
 The last sweep read before the switch is at macro edge ``R + 5`` and uses the
 old profile. Port A and port B carry load reads from ``R + 6`` to
-``R + TAPS + 5``. The sweep resumes at ``R + TAPS + 6`` at slot 0 with the new
-profile.
+``R + TAPS + 5``. The sweep resumes at ``R + TAPS + 6`` at the restart slot
+(Section 6.2), which this frame has advanced, with the new profile.
 
 Write-backs are suppressed for every sweep read from macro edge ``R + 2`` to
 ``R + TAPS + 13``, which are those paired with frame samples ``-13`` to
@@ -590,7 +600,7 @@ The fail bits are cleared at the start of a run and are sticky until the next.
 
 BIST overwrites every stored profile. While BIST runs, the engines issue no
 access, write-backs stop, host tap access is refused and the working taps keep
-their values. After BIST the sweep resumes at slot 0 and reloads the working
+their values. After BIST the sweep resumes at the restart slot and reloads the working
 taps from the SRAM, so the host must write the profiles again.
 
 10. Resets
@@ -615,10 +625,17 @@ the BIST controller and the register file (which returns to its reset values).
 ``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the second edge after
 ``rst_n`` falls until the first sample after the reset reaches them.
 Working taps clear to 0 and the sweep reloads them from profile 0. A register
-port request that was taken by the core before the reset is performed again
-after it, because the request is still raised. The core serves no register
-access in the first 16 cycles after the reset ends, so that an acknowledgement
-still crossing to ``cfg_clk`` cannot make one request be served twice.
+port request that is still raised when the core leaves reset, because the core
+had taken it before the reset or it was raised during the reset, is served
+after the reset. A register access is then performed on the reset values. A
+``TAP_DATA`` access is refused like any refused tap access (Section 8),
+because the reset has cleared the ``TAP_ADDR`` that it was meant for. The core
+treats a request as raised after the reset once it has seen the request flag
+low on a ``clk`` edge after the release. A tap write that the reset cut
+reaches its word only if the partition's reset comes after the write's macro
+edge (interface document, Section 3). The core serves no register access in
+the first 16 cycles after the reset ends, so that an acknowledgement still
+crossing to ``cfg_clk`` cannot make one request be served twice.
 
 The minimum length of ``rst_n`` is 4 ``clk`` cycles. ``clk`` must run during
 the reset.

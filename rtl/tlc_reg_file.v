@@ -96,6 +96,19 @@ module tlc_reg_file (
         end
     end
 
+    // A request still raised when the core leaves reset was meant for the
+    // TAP_ADDR that the reset cleared, so a tap access is refused until the
+    // flag has been seen low.
+    reg carried;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carried <= 1'b1;
+        end else if (!request_sync) begin
+            carried <= 1'b0;
+        end
+    end
+
     reg tap_wait;
     reg withdrawn;
 
@@ -108,7 +121,7 @@ module tlc_reg_file (
 
     assign start          = request_sync & ~core_ack & ~tap_wait & ready;
     assign tap_access     = (request_addr == ADDR_TAP_DATA);
-    assign tap_refused    = adapt | bist_busy;
+    assign tap_refused    = adapt | bist_busy | carried;
     assign tap_start      = start & tap_access & ~tap_refused;
     assign immediate      = start & ~(tap_access & ~tap_refused);
     assign register_write = immediate & request_write;

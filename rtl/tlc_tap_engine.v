@@ -147,16 +147,35 @@ module tlc_tap_engine #(
             quiet_count <= quiet_count - 5'd1;
     end
 
-    // sweep slot, restarts at 0 after a load or a BIST hold
+    // Restart slot
+    // Every frame moves it on by one, so that frames of one repeated code
+    // pair each tap with other samples.
+    reg  [3:0] restart_slot;
+    reg  [2:0] restart_tap;
+    reg        restart_odd;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_slot <= 4'd0;
+            restart_tap  <= 3'd0;
+            restart_odd  <= 1'b0;
+        end else if (lead_first) begin
+            restart_slot <= (restart_slot == LAST_SLOT) ? 4'd0 : restart_slot + 4'd1;
+            restart_tap  <= ({1'b0, restart_tap} == LAST_TAP) ? 3'd0 : restart_tap + 3'd1;
+            restart_odd  <= restart_odd ^ ({1'b0, restart_tap} == LAST_TAP);
+        end
+    end
+
+    // sweep slot, restarts at the restart slot after a load or a BIST hold
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot     <= 4'd0;
             slot_tap <= 3'd0;
             slot_odd <= 1'b0;
         end else if (!issue_sweep) begin
-            slot     <= 4'd0;
-            slot_tap <= 3'd0;
-            slot_odd <= 1'b0;
+            slot     <= restart_slot;
+            slot_tap <= restart_tap;
+            slot_odd <= restart_odd;
         end else begin
             slot     <= (slot == LAST_SLOT) ? 4'd0 : slot + 4'd1;
             slot_tap <= ({1'b0, slot_tap} == LAST_TAP) ? 3'd0 : slot_tap + 3'd1;
