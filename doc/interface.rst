@@ -63,9 +63,9 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester
 drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 ``reg_req``, and holds all four until ``reg_ack`` is high. The port performs
 the access in the core domain and raises ``reg_ack`` with ``reg_rdata`` valid.
-The requester then lowers ``reg_req`` and the port lowers ``reg_ack``. A new
-request may be raised once ``reg_ack`` is low. ``reg_rdata`` is 0 after a
-write.
+The requester then lowers ``reg_req``, and the port lowers ``reg_ack`` on the
+first ``cfg_clk`` edge at which ``reg_req`` is low. A new request may be raised
+once ``reg_ack`` is low. ``reg_rdata`` is 0 after a write.
 
 The port serves one request at a time. Every request is acknowledged, including
 requests to unused addresses and refused tap accesses.
@@ -85,9 +85,10 @@ Address     Name                 Access  Fields                                 
 0x003       ``TX_ENABLE``        RW      [3:0] transmitter enables                        0
 0x004       ``FRAME_LENGTH``     RW      [15:0] active chips per frame, 0 = unlimited     0
 0x008       ``STATUS``           RW1C    [0] tap_error (sticky, write 1 to clear)         0
-0x009       ``BIST_CONTROL``     WO      [0] start (write 1)                              0
+0x009       ``BIST_CONTROL``     WO      [0] start (write 1), reads as 0                  0
 0x00A       ``BIST_STATUS``      RO      [15:0] fail per macro, [16] done, [17] busy      0
-0x00B       ``BIST_CYCLES``      RO      [15:0] length of the last run in cycles          0
+0x00B       ``BIST_CYCLES``      RO      [15:0] length of the last run in cycles,         0
+                                         updated when ``done`` is set
 0x00C       ``TAP_ADDR``         RW      [11:10] partition, [9:8] lane, [7:4] profile,    0
                                          [3:0] slot
 0x00D       ``TAP_DATA``         RW      [15:0] I tap, [31:16] Q tap; access performs     --
@@ -133,9 +134,10 @@ changes the testbench alone and keeps release 1.4's layout. A change of metal
 and via layers on the revision sources can set another value, as the
 metal-only ECO rehearsal does (0x03).
 
-Register writes take effect in the core domain when the access is performed.
-``CODE_DELAY``, ``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds are used at the
-next accepted ``frame_start`` or reload. ``CONTROL`` acts at once.
+``CODE_DELAY`` is taken at the next accepted ``frame_start``, and
+``TX_ENABLE``, ``FRAME_LENGTH`` and the seeds at the next reload. ``CONTROL``
+acts at once and reaches the partitions' input registers on edge R + 3
+(Section 2.3).
 
 2.3 Crossing timing
 -------------------
@@ -154,6 +156,8 @@ Event                                              Edge
 the port takes the request (edge C)                first ``cfg_clk`` rising edge at which ``reg_req`` is
                                                    high and the port is free (see below)
 the core sees the request (edge R)                 second ``clk`` rising edge after C
+the core performs a register access                R + 1, on which a write takes effect and a read
+                                                   returns the state before that edge
 the core raises its acknowledgement flag           R + 1 for a register access and a refused tap access;
                                                    R + 10 for a tap access served at once; R + 10 + h for
                                                    a tap access held for h cycles
@@ -161,9 +165,11 @@ the core raises its acknowledgement flag           R + 1 for a register access a
                                                    which the core raised its flag
 =================================================  =======================================================
 
-A tap write to the word that the sweep reads in the cycle of the access is
-held for h = 1 cycle. A tap access held by a profile load waits at most
-``TAPS`` + 1 cycles.
+A tap access that nothing holds reaches the macro on edge R + 6, which is the
+cycle of the access in the hold rules below and in the specification,
+Section 8. A tap write to the word that the sweep reads in that cycle is held
+for h = 1 cycle. A profile load starts with its first read, and a tap access
+held by a load waits at most ``TAPS`` + 1 cycles.
 
 The port is free once it has seen the core's flag fall after the previous
 access. After ``reg_ack`` rose on edge D, a new request is taken on the
@@ -176,9 +182,13 @@ second edge and no access starts in the 16 cycles after that. A waiting
 access then counts from S, the later of R and that 17th edge, in place of R,
 so its flag rises on S + 1 for a register access and a refused tap access and
 on S + 10 + h for a served tap access. A ``TAP_DATA`` access whose request was
-still raised when the core left reset is refused (Section 3). After a register-port reset the port takes a request on the third
-``cfg_clk`` rising edge after ``cfg_rst_n`` rises at the earliest, once it
-has seen the core's flag low.
+still raised when the core left reset is refused (Section 3).
+
+After a register-port reset the port takes a request on the third ``cfg_clk``
+rising edge after ``cfg_rst_n`` rises at the earliest, once it has seen the
+core's flag low. The core's flag falls on the ``clk`` edge after the core sees
+the request flag low. A tap access withdrawn by a register-port reset before
+its flag rose completes without raising it.
 
 3. Outcome of Meeting Requests
 ==============================
@@ -221,7 +231,12 @@ Core reset during a ``TAP_DATA`` write      the word at the ``TAP_ADDR`` of the 
                                             the old data in a simulation without delays and either in
                                             silicon, since the reset synchronizer can take one edge more;
                                             no other word is written, and the access is then refused
-Register access while ``cfg_rst_n`` is low  ``reg_req`` ignored, ``reg_ack`` low
+Register access while ``cfg_rst_n`` is low  ``reg_req`` is ignored and ``reg_ack`` is low once the reset
+                                            has passed the port's synchronizer, after the second
+                                            ``cfg_clk`` edge after ``cfg_rst_n`` falls. A request taken
+                                            on either of those edges may still be performed, with its
+                                            acknowledgement discarded, and a requester that still holds
+                                            ``reg_req`` after the reset has it performed again.
 Register-port reset during an access        ``reg_ack`` falls; the core completes the access and the port
                                             takes no new request until the core's flag has fallen
 ==========================================  ==============================================================
@@ -247,7 +262,8 @@ register on each side. The ports are given in the following table.
 Port                Dir  Width  Description
 ==================  ===  =====  =========================================================
 ``clk``             in   1      core clock
-``rst_n``           in   1      core reset, synchronous to ``clk``, from a spine register
+``rst_n``           in   1      core reset from a spine register, synchronous to ``clk``,
+                                that clears every partition register as soon as it is low
 ``code_chip``       in   1      chip bit
 ``code_active``     in   1      chip is active
 ``code_first``      in   1      chip 0 of a frame
@@ -283,3 +299,9 @@ Port                Dir  Width  Description
 A host request is one cycle long, and the top raises no new one before the
 acknowledgement. ``host_write``, ``host_lane``, ``host_addr`` and
 ``host_wdata`` hold their values from the request to the acknowledgement.
+
+A request taken by the ``host_req`` pin register on edge P reaches the macro
+on P + 3 unless it is held, and ``host_ack`` follows on the second edge after
+the macro edge that serves it. The macros take the BIST pins two edges after
+their pin registers, and ``bist_fail`` is high after the fourth edge after the
+pin register takes a failing read.

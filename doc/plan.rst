@@ -456,9 +456,10 @@ E9    SRAM write                                                          macro
 Read and write of one address are four cycles apart and an address recurs every
 ``2 x TAPS`` cycles (at least 12), so no forwarding is needed. The write-back
 carries the profile of its read. A read is written back when ``ctrl_adapt``, as
-it reaches the partition's input register together with that read's error, is 1.
-The step is split from the sum because the error select and shift start at the
-partition's pin edge, far from the rear macros.
+it reaches the partition's input register together with that read's error, is
+1, and ``ctrl_mu_shift`` is taken with ``ctrl_adapt``. The step is split from
+the sum because the error select and shift start at the partition's pin edge,
+far from the rear macros.
 
 With ``E1(n) = R + n + 11`` the pairing is: the sweep read at macro edge
 ``R + n + 15`` is written back at ``R + n + 19`` with the error of frame sample
@@ -514,8 +515,9 @@ only the new profile.
 7.3 Profile switch during BIST
 ------------------------------
 
-While BIST holds the engines, a frame updates the partition's current profile
-but performs no load reads, and the working taps keep their values.
+A frame that comes while BIST holds the engines still updates the partition's
+current profile. Load reads that fall while BIST holds the engines are
+skipped, and the others are made.
 
 8. Host Tap Access
 ==================
@@ -567,7 +569,9 @@ on one address are issued in consecutive cycles.
 
 A write of 1 to ``BIST_CONTROL.start`` starts the sequence when BIST is idle.
 The phases, counted at the BIST controller's output registers, are given in the
-following table. The partitions see the same sequence three cycles later.
+following table. The hold phase is in those registers from the edge that
+performs the start write. The partitions see the same sequence three cycles
+later.
 
 =========  ======  ====================================================================
 Phase      Cycles  Pins
@@ -600,7 +604,9 @@ The fail bits are cleared at the start of a run and are sticky until the next.
 
 BIST overwrites every stored profile. While BIST runs, the engines issue no
 access, write-backs stop, host tap access is refused and the working taps keep
-their values. After BIST the sweep resumes at the restart slot and reloads the working
+their values. The last sweep read is on the edge after the partition's
+``ctrl_bist_hold`` input register rises, and the sweep resumes at the restart
+slot on the second edge after it falls. The sweep then reloads the working
 taps from the SRAM, so the host must write the profiles again.
 
 10. Resets
@@ -624,7 +630,8 @@ A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
 ``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the second edge after
 ``rst_n`` falls until the first sample after the reset reaches them.
-Working taps clear to 0 and the sweep reloads them from profile 0. A register
+Working taps clear to 0 and the sweep reloads them from profile 0, starting at
+slot 0 on the second edge after the partition's ``rst_n`` rises. A register
 port request that is still raised when the core leaves reset, because the core
 had taken it before the reset or it was raised during the reset, is served
 after the reset. A register access is then performed on the reset values. A
@@ -667,10 +674,12 @@ in reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
 
 ``test_mode`` is static during test. When it is high the clock gates of the
 working taps are forced open, the macro clocks are gated off (so scan shift
-cannot write a macro) and both synchronized resets are held inactive. Raised
-for a few cycles during a BIST march, it stops the macro clocks, so the writes
-of those cycles are lost and every macro reports a fail; the testbench uses
-this to check the fail path of every macro.
+cannot write a macro) and both synchronized resets are held inactive.
+``test_mode`` masks the synchronizers' outputs, so a reset still held in a
+synchronizer when ``test_mode`` falls then acts. Raised for a few cycles
+during a BIST march, it stops the macro clocks, so the writes of those cycles
+are lost and every macro reports a fail; the testbench uses this to check the
+fail path of every macro.
 ``scan_en`` selects shift.
 
 Each partition has five scan chains of at most 800 flops, stitched in the
