@@ -214,7 +214,8 @@ BIST start while BIST runs                  ignored
 or within 32 cycles of the last reload
 ``frame_start`` during a profile load       ignored (a load ends within 32 cycles of its reload)
 Frame during BIST                           generators reload and the partition takes the new profile
-                                            number, but no load reads are made
+                                            number; load reads that fall while BIST holds the engines
+                                            are skipped and the others are made
 Register access while ``rst_n`` is low      not performed; ``reg_ack`` stays low until the core leaves
                                             reset and 16 cycles have passed, then a register access is
                                             performed and a ``TAP_DATA`` access is refused (acknowledged

@@ -570,8 +570,9 @@ on one address are issued in consecutive cycles.
 A write of 1 to ``BIST_CONTROL.start`` starts the sequence when BIST is idle.
 The phases, counted at the BIST controller's output registers, are given in the
 following table. The hold phase is in those registers from the edge that
-performs the start write. The partitions see the same sequence three cycles
-later.
+performs the start write. The partitions' input registers take the sequence
+two edges after the controller's, and the registers at the macro pins three
+edges after.
 
 =========  ======  ====================================================================
 Phase      Cycles  Pins
@@ -666,8 +667,9 @@ performed, and a request waits until the core leaves reset. An acknowledgement
 that the core raised before the reset began is still crossing to ``cfg_clk``
 and can raise ``reg_ack`` up to three ``cfg_clk`` cycles into the reset, with
 the data of that access. A second crossing to prevent it would gain nothing,
-because the access was performed before the reset. While the register-port domain is
-in reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
+because the access was performed before the reset. Once the register-port reset
+has passed its synchronizer, ``reg_ack`` is 0 and ``reg_req`` is ignored
+(interface document, Section 3).
 
 11. Test Mode and Scan
 ======================
