@@ -278,14 +278,18 @@ transmitters 0, 1 and 3 form the right replica as a group, but each of those
 paths ends with a mix of the three couplings at shifted lags. The tap error
 of a transmitter is the sum of ``|w - h|^2`` over its paths and taps, over the
 sum of ``|h|^2``, with ``w`` the working tap at the end and ``h`` the
-coupling. The figures are given in the following table, in dB.
+coupling. The last row holds frames of 256 chips every 300 cycles, 123 of them
+on one profile, with couplings drawn from -40 to +40 working-tap units, taps
+after 120 frames and power over the last three. The figures are the
+reference model's, in dB, and are given in the following table.
 
-=======  =======  =======  =======  =======  ==============
-Seeds    Tx 0     Tx 1     Tx 2     Tx 3     Cleaned to raw
-=======  =======  =======  =======  =======  ==============
-1.2      -42.7    -42.0    -37.8    -41.6    -35.9
-1.1      -1.8     -0.7     -42.9    -3.1     -34.9
-=======  =======  =======  =======  =======  ==============
+==========================  =======  =======  =======  =======  ==============
+Seeds and frames            Tx 0     Tx 1     Tx 2     Tx 3     Cleaned to raw
+==========================  =======  =======  =======  =======  ==============
+1.2, 10,000 cycles          -43.3    -49.0    -45.5    -45.0    -39.6
+1.1, 10,000 cycles          -2.3     -0.9     -44.7    -3.5     -35.1
+1.2, 123 frames of 256      -49.3    -42.4    -42.9    -41.7    -40.6
+==========================  =======  =======  =======  =======  ==============
 
 4. Sample Pipeline
 ==================

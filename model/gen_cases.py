@@ -26,6 +26,12 @@ TAIL_CYCLES = 64
 # (I, Q) of the one tap of each transmitter in reset_codes
 RESET_CODE_TAPS = ((150, -90), (210, -130), (270, -170), (330, -210))
 
+# repeated short frames of reset_frames
+SHORT_FRAMES       = 123
+SHORT_FRAME_CHIPS  = 256
+SHORT_FRAME_PERIOD = 300
+SHORT_FRAME_FIRST  = 16
+
 
 # ---------------------------------------------------------------------------
 # Pseudo-random numbers (splitmix64, so the files do not depend on Python)
@@ -79,6 +85,15 @@ def dense_coupling(sequence, peak_low, peak_high):
                 spread_q = sequence.between(-2, 2) if shape[tap] else 0
                 taps.append((peak_i * shape[tap] // 16 + spread_i, peak_q * shape[tap] // 16 + spread_q))
             coupling[transmitter][receiver] = taps
+    return coupling
+
+
+def uniform_coupling(sequence, limit):
+    coupling = [[[(0, 0)] * TAPS for _ in range(RECEIVERS)] for _ in range(TRANSMITTERS)]
+    for transmitter in range(TRANSMITTERS):
+        for receiver in range(RECEIVERS):
+            coupling[transmitter][receiver] = [(sequence.between(-limit, limit), sequence.between(-limit, limit))
+                                               for _ in range(TAPS)]
     return coupling
 
 
@@ -770,8 +785,38 @@ def reset_seeds_case(reset_seeds=model.RESET_SEEDS):
     return case
 
 
+def reset_frames_case():
+    case = Case("reset_frames", "adaptation of all 32 paths from cleared taps on the reset seeds over 123 "
+                "repeated frames of 256 chips, which converges only with the restart slot moving on at every "
+                "frame", 0x5EED000A)
+    case.bist()
+    case.code_delay = 12
+    case.tx_enable = 0xF
+    case.frame_length = SHORT_FRAME_CHIPS
+    case.write(model.ADDR_CODE_DELAY, case.code_delay)
+    case.write(model.ADDR_TX_ENABLE, case.tx_enable)
+    case.write(model.ADDR_FRAME_LENGTH, case.frame_length)
+    case.read(model.ADDR_FRAME_LENGTH, case.frame_length)
+    profile = 0
+    case.profiles[profile] = uniform_coupling(case.sequence, 40)
+    case.noise = 1
+    case.write(model.ADDR_CONTROL, 1)
+    case.read(model.ADDR_CONTROL, 1)
+
+    case.frames = [(SHORT_FRAME_FIRST + number * SHORT_FRAME_PERIOD, profile) for number in range(SHORT_FRAMES)]
+    case.cycles = SHORT_FRAME_FIRST + SHORT_FRAMES * SHORT_FRAME_PERIOD + TAIL_CYCLES
+
+    # no tap moves once every chip of a frame is past FRAME_LENGTH
+    for start, _ in case.frames:
+        case.frozen.append((start + case.code_delay + SHORT_FRAME_CHIPS + 16, start + SHORT_FRAME_PERIOD))
+
+    case.stop_adaptation()
+    case.read_taps(profile, all_places())
+    return case
+
+
 CASES = (workload_case, profiles_case, delay_min_case, delay_max_case, saturation_case, valid_gaps_case,
-         normalization_case, reset_codes_case, reset_seeds_case)
+         normalization_case, reset_codes_case, reset_seeds_case, reset_frames_case)
 
 
 def main():

@@ -60,6 +60,13 @@ RESET_SEEDS = (
 # why it was replaced: seeds 2 and 4 are the states that follow seed 1.
 FORMER_RESET_SEEDS = tuple((t + 1,) * 4 for t in range(4))
 
+# restart slot advance at every frame
+RESTART_STEP = 1
+
+# Up to release 1.5 the sweep resumed at slot 0 after every load. Kept to show
+# why it was replaced: on repeated short frames of one code the taps diverge.
+FORMER_RESTART_STEP = 0
+
 # encoded majority functions 0 to 63, truth table T[{a, b, c}]
 MAJORITY_TABLE = (
     0x0F, 0x17, 0x1B, 0x1D, 0x1E, 0x27, 0x2B, 0x2D,
@@ -220,9 +227,10 @@ class CodeGenerator:
 
 class Canceller:
 
-    def __init__(self, reset_seeds=RESET_SEEDS):
+    def __init__(self, reset_seeds=RESET_SEEDS, restart_step=RESTART_STEP):
         self.edge = 0
         self.reset_seeds = reset_seeds
+        self.restart_step = restart_step
         self.reset_registers()
 
         # stored taps: stored[partition][lane][address] is one 32-bit word
@@ -268,6 +276,7 @@ class Canceller:
         # tap engines
         self.sweep_running = False
         self.sweep_slot = 0
+        self.restart_slot = 0
         self.sweep_profile = 0
         self.current_profile = 0
         self.pending_tap_loads = {}
@@ -366,11 +375,14 @@ class Canceller:
         return 0
 
     def run_bist(self):
+        # write-backs in flight drain during the hold, ahead of the march
+        self.pending_writes.clear()
         for partition in self.stored:
             for lane in partition:
                 lane[:] = [0] * WORDS
         self.bist_status = 1 << 16
         self.bist_cycles = BIST_LENGTH
+        self.sweep_slot = self.restart_slot
         self.follow_stored_taps()
 
     def follow_stored_taps(self):
@@ -460,9 +472,13 @@ class Canceller:
 
         reload_edge, profile = self.latest_reload(edge)
         loading = reload_edge is not None and reload_edge + 6 <= edge <= reload_edge + TAPS + 5
+
+        # restart slot moves on with code_first, ahead of the load
+        if reload_edge is not None and edge == reload_edge + 3:
+            self.restart_slot = (self.restart_slot + self.restart_step) % SLOTS
         if reload_edge is not None and edge == reload_edge + TAPS + 6:
             self.sweep_running = True
-            self.sweep_slot = 0
+            self.sweep_slot = self.restart_slot
             self.sweep_profile = profile
             self.current_profile = profile
 

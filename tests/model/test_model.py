@@ -276,11 +276,12 @@ class AdaptationTest(unittest.TestCase):
 
     # fails with the chip of the write-back taken from edge - 13 - tap
     def test_update_pairing(self):
-        # The sweep reads slot 0 at R + TAPS + 6, so the read at R + 22 + 15
-        # is slot 7 (receiver 0, tap 7), and it pairs with sample 22 and chip 15.
+        # The first frame after reset resumes the sweep at slot 1 at R + TAPS + 6,
+        # so the read at R + 21 + 15 is slot 7 (receiver 0, tap 7), and it
+        # pairs with sample 21 and chip 14.
         chips = model.chip_sequence(Canceller().seeds[0], 16)
-        sign = -1 if chips[15] else 1
-        canceller = one_error(22, 100)
+        sign = -1 if chips[14] else 1
+        canceller = one_error(21, 100)
         changed = {}
         for partition in range(4):
             for lane in range(4):
@@ -289,15 +290,46 @@ class AdaptationTest(unittest.TestCase):
                         changed[(partition, lane, address)] = model.split_word(word)
         self.assertEqual(changed, {(0, 0, (2 << 4) | 7): (sign * 100, 0)})
 
+    # fails with the former rule (restart slot held at 0), with the restart
+    # slot advanced after the resume instead of before the load, and with
+    # BIST leaving the sweep slot where it was
+    def test_restart_slot(self):
+        # Frame i resumes at slot (i + 1) mod 16, so the read paired with
+        # sample 14 is slot (i + 1 + 15) mod 16 = i mod 16. One valid error on
+        # receivers 0 and 1 then moves exactly that slot's word, and frames
+        # 16 and 17 show the wrap. BIST without a frame keeps the restart slot.
+        canceller = configured()
+        start(canceller)
+        spacing = 60
+        frame_cycle = 5
+        sample = 14
+        moved = []
+        for frame in range(18):
+            before = stored_copy(canceller)
+            for cycle in range(spacing):
+                is_sample = cycle == frame_cycle + CODE_DELAY + sample
+                values = [1000, -700] + [0] * (RECEIVERS - 2) if is_sample else None
+                canceller.step(frame_start=int(cycle == frame_cycle), frame_profile=4,
+                               raw_valid=int(is_sample), raw_i=values)
+            changed = [address for address in range(model.WORDS)
+                       if canceller.stored[0][0][address] != before[0][0][address]]
+            moved.append(changed)
+        self.assertEqual(moved, [[(4 << 4) | (frame % 16)] for frame in range(18)])
+        self.assertEqual(canceller.restart_slot, 18 % 16)
+
+        canceller.step()
+        canceller.write_register(model.ADDR_BIST_CONTROL, 1)
+        self.assertEqual(canceller.sweep_slot, 18 % 16)
+
     # fails with STORED_MAX = 32767
     def test_update_saturation(self):
         # The preset tap (working +-511) is in the replica of the sample, so
         # the raw value carries it and the error is +-100 in I, -+511 in Q.
         chips = model.chip_sequence(Canceller().seeds[0], 16)
-        sign = -1 if chips[15] else 1
-        canceller = one_error(22, sign * 611, (7, model.join_word(32700, -32700)))
+        sign = -1 if chips[14] else 1
+        canceller = one_error(21, sign * 611, (7, model.join_word(32700, -32700)))
         self.assertEqual(model.split_word(canceller.stored[0][0][(2 << 4) | 7]), (32735, -32189))
-        canceller = one_error(22, -sign * 611, (7, model.join_word(-32700, 0)))
+        canceller = one_error(21, -sign * 611, (7, model.join_word(-32700, 0)))
         self.assertEqual(model.split_word(canceller.stored[0][0][(2 << 4) | 7]), (-32736, 0))
 
     # fails with en = sat12(e >>> shift) whatever valid is, and with an
@@ -488,6 +520,19 @@ class ResetSeedTest(unittest.TestCase):
         former = reset_workload.run(model.FORMER_RESET_SEEDS)
         for transmitter in (0, 1, 3):
             self.assertGreater(former["tap_error"][transmitter], 0.1, former["tap_error"])
+
+    # fails with the former restart rule as the model's own (RESTART_STEP 0)
+    def test_reset_frames(self):
+        # Restart slot moving on: every transmitter's taps within -30 dB of its
+        # coupling after 120 frames and the cleaned power over the last three
+        # frames 30 dB under the raw. Sweep back at slot 0 after every load:
+        # the taps diverge and the cleaned power ends above the raw.
+        new = reset_workload.run_frames(model.RESTART_STEP)
+        self.assertLess(max(new["tap_error"]), 1e-3, new["tap_error"])
+        self.assertLess(new["clean_to_raw"], 1e-3, new["clean_to_raw"])
+        former = reset_workload.run_frames(model.FORMER_RESTART_STEP)
+        self.assertGreater(min(former["tap_error"]), 1.0, former["tap_error"])
+        self.assertGreater(former["clean_to_raw"], 1.0, former["clean_to_raw"])
 
 
 if __name__ == "__main__":
