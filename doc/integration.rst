@@ -149,7 +149,9 @@ every output carries 10 fF.
 Both sides of every partition port hold a register at the pin, so the period
 is split by a fixed share. The top keeps 40% of it, for its spine register's
 clock-to-output, the wire to the pin and the difference between the two trees,
-and the partition keeps 60%. The delays count from the mean clock arrival at
+and the partition keeps 60%. ``rst_n`` keeps 25% outside and 75% inside,
+because inside it reaches the macros' pins through the engine registers'
+clears. The delays count from the mean clock arrival at
 the partition's registers, so the partition's insertion delay cancels. The
 budgets are given by interface in the following table, with P the mode's
 period (7.5 ns in func and bist, 6.666 ns at 150 MHz, 50 ns in shift).
@@ -157,7 +159,7 @@ period (7.5 ns in func and bist, 6.666 ns at 150 MHz, 50 ns in shift).
 ==================================================  =========  ========  ========
 Ports                                               Direction  Max (ns)  Min (ns)
 ==================================================  =========  ========  ========
-``rst_n``                                           in         0.40 P    0.10
+``rst_n``                                           in         0.25 P    0.10
 ``code_*``                                          in         0.40 P    0.10
 ``error_i``, ``error_q``                            in         0.40 P    0.10
 ``ctrl_*``                                          in         0.40 P    0.10

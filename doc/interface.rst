@@ -264,7 +264,8 @@ Port                Dir  Width  Description
 ==================  ===  =====  =========================================================
 ``clk``             in   1      core clock
 ``rst_n``           in   1      core reset from a spine register, synchronous to ``clk``,
-                                that clears every partition register as soon as it is low
+                                that clears every partition register as soon as it is low,
+                                but the BIST address and data registers at the macros
 ``code_chip``       in   1      chip bit
 ``code_active``     in   1      chip is active
 ``code_first``      in   1      chip 0 of a frame

@@ -621,19 +621,33 @@ taps from the SRAM, so the host must write the profiles again.
 -------------------------
 
 ``rst_n`` is synchronized in ``u_reset`` by two flops without reset, so the
-core reset asserts and releases on a clock edge. Every register of the top's
-core domain takes this reset, except the register that holds read data for the
-register port (the other clock may be reading it). Each partition takes the
-reset through one reset-free spine register whose input is the core reset. Because no register of the core domain changes between clock edges,
-no macro pin changes inside the macro's setup and hold window. The engine
-control registers that drive ``MEN``, ``WEN``, ``REN`` and ``*_BIST_EN`` clear
-shortly after an edge, so the next macro edge sees no access, and a write that
-was due at that edge is lost rather than corrupted. Stored profiles survive a
+core reset asserts and releases on a clock edge. The registers of the top's
+core domain take this reset, with three exceptions. The register that holds
+read data for the register port has no reset, because the other clock may
+still be reading it, and neither has the partition select of a tap access,
+which steers that register's input. The spine registers towards the top have
+none, because they copy the partition's output registers, which the
+partition's reset clears. The output registers of ``clean_*`` take the reset
+through a reset-free register of their own beside them, one cycle later,
+because the core reset's tree spans the die. Each partition takes the reset
+through one reset-free spine register whose input is the core reset, and
+every partition register takes it but the BIST address and data registers at
+the macros, which act only while a BIST enable is high.
+
+A register that the reset clears changes shortly after the edge at which the
+reset asserts, through its clear pin. Every path from such a change to a pin
+that no reset clears at that edge (the macros' inputs, the output ports and
+the registers without reset) is timed with the clear arcs enabled, at every
+corner and mode, and meets the limits of the other paths, so no macro pin
+changes inside the macro's setup and hold window. The engine control
+registers that drive ``MEN``, ``WEN``, ``REN`` and ``*_BIST_EN`` clear shortly
+after an edge, so the next macro edge sees no access, and a write that was
+due at that edge is lost rather than corrupted. Stored profiles survive a
 core reset.
 
 A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
-``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the second edge after
+``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the third edge after
 ``rst_n`` falls until the first sample after the reset reaches them.
 Working taps clear to 0 and the sweep reloads them from profile 0, starting at
 slot 0 on the second edge after the partition's ``rst_n`` rises. A register

@@ -137,10 +137,18 @@ module tlc_reg_file (
     assign host_done = tap_wait & host_ack[host_part];
     assign host_read = host_rdata[host_part * 32 +: 32];
 
+    // The partition select has no reset. It steers the read data register's
+    // input, which must hold through the edge on which a core reset clears
+    // everything else.
+    always @(posedge clk) begin
+        if (tap_start) begin
+            host_part <= tap_addr[11:10];
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_req   <= 4'd0;
-            host_part  <= 2'd0;
             host_write <= 1'b0;
             host_lane  <= 2'd0;
             host_addr  <= 8'd0;
@@ -152,7 +160,6 @@ module tlc_reg_file (
 
             if (tap_start) begin
                 host_req[tap_addr[11:10]] <= 1'b1;
-                host_part  <= tap_addr[11:10];
                 host_write <= request_write;
                 host_lane  <= tap_addr[9:8];
                 host_addr  <= tap_addr[7:0];

@@ -124,21 +124,16 @@ module tlc_spine (
         end
     end
 
-    // towards the top
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            replica_i  <= 112'd0;
-            replica_q  <= 112'd0;
-            host_ack   <= 1'b0;
-            host_rdata <= 32'd0;
-            bist_fail  <= 4'd0;
-        end else begin
-            replica_i  <= slice_replica_i;
-            replica_q  <= slice_replica_q;
-            host_ack   <= slice_host_ack;
-            host_rdata <= slice_host_rdata;
-            bist_fail  <= slice_bist_fail;
-        end
+    // Towards the top, without reset
+    // These copy the partition's output registers, which its reset clears a
+    // cycle later. A clear here would reach the register port's read data
+    // register from the far end of the spine within the reset edge's cycle.
+    always @(posedge clk) begin
+        replica_i  <= slice_replica_i;
+        replica_q  <= slice_replica_q;
+        host_ack   <= slice_host_ack;
+        host_rdata <= slice_host_rdata;
+        bist_fail  <= slice_bist_fail;
     end
 
 endmodule

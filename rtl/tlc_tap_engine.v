@@ -514,8 +514,6 @@ module tlc_tap_engine #(
             bist_men_b_q <= 1'b0;
             bist_wen_q   <= 1'b0;
             bist_ren_q   <= 1'b0;
-            bist_addr_q  <= 8'd0;
-            bist_din_q   <= 1'b0;
         end else begin
             bist_en_a_q  <= bist_en_a;
             bist_en_b_q  <= bist_en_b;
@@ -523,9 +521,15 @@ module tlc_tap_engine #(
             bist_men_b_q <= bist_men & bist_en_b;
             bist_wen_q   <= bist_wen;
             bist_ren_q   <= bist_ren;
-            bist_addr_q  <= bist_addr;
-            bist_din_q   <= bist_data;
         end
+    end
+
+    // BIST address and data, without reset
+    // They act only while a BIST enable is high. Their hold delays into the
+    // 64 data pins would put a clear past the next edge's setup.
+    always @(posedge clk) begin
+        bist_addr_q <= bist_addr;
+        bist_din_q  <= bist_data;
     end
 
     assign ram_bist_en_a  = bist_en_a_q;

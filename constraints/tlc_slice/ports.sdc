@@ -30,7 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset
-set_input_delay {*}$outside -max $outside_max [get_ports rst_n]
+# The reset reaches every register and, through their clears, the macros'
+# pins, so it leaves the outside only the spine register's own share.
+set reset_max [expr {0.25 * $clk_period}]
+set_input_delay {*}$outside -max $reset_max [get_ports rst_n]
 set_input_delay {*}$outside -min $input_min   [get_ports rst_n]
 
 # Code

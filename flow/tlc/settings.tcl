@@ -49,8 +49,9 @@ set scan_core_chains {20 21 22 23 24 25 26 27}  ;# clk flops of the top
 set scan_port_chains {28}                       ;# cfg_clk flops
 set scan_max_length  800
 set scan_band        30.0  ;# serpentine band height along a chain
-# Synchronizers and the partitions' reset registers stay out of the chains.
-set scan_kept        {*sync.stage* u_spine*.slice_rst_n*}
+# Synchronizers and the reset registers of the partitions and of the output
+# registers stay out of the chains.
+set scan_kept        {*sync.stage* u_spine*.slice_rst_n* u_sample_out.local_rst_n*}
 set sync_first_stage {*sync.stage1*}
 
 # ===========================================================================
@@ -154,5 +155,6 @@ set eco_slew_limit           0.25 ;# ns, output slew of a driver to upsize
 set eco_path_count           400
 set eco_transition_share     0.60 ;# of the data transition limit, on the flow's extraction
 set eco_rounds               3    ;# extraction, passes and incremental route
+set joint_rounds             3    ;# read-back checks, each rerouting the nets it names
 set eco_cluster_radius     300.0  ;# um, loads within it share a repeater
 set eco_upsize               {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
