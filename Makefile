@@ -18,7 +18,7 @@ include tests/clock/clock.mk
 include tests/views/views.mk
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice detail-slice clock-slice groute-slice route-slice gds-slice check-floorplan-slice equiv-slice views-slice clean-slice \
-        check-spares-slice check-utilization-slice check-macro-slack-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice
+        check-spares-slice check-utilization-slice check-macro-slack-slice check-macro-slack-negative-slice check-scan-routed-slice check-ir-slice check-routed-slice signoff-slice image-slice
 .DELETE_ON_ERROR:
 
 # ===== tlc_slice =====
@@ -166,6 +166,17 @@ check-utilization-slice: $(SLICE_DIR)/route.odb
 check-macro-slack-slice: $(SLICE_DIR)/route.odb
 	DEF=$(SLICE_DIR)/route.def SPEF=$(SLICE_DIR)/route.spef SDC=$(SLICE_GRADE_SDC) MARGIN=0.300 \
 	    SETTINGS=$(SLICE_FLOW)/settings.tcl openroad -no_init -no_splash -exit tests/layout/check_macro_slack.tcl
+
+# The same check on the partition with one engine register's clear planted
+# 6 ns late: it must fail
+check-macro-slack-negative-slice: $(SLICE_DIR)/route.odb
+	@DEF=$(SLICE_DIR)/route.def SPEF=$(SLICE_DIR)/route.spef SDC=$(SLICE_GRADE_SDC) MARGIN=0.300 \
+	    SETTINGS=$(SLICE_FLOW)/settings.tcl EXTRA=tests/flat/late_clear.tcl \
+	    openroad -no_init -no_splash -exit tests/layout/check_macro_slack.tcl > $(SLICE_DIR)/macro_slack_negative.log 2>&1 || true
+	@grep -h "late clear\|macro slack check" $(SLICE_DIR)/macro_slack_negative.log
+	@grep -q "macro slack check: FAIL" $(SLICE_DIR)/macro_slack_negative.log \
+	    || { echo "macro slack negative: the late clear was not caught"; exit 1; }
+	@echo "macro slack negative: the late clear was caught"
 
 check-scan-routed-slice: $(SLICE_DIR)/route.odb
 	DEF=$(SLICE_DIR)/route.def SETTINGS=$(SLICE_FLOW)/settings.tcl \

@@ -5,8 +5,9 @@
 # FLAT_SDC (the top's mode file of the grade), FLAT_TOP_DIR and FLAT_SLICE_DIR
 # (the sign-off command's output folders of the two levels, holding
 # layout/final.v and parasitics/*.spef), FLAT_REPORT.
-# The run fails when a setup or hold slack is negative, or when an input is
-# missing.
+# The run fails when a setup or hold slack is negative, when a path of the
+# reset edge misses (below), or when an input is missing. FLAT_EXTRA, when
+# set, names a Tcl file sourced after the constraints (a planted fault).
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -54,6 +55,9 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+    source $::env(FLAT_EXTRA)
+}
 
 # Results
 set setup [worst_slack -max]
@@ -73,9 +77,87 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $report
 
+# ===== Reset edge =====
+# The core reset asserts on a clock edge and clears registers through their
+# RESET_B pins, which the timer leaves untimed unless the clear arcs are on.
+# A register that the same reset clears cannot take a wrong value from them,
+# so only endpoints that no reset clears are judged: the macros' inputs, the
+# output ports and the registers without a clear. The scan outputs are left
+# out, because in shift the resets are held inactive and in the other modes
+# the ports carry no function. The macros' functional pins keep the 300 ps of
+# the specification in func, every other endpoint 0.
+set ::sta_preset_clear_arcs_enabled 1
+set clear_pins [get_pins -hierarchical */RESET_B]
+if {[llength $clear_pins] == 0} {
+    puts "FLAT FAIL: no clear pin found"
+    exit 1
+}
+
+set macro_pins {}
+set bist_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name == $sram"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        set name [get_property $pin lib_pin_name]
+        if {[string match *CLK $name]} continue
+        if {[string match *_BIST_* $name]} { lappend bist_pins $pin } else { lappend macro_pins $pin }
+    }
+}
+set output_ports {}
+foreach port [get_ports -filter "direction == output"] {
+    if {![string match scan_out* [get_full_name $port]]} { lappend output_ports $port }
+}
+set register_pins {}
+foreach clear $clear_pins {
+    set slack [get_property $clear slack_min]
+    if {$slack ne "" && $slack < 1e20} continue
+    set register [get_cells -of_objects $clear]
+    lappend register_pins {*}[get_pins -of_objects $register -filter "direction == input"]
+}
+if {[llength $macro_pins] == 0 || [llength $bist_pins] == 0 || [llength $output_ports] == 0} {
+    puts "FLAT FAIL: reset edge endpoints not found"
+    exit 1
+}
+
+# worst slack through a clear pin into each class of endpoint
+proc reset_edge_slack {clear_pins endpoints delay} {
+    if {[llength $endpoints] == 0} { return "" }
+    set paths [find_timing_paths -through $clear_pins -to $endpoints -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} { return "" }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set macro_margin [expr {$mode eq "func" ? 0.300 : 0.0}]
+set file [open $report a]
+set edge_fail 0
+foreach {class endpoints margin} [list macro $macro_pins $macro_margin bist $bist_pins 0.0 \
+                                        output $output_ports 0.0 register $register_pins 0.0] {
+    foreach {check delay} {setup max hold min} {
+        set slack [reset_edge_slack $clear_pins $endpoints $delay]
+        set bar [expr {$check eq "setup" ? $margin : 0.0}]
+        if {$slack eq ""} {
+            set text "none"
+        } else {
+            set text [format "%.3f" $slack]
+            if {$slack < $bar} { set edge_fail 1 }
+        }
+        puts $file [format "reset_edge_%-8s %-5s %s" $class $check $text]
+        puts [format "reset edge %s %s: %s ns (bar %.3f)" $class $check $text $bar]
+    }
+}
+puts $file [format "reset_edge_endpoints %d macro pins, %d BIST pins, %d ports, %d register pins" \
+    [llength $macro_pins] [llength $bist_pins] [llength $output_ports] [llength $register_pins]]
+report_checks -through $clear_pins -to $macro_pins -path_delay max -digits 3 >> $report
+report_checks -through $clear_pins -to $macro_pins -path_delay min -digits 3 >> $report
+report_checks -through $clear_pins -to $output_ports -path_delay max -digits 3 >> $report
+close $file
+
 puts [format "flat timing %s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
 if {$setup < 0 || $hold < 0} {
     puts "FLAT FAIL: negative slack in $mode at $corner"
+    exit 1
+}
+if {$edge_fail} {
+    puts "FLAT FAIL: a path of the reset edge misses in $mode at $corner"
     exit 1
 }
 puts "FLAT PASS"

@@ -2,7 +2,7 @@
 # check_macro_slack.tcl : setup slack on the macros' functional pins
 # -----------------------------------------------------------------------------
 # DEF=route.def SPEF=route.spef SDC=func.sdc SETTINGS=settings.tcl MARGIN=0.300 \
-#     openroad -no_init -exit check_macro_slack.tcl
+#     [EXTRA=fault.tcl] openroad -no_init -exit check_macro_slack.tcl
 
 source $::env(SETTINGS)
 set margin $::env(MARGIN)
@@ -20,6 +20,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# The engine registers that drive the macros clear on the partition's rst_n
+# just after an edge. Their clear arcs are timed only when enabled.
+set ::sta_preset_clear_arcs_enabled 1
+
+# a planted fault, for the check's own test
+if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
+    source $::env(EXTRA)
+}
 
 # Every data pin of port A and port B, the BIST ports and clocks aside.
 # A pin tied to a constant has no path and is counted apart.
