@@ -61,6 +61,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # ===========================================================================
+# Wire joints as the next session reads them
+# ===========================================================================
+# Sign-off and flat timing read the layout back from DEF and extract it
+# there, which can lose a joint that this session's extraction keeps (a tie
+# net of the spares in one layout). Each such net is routed again.
+for {set round 1} {$round <= $joint_rounds} {incr round} {
+    set split [split_nets 8_eco_joints]
+    if {[llength $split] == 0} break
+    puts "ECO: [llength $split] nets fall apart when read back: $split"
+    if {$round == $joint_rounds} {
+        stop_flow "wires still fall apart when read back: $split"
+    }
+    global_route -start_incremental
+    foreach name $split {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    route_in_detail
+    read_extraction 8_eco_joints$round
+}
+
+# ===========================================================================
 # Checks
 # ===========================================================================
 check_placement -verbose

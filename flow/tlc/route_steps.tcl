@@ -37,3 +37,20 @@ proc read_extraction {name} {
     write_spef $build/$name.spef
     read_corner_parasitics $build/$name.spef {slow fast}
 }
+
+# Nets whose wire falls apart when the layout is read back from DEF in
+# another session and extracted, as sign-off and flat timing read it
+set joints_dir [file normalize [file join [file dirname [info script]] .. lib]]
+
+proc split_nets {name} {
+    global build rules joints_dir
+    set kit [kit_root]/ihp-sg13g2/libs.ref
+    set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $::env(TLC_SLICE_LEF)]
+    write_def $build/$name.def
+    exec env JOINT_LEFS=$lefs JOINT_DEF=$build/$name.def JOINT_RULES=$rules JOINT_SPEF=$build/$name.spef \
+        openroad -no_init -no_splash -exit $joints_dir/joints.tcl > $build/$name.log 2>@1
+    set names [exec python3 $joints_dir/spef_parts.py $build/$name.spef]
+    file delete $build/$name.def $build/$name.spef
+    return $names
+}

@@ -21,7 +21,7 @@ TLC_NETLIST   ?= $(TLC_DIR)/synth.v
 
 TLC_ENV = TLC_BUILD=$(TLC_DIR) TLC_NETLIST=$(TLC_NETLIST) TLC_SDC=$(TLC_SDC) \
           TLC_SLICE_LEF=$(TLC_SLICE_LEF) TLC_SLICE_LIB=$(TLC_SLICE_LIB) TLC_SLICE_FAST_LIB=$(TLC_SLICE_FAST_LIB)
-TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl spine.tcl ties.tcl trees.tcl diodes.tcl) \
+TLC_SCRIPTS = $(addprefix $(TLC_FLOW)/,settings.tcl setup.tcl checks.tcl regions.tcl spine.tcl ties.tcl diodes.tcl) \
               $(wildcard flow/lib/*.tcl)
 
 $(TLC_DIR)/files.txt: FORCE
@@ -154,7 +154,8 @@ route-top: $(TLC_DIR)/7_route.odb
 
 # ECO on the routed database: weak drivers on near-critical paths upsized
 $(TLC_DIR)/8_eco.stamp: $(TLC_DIR)/7_route.odb FORCE
-	@flow/lib/stamp.sh $@ $(TLC_DIR)/7_route.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/eco_route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_FLOW)/eco_steps.tcl
+	@flow/lib/stamp.sh $@ $(TLC_DIR)/7_route.odb $(TLC_SDCS) $(TLC_SCRIPTS) $(TLC_FLOW)/eco_route.tcl $(TLC_FLOW)/route_steps.tcl $(TLC_FLOW)/eco_steps.tcl \
+	    flow/lib/joints.tcl flow/lib/spef_parts.py
 
 $(TLC_DIR)/8_eco.odb: $(TLC_DIR)/8_eco.stamp
 	$(TLC_ENV) $(call PNR,$(TLC_FLOW)/eco_route.tcl,$(TLC_DIR)/8_eco.log)
