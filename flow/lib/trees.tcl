@@ -89,42 +89,106 @@ proc group_medoid {group} {
     return $spot
 }
 
+# Registers whose outputs reach, through logic, a pin that no reset clears at
+# the reset edge: an SRAM's input, an output port or a register whose clear
+# is tied. Their clears are timed into those pins, so they take the reset
+# from a subtree of their own, which reaches them before the rest.
+proc reset_edge_sources {sram} {
+    set endpoints {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq $sram} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && ![string match *CLK [[$iterm getMTerm] getName]]} {
+                    lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            continue
+        }
+        set clear [$inst findITerm RESET_B]
+        if {$clear eq "NULL"} continue
+        set net [$clear getNet]
+        set tied 1
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 0 }
+            }
+            if {[llength [$net getBTerms]]} { set tied 0 }
+        }
+        if {!$tied} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ni {CLK RESET_B}} { lappend endpoints "[$inst getName]/$pin" }
+        }
+    }
+    set pins [get_pins $endpoints]
+    set ports {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} { lappend ports $port }
+    }
+    set sources {}
+    foreach start [get_fanin -to [concat $pins $ports] -startpoints_only -flat] {
+        if {[get_property $start direction] ne "input"} continue
+        if {[catch {get_property $start lib_pin_name} name] || $name ne "CLK"} continue
+        lappend sources [get_full_name [get_cells -of_objects $start]]
+    }
+    lsort -unique $sources
+}
+
 # Rebuilds the tree below a net: the old buffers go, and groups of at most
 # fanout sinks, taken by place, get a buffer at their middle sink, level by
-# level up to the net's driver.
-proc rebuild_tree {net leaf_cell upper_cell fanout} {
+# level up to the net's driver. The clear pins of the instances named in
+# early get a tree of their own beside it.
+proc rebuild_tree {net leaf_cell upper_cell fanout {early {}}} {
+    set block [ord::get_db_block]
     lassign [tree_below $net] sinks buffers
     if {[llength $buffers]} {
         remove_buffers {*}[lmap inst $buffers { $inst getName }]
     }
-    set block [ord::get_db_block]
     set name [$net getName]
     set tag [regsub -all {[^A-Za-z0-9]} $name _]
-    set loads [lmap iterm $sinks { list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}[pin_centre $iterm] }]
-    set level 0
+    # names compare as database objects, since the database escapes brackets
+    set early_insts [dict create]
+    foreach inst_name $early {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} { dict set early_insts $inst 1 }
+    }
+    set groups [dict create {} {} early_ {}]
+    foreach iterm $sinks {
+        set load [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}[pin_centre $iterm]]
+        set early_clear [expr {[[$iterm getMTerm] getName] eq "RESET_B" && [dict exists $early_insts [$iterm getInst]]}]
+        set key [expr {$early_clear ? "early_" : ""}]
+        dict lappend groups $key $load
+    }
     set added 0
     set built {}
-    while {[llength $loads] > $fanout} {
-        set cell [expr {$level == 0 ? $leaf_cell : $upper_cell}]
-        set next {}
-        set index 0
-        foreach group [split_groups $loads $fanout] {
-            lassign [group_medoid $group] x y
-            set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-            set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-            set pins [get_pins [lmap item $group { lindex $item 0 }]]
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-                -buffer_name tree_${tag}_${level}_$index -net_name tree_${tag}_${level}_$index]
-            lappend built $buffer
-            set input [[$block findInst [get_full_name $buffer]] findITerm A]
-            lappend next [list "[get_full_name $buffer]/A" {*}[pin_centre $input]]
-            incr index
-            incr added
+    set levels {}
+    dict for {key loads} $groups {
+        set level 0
+        while {[llength $loads] > $fanout} {
+            set cell [expr {$level == 0 ? $leaf_cell : $upper_cell}]
+            set next {}
+            set index 0
+            foreach group [split_groups $loads $fanout] {
+                lassign [group_medoid $group] x y
+                set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+                set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+                set pins [get_pins [lmap item $group { lindex $item 0 }]]
+                set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+                    -buffer_name tree_${tag}_${key}${level}_$index -net_name tree_${tag}_${key}${level}_$index]
+                lappend built $buffer
+                set input [[$block findInst [get_full_name $buffer]] findITerm A]
+                lappend next [list "[get_full_name $buffer]/A" {*}[pin_centre $input]]
+                incr index
+                incr added
+            }
+            set loads $next
+            incr level
         }
-        set loads $next
-        incr level
+        lappend levels $level
     }
     # Sizing for area would shrink the tree's buffers again.
     if {[llength $built]} { set_dont_touch $built }
-    puts [format "tree %-24s %5d sinks, %4d buffers in %d levels (was %d buffers)" $name [llength $sinks] $added $level [llength $buffers]]
+    puts [format "tree %-24s %5d sinks (%d early), %4d buffers in %s levels (was %d buffers)" $name [llength $sinks] \
+        [llength [dict get $groups early_]] $added [join $levels " and "] [llength $buffers]]
 }

@@ -4,7 +4,7 @@
 set stage_input 3_global
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
-source [file join [file dirname [info script]] trees.tcl]
+source [file join [file dirname [info script]] .. lib trees.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 source [file join [file dirname [info script]] .. lib spares.tcl]
 if {$constraint_warnings} {
@@ -17,9 +17,11 @@ if {$constraint_warnings} {
 # Repair strings the widest nets, the core reset among them, into long
 # chains of buffers, which missed recovery by a nanosecond once extracted.
 # Each gets a tree of buffers by place instead. The scan enable keeps the
-# tree of buffers and inverter pairs that repair builds.
+# tree of buffers and inverter pairs that repair builds. The registers behind
+# the register port's read data and the output ports clear first.
+set early [reset_edge_sources RM_IHPSG13_2P_256x32_c2_bm_bist]
 foreach net [wide_nets $tree_threshold] {
-    rebuild_tree $net $tree_leaf_cell $tree_upper_cell $tree_fanout
+    rebuild_tree $net $tree_leaf_cell $tree_upper_cell $tree_fanout $early
 }
 global_connect
 adopt_into_regions $region_adopt_margin

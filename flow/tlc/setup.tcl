@@ -37,7 +37,36 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
+    time_reset_edge
     return $warnings
+}
+
+# Reset edge
+# A core reset clears registers through their clear pins just after an edge.
+# The flow times those clears into the pins that no reset clears at that
+# edge, as the project's flat timing does, so that repair sees them. A
+# register that a reset clears cannot keep a wrong value from them, so the
+# paths that end on one are dropped.
+proc time_reset_edge {} {
+    set ::sta_preset_clear_arcs_enabled 1
+    set clear_pins {}
+    set held_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clear [$inst findITerm RESET_B]
+        if {$clear eq "NULL" || [$clear getNet] eq "NULL"} continue
+        set live 0
+        foreach iterm [[$clear getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set live 1 }
+        }
+        if {!$live} continue
+        set name [$inst getName]
+        lappend clear_pins $name/RESET_B
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ni {CLK RESET_B}} { lappend held_pins $name/$pin }
+        }
+    }
+    set_false_path -through [get_pins $clear_pins] -to [get_pins $held_pins]
 }
 set constraint_warnings [read_constraints]
 

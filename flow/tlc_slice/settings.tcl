@@ -61,6 +61,10 @@ set place_density 0.60
 # Depth in um of the band past each macro's pin keep-out that holds its read
 # capture registers
 set capture_band  40.0
+# buffer tree of the partition's reset
+set tree_fanout     8   ;# the kit's fanout limit
+set tree_leaf_cell  sg13g2_buf_4
+set tree_upper_cell sg13g2_buf_16
 
 # ===== Spare cells =====
 # A group within the radius (um) of every register of the update engines,
