@@ -9,7 +9,10 @@ Metal-only ECO Rehearsal
 
 The rehearsal shows that the spare cells and the flow can carry a change
 after tape-out in metal and via layers alone (specification, Section 17).
-It is not a release. ``rehearsal.patch`` sets the revision byte of ``ID`` to
+It is not a release. It was made on release 1.5's layout, and ``make
+signoff``, CI and the targets below run it at commit 0cba8cf. Later layouts
+do not need it, so the patch, the stage and their configurations stay in
+the tree but outside the build and CI. ``rehearsal.patch`` sets the revision byte of ``ID`` to
 0x03 and the reset value of ``CODE_DELAY`` to 8, in the RTL, the reference
 model, the model tests and the testbench. A delay under 12 acts as 12, so
 the change shows only where ``CODE_DELAY`` is read, and every case and run

@@ -42,11 +42,6 @@ step signoff_top_bench signoff run signoff/tlc.toml -j 8 --only lock,design,benc
 step signoff_slice_bench_150 signoff run signoff/tlc_slice_150.toml --only lock,design,bench,coverage --out build/ci/signoff_slice_150
 step signoff_top_bench_150 signoff run signoff/tlc_150.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_top_150
 
-# the metal-only ECO rehearsal's patched copy: model, testbench, coverage
-step eco_model make eco-model-tests
-step signoff_eco_bench signoff run signoff/tlc_rehearsal.toml -j 8 --only lock,design,bench,coverage --out build/ci/signoff_rehearsal
-step signoff_eco_bench_150 signoff run signoff/tlc_rehearsal_150.toml -j 8 --only lock,design,bench --out build/ci/signoff_rehearsal_150
-
 # partition through placement, its floorplan and scan targets, and equivalence
 step slice_place make place-slice detail-slice
 step slice_floorplan make check-floorplan-slice

@@ -41,7 +41,7 @@ step slice_layout make gds-slice views-slice
 step slice_signoff_133 signoff run signoff/tlc_slice.toml $release
 step slice_signoff_150 signoff run signoff/tlc_slice_150.toml $release
 step slice_checks_133 make check-routed-slice check-ir-slice check-spares-slice
-step slice_checks_150 make check-macro-slack-slice check-ir-slice GRADE=150
+step slice_checks_150 make check-macro-slack-slice check-macro-slack-negative-slice check-ir-slice GRADE=150
 
 # top on the partition's views, its sign-off at both grades and its own checks
 step top_layout make gds-top
@@ -61,25 +61,13 @@ step clock_tree_150 make clock-tree GRADE=150
 step view_compare_150 make view-compare GRADE=150
 
 # bad inputs and simulations, the same at both grades
+step flat_timing_negative make flat-timing-negative
 step clock_slew_negative make clock-slew-negative
 step view_compare_negative make view-compare-negative
 step spares_negative make check-spares-negative
 step scan_slice make scan-sim-slice
 step scan_top make scan-sim-top
 step own_simulation make sim-tests
-
-# the metal-only ECO rehearsal on the routed top, its sign-off, checks and
-# flat timing at both grades and its scan shift; the release does not rest on
-# it
-step rehearsal_model make eco-model-tests
-step rehearsal_layout make gds-rehearsal
-step rehearsal_negative make eco-rehearsal-negative
-step rehearsal_signoff signoff run signoff/tlc_rehearsal.toml
-step rehearsal_signoff_150 signoff run signoff/tlc_rehearsal_150.toml
-step rehearsal_checks make check-routed-rehearsal
-step rehearsal_checks_150 make check-ir-split-rehearsal GRADE=150
-step rehearsal_flat_timing_150 make flat-timing GRADE=150 FLAT_TOP_DIR=build/signoff/tlc_rehearsal-150 FLAT_DIR=build/flat_rehearsal_150
-step rehearsal_scan make scan-sim-rehearsal
 
 echo "signoff: $passed passed, $failed failed${failed_steps:+ (failed:$failed_steps)}"
 echo "$passed passed, $failed failed"
