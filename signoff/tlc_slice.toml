@@ -46,6 +46,15 @@ sdc = ["constraints/tlc_slice/bist.sdc"]
 
 # Port budgets: both sides register every port at its pin, so each side
 # gets a share of the period (constraints/tlc_slice/README.rst)
+# The reset leaves the outside a quarter of the period, since inside it
+# reaches the macros' pins through the engine registers' clears
+# (constraints/tlc_slice/README.rst)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 1.875]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.1, 3.0]

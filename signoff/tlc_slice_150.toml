@@ -47,6 +47,15 @@ sdc = ["constraints/tlc_slice/bist_150.sdc"]
 
 # Port budgets: both sides register every port at its pin, so each side
 # gets 40% of the grade's period (constraints/tlc_slice/README.rst)
+# The reset leaves the outside a quarter of the period, since inside it
+# reaches the macros' pins through the engine registers' clears
+# (constraints/tlc_slice/README.rst)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 1.667]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.1, 2.666]
