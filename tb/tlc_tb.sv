@@ -361,7 +361,8 @@ module tlc_tb;
     // =======================================================================
     // rst_seen[k] is rst_n as taken by the clock edge k edges back. With the
     // two-stage synchronizer the core is in reset from the second edge after
-    // rst_n falls, and the cleaned outputs stay 0 for four more cycles.
+    // rst_n falls. The output registers clear one edge later, from the third
+    // edge, and stay 0 until four cycles after the synchronized reset ends.
     logic [7:0] rst_seen      = 8'd0;
     logic [3:0] cfg_rst_seen  = 4'd0;
     bit         ack_before    = 1'b0;
@@ -387,10 +388,10 @@ module tlc_tb;
     end
 
     task automatic check_reset_outputs();
-        if (monitors_on && rst_seen[4:1] != 4'hF && clean_valid !== 1'b0)
+        if (monitors_on && rst_seen[4:2] != 3'h7 && clean_valid !== 1'b0)
             fail($sformatf("clean_valid is %b in cycle %0d, within the core reset or the four cycles after it",
                            clean_valid, clk_cycle));
-        if (monitors_on && rst_seen[4:1] != 4'hF && (clean_i !== 96'd0 || clean_q !== 96'd0))
+        if (monitors_on && rst_seen[4:2] != 3'h7 && (clean_i !== 96'd0 || clean_q !== 96'd0))
             fail($sformatf("clean_i %h, clean_q %h in cycle %0d, within the core reset or the four cycles after it",
                            clean_i, clean_q, clk_cycle));
     endtask
@@ -533,20 +534,34 @@ module tlc_tb;
     longint      frame_cycle_seen  = -100000;
     int          unheld_count      = 0;
 
+    // Every frame taken moves the sweep's restart slot on by one. A frame
+    // is taken CODE_DELAY + 21 cycles or more after the last one taken.
+    int          frames_taken      = 0;
+    longint      frame_taken_cycle = -100000;
+    int          frame_taken_delay = MIN_DELAY;
+
     task automatic note_frame(input logic [3:0] profile);
         if (clk_cycle - frame_cycle_seen > frame_delay + LOAD_CYCLES)
             profiles_in_use = 16'd0;
         profiles_in_use[profile] = 1'b1;
         frame_delay      = code_delay_now;
         frame_cycle_seen = clk_cycle;
+        if (rst_n === 1'b1 && rst_seen[2:0] == 3'b111 && clk_cycle - frame_taken_cycle >= frame_taken_delay + 21) begin
+            frames_taken++;
+            frame_taken_cycle = clk_cycle;
+            frame_taken_delay = code_delay_now;
+        end
     endtask
 
     always @(negedge rst_n) begin
-        adapt_on        = 1'b0;
-        bist_running    = 1'b0;
-        tap_address_now = 12'd0;
-        code_delay_now  = MIN_DELAY;
-        profiles_in_use = 16'h0001;
+        adapt_on          = 1'b0;
+        bist_running      = 1'b0;
+        tap_address_now   = 12'd0;
+        code_delay_now    = MIN_DELAY;
+        profiles_in_use   = 16'h0001;
+        frames_taken      = 0;
+        frame_taken_cycle = -100000;
+        frame_taken_delay = MIN_DELAY;
     end
 
     // register writes and reads that change what can hold a tap access
@@ -964,6 +979,57 @@ module tlc_tb;
         $display("FIGURE window_end_ns %0.1f", obs_time[last_valid + latency]);
     endtask
 
+    // Power of the cleaned samples against that of the raw samples over the
+    // last three frames, from the samples driven and the outputs LATENCY
+    // cycles later
+    localparam real FRAMES_LIMIT_DB = -30.0;
+
+    task automatic frames_figure();
+        int  first;
+        int  frames;
+        int  samples;
+        real raw_power;
+        real clean_power;
+        real ratio_db;
+
+        first  = -1;
+        frames = 0;
+        for (int i = stream_length - 1; i >= 0 && frames < 3; i--)
+            if (stim_line[i][196]) begin
+                first = i + code_delay_now;
+                frames++;
+            end
+        if (frames < 3) begin
+            fail($sformatf("the stream holds %0d frames, too few to measure the last three", frames));
+            return;
+        end
+
+        samples     = 0;
+        raw_power   = 0.0;
+        clean_power = 0.0;
+        for (int i = first; i < stream_length; i++)
+            if (stim_line[i][192]) begin
+                samples++;
+                for (int r = 0; r < 8; r++) begin
+                    raw_power   += real'(rx_value(stim_line[i][95:0], r)) ** 2 +
+                                   real'(rx_value(stim_line[i][191:96], r)) ** 2;
+                    clean_power += real'(rx_value(obs_data[i + LATENCY][95:0], r)) ** 2 +
+                                   real'(rx_value(obs_data[i + LATENCY][191:96], r)) ** 2;
+                end
+            end
+        if (samples == 0 || raw_power == 0.0) begin
+            fail("the last three frames hold no raw power to measure");
+            return;
+        end
+        ratio_db = clean_power > 0.0 ? 10.0 * $log10(clean_power / raw_power) : -999.0;
+        $display("INFO last three frames: %0d samples from stream cycle %0d, raw power %0.0f, cleaned power %0.0f",
+                 samples, first, raw_power, clean_power);
+        $display("FIGURE clean_to_raw_db %0.1f", ratio_db);
+        if (ratio_db > FRAMES_LIMIT_DB)
+            fail($sformatf("the cleaned power of the last three frames is %0.1f dB against the raw power, over the limit of %0.1f dB",
+                           ratio_db, FRAMES_LIMIT_DB));
+    endtask
+
     task automatic run_case(input string name);
         bit ok;
 
@@ -989,6 +1055,8 @@ module tlc_tb;
         perform_ops("post.hex", 1'b1);
         if (name == "workload")
             workload_figures();
+        if (name == "reset_frames")
+            frames_figure();
     endtask
 
     // =======================================================================
@@ -1450,11 +1518,13 @@ module tlc_tb;
     // access is held one cycle. If a profile load starts in that next cycle,
     // the write then waits for the whole load, while a write to any other
     // word goes ahead of it. Each trial predicts R of the write and starts a
-    // frame CLASH_LEAD cycles before it, so the sweep stands in the same
-    // place at R whatever the phase of cfg_clk, and starts a second frame at
-    // a chosen offset from the first. The bench finds the offset at which
-    // the load starts in the cycle of the access from the frames that hold
-    // the write.
+    // frame CLASH_LEAD cycles before it, and a second frame at a chosen
+    // offset from the first. The bench finds the offset at which the load
+    // starts in the cycle of the access from the frames that hold the write.
+    // The sweep resumes at the restart slot after the first frame's load, and
+    // every frame moves that slot on by one, so the slots of a trial are
+    // counted from the frames taken before it. The sweep then stands on the
+    // same counted slot at R whatever the phase of cfg_clk.
     task automatic clash_trial(input int partition, input int lane, input int slot, input int offset,
                                output crossing_t found);
         logic [31:0] ignored;
@@ -1464,8 +1534,12 @@ module tlc_tb;
         longint      prior;
         longint      r_cycle;
         longint      first_frame;
+        int          taken;
+        int          word;
 
-        reg_wr(REG_TAP_ADDR, tap_address(partition, lane, CLASH_PROFILE, slot));
+        taken = frames_taken;
+        word  = (slot + taken) % 16;
+        reg_wr(REG_TAP_ADDR, tap_address(partition, lane, CLASH_PROFILE, word));
         wait_until_cycle(last_frame_cycle + 40);
 
         // C far enough ahead for the first frame, and clear of clk edges
@@ -1482,6 +1556,8 @@ module tlc_tb;
         start_frame(CLASH_PROFILE);
         if (last_frame_cycle != first_frame)
             fail($sformatf("a frame meant for cycle %0d went out in cycle %0d", first_frame, last_frame_cycle));
+        if (frames_taken != taken + 1)
+            fail($sformatf("the frame of cycle %0d before a tap write against the sweep was not taken", first_frame));
 
         written = next_random();
         fork
@@ -1503,17 +1579,18 @@ module tlc_tb;
                            crossing_text(crossing), r_cycle));
         found = crossing;
         reg_expect(REG_TAP_DATA, written, $sformatf("tap word %0d/%0d/%0d written against the sweep, frame at offset %0d",
-                                                    partition, lane, slot, offset));
+                                                    partition, lane, word, offset));
     endtask
 
     // -----------------------------------------------------------------------
     // Tap writes racing the sweep
     // -----------------------------------------------------------------------
     // The profile in use is read on port A once in 2 x TAPS cycles. A frame
-    // CLASH_LEAD cycles before R puts the sweep on sweep_slot at R, so from
-    // one frame the bench knows the word that the sweep reads at any R. Half
-    // of the writes go to that word and must be held exactly one cycle, the
-    // others none. A write whose R is open by one keeps the range check.
+    // CLASH_LEAD cycles before R puts the sweep at R on sweep_slot plus the
+    // number of frames taken before that frame, so from one frame the bench
+    // knows the word that the sweep reads at any R. Half of the writes go to
+    // that word and must be held exactly one cycle, the others none. A write
+    // whose R is open by one keeps the range check.
     localparam int RACE_WRITES = 48;
 
     int sweep_slot = -1;
@@ -1528,19 +1605,21 @@ module tlc_tb;
         int          slot;
         int          hold;
         int          exact;
+        int          taken;
 
         if (sweep_slot < 0) begin
             fail("the writes racing the sweep need the slot that the sweep reads, and the clash scan gave none");
             return;
         end
         wait_until_cycle(last_frame_cycle + 64);
+        taken = frames_taken;
         start_frame(CLASH_PROFILE);
         frame = last_frame_cycle;
         exact = 0;
         for (int n = 0; n < RACE_WRITES; n++) begin
             raise_edge = cfg_edge_at(now_ps()) + 14 + next_random() % 3;
             r_cycle    = clk_edge_at(cfg_edge_ps(raise_edge + 1)) + 2;
-            predicted  = int'((sweep_slot + r_cycle - frame - CLASH_LEAD) % 16 + 16) % 16;
+            predicted  = int'((sweep_slot + taken + r_cycle - frame - CLASH_LEAD) % 16 + 16) % 16;
             slot       = n % 2 == 0 ? predicted : (predicted + 1 + next_random() % 15) % 16;
             reg_wr(REG_TAP_ADDR, tap_address(n % 4, n / 4 % 4, CLASH_PROFILE, slot));
             while (cfg_rises <= raise_edge) begin
@@ -1849,15 +1928,75 @@ module tlc_tb;
     // rst_n falls position cycles after the raise for 4 cycles. A write that
     // the core acknowledged before the reset (reg_ack seen by the third
     // cfg_clk edge into it) is then cleared with the register file. Any
-    // other is performed again after the reset on reset values, so its flag
-    // rises on S + 1 (S + 10 + h for a tap write) and a tap write then goes
-    // to word 0 of partition 0, lane 0, profile 0, as TAP_ADDR is 0. The
-    // word it was meant for keeps its value or takes the new one.
-    localparam int CORE_RESET_STEPS   = 48;
-    localparam int CORE_RESET_PROFILE = 11;
+    // other register write is performed again after the reset on reset
+    // values, and any other tap write is refused then, so both raise the
+    // flag on S + 1. The word a refused tap write was meant for takes the
+    // new data if rst_n fell after edge R + 3 + h or later and keeps its
+    // value if it fell after R + 2 + h or earlier. No other word changes.
+    localparam int          CORE_RESET_STEPS   = 48;
+    localparam int          CORE_RESET_PROFILE = 11;
+    localparam logic [31:0] WORD0_VALUE        = 32'h0160_031F;
 
     int       core_reset_hits [0:2][0:1];
     bit [9:0] core_reset_tenths [0:2];
+
+    // what a cut tap write leaves in its word for rst_n falling after edge
+    // R + cut, cut and hold each known within a range: 0 the old data,
+    // 1 the new data, 2 either
+    function automatic int cut_outcome(input longint least_cut, input longint most_cut,
+                                       input longint least_hold, input longint most_hold);
+        if (least_cut >= 3 + most_hold)
+            return 1;
+        if (most_cut <= 2 + least_hold)
+            return 0;
+        return 2;
+    endfunction
+
+    task automatic check_cut_word(input logic [31:0] value, input logic [31:0] old_data, input logic [31:0] new_data,
+                                  input int outcome, input string what);
+        if ((outcome == 0 && value !== old_data) || (outcome == 1 && value !== new_data) ||
+            (value !== old_data && value !== new_data))
+            fail($sformatf("%s: the word reads 0x%08h, expected %s", what, value,
+                           outcome == 0 ? $sformatf("the old 0x%08h", old_data) :
+                           outcome == 1 ? $sformatf("the new 0x%08h", new_data) :
+                                          $sformatf("0x%08h or 0x%08h", old_data, new_data)));
+    endtask
+
+    function automatic string access_name(input logic write);
+        if (write)
+            return "write";
+        return "read";
+    endfunction
+
+    function automatic string core_reset_name(input int kind);
+        case (kind)
+            0:       return "write";
+            1:       return "tap write";
+            default: return "tap write held by a load";
+        endcase
+    endfunction
+
+    function automatic string after_r(input longint offset);
+        return offset < 0 ? $sformatf("R - %0d", -offset) : $sformatf("R + %0d", offset);
+    endfunction
+
+    // STATUS.tap_error and word 0 after a tap access that the core reset
+    // met; a changed word 0 is written back for the next trial
+    task automatic check_refusal(input bit refused, input string what);
+        logic [31:0] value;
+
+        reg_expect(REG_TAP_ADDR, 32'd0, {what, ", TAP_ADDR after the reset"});
+        reg_expect(REG_STATUS, refused ? 32'd1 : 32'd0,
+                   {what, refused ? ", refused after the reset" : ", acknowledged before the reset"});
+        if (refused)
+            reg_wr(REG_STATUS, 32'd1);
+        tap_rd(0, 0, 0, 0, value);
+        if (value !== WORD0_VALUE) begin
+            fail($sformatf("%s: word 0 of partition 0 reads 0x%08h, expected 0x%08h as no other word is written",
+                           what, value, WORD0_VALUE));
+            reg_wr(REG_TAP_DATA, WORD0_VALUE);
+        end
+    endtask
 
     task automatic core_reset_trial(input int kind, input int position, output bit past_ack);
         logic [31:0] data;
@@ -1865,12 +2004,14 @@ module tlc_tb;
         logic [31:0] value;
         longint      release_cycle;
         longint      ack_ps;
+        longint      fall_edge;
+        crossing_t   found;
         bit          early;
         int          slot;
+        int          outcome;
         string       what;
 
-        what = $sformatf("core reset %0d cycles into a %s", position,
-                         kind == 0 ? "write" : kind == 1 ? "tap write" : "tap write held by a load");
+        what = $sformatf("core reset %0d cycles into a %s", position, core_reset_name(kind));
         slot = 1 + position % 15;
         if (kind > 0) begin
             tap_rd(1, 2, CORE_RESET_PROFILE, slot, previous_word);
@@ -1894,29 +2035,191 @@ module tlc_tb;
                 start_frame(HELD_RESET_PROFILE);
             end
         join
-        ack_ps   = to_ps(reg_ack_time);
-        past_ack = ack_ps < core_fall_ps;
-        early    = cfg_edge_at(ack_ps) <= cfg_edge_at(ack_stop_ps);
+        found     = crossing;
+        ack_ps    = to_ps(reg_ack_time);
+        past_ack  = ack_ps < core_fall_ps;
+        early     = cfg_edge_at(ack_ps) <= cfg_edge_at(ack_stop_ps);
+        fall_edge = clk_edge_at(core_fall_ps);
         core_reset_hits[kind][0]++;
         if (early)
             core_reset_hits[kind][1]++;
         core_reset_tenths[kind][crossing.tenth] = 1'b1;
         if (!early)
-            judge_core_restart(crossing, release_cycle, kind == 0 ? FLAG_REGISTER : FLAG_TAP,
-                               kind == 0 ? 0 : kind == 1 ? 1 : TAPS + 1, what);
+            judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, what);
         wait_cycles(CORE_SETTLE);
 
-        if (kind == 0)
+        if (kind == 0) begin
             reg_expect(REG_SEED_BASE + 12'd6, early ? RESET_SEEDS[6] : data, what);
-        else if (early)
-            tap_expect(1, 2, CORE_RESET_PROFILE, slot, data, what);
-        else begin
-            tap_expect(0, 0, 0, 0, data, {what, ", performed again on reset values"});
-            tap_rd(1, 2, CORE_RESET_PROFILE, slot, value);
-            if (value !== previous_word && value !== data)
-                fail($sformatf("%s: the word it was meant for reads 0x%08h, expected 0x%08h or 0x%08h",
-                               what, value, previous_word, data));
+            return;
         end
+        check_refusal(!early, what);
+        tap_rd(1, 2, CORE_RESET_PROFILE, slot, value);
+        outcome = early ? 1 : cut_outcome(fall_edge - found.last_r, fall_edge - found.first_r,
+                                          0, kind == 1 ? 0 : TAPS + 1);
+        check_cut_word(value, previous_word, data, outcome,
+                       $sformatf("%s (%s, rst_n fell after edge %0d)", what, crossing_text(found), fall_edge));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Core reset at a chosen edge of a tap access
+    // -----------------------------------------------------------------------
+    // Word 0x7DF (partition 1, lane 3, profile 13, slot 15) is written or
+    // read with rst_n falling 1 ns after edge R + cut for 4 cycles. C is
+    // kept clear of clk edges, so R is exact. A frame at R + frame_offset
+    // makes a load hold the access. With a negative cut there is no reset,
+    // and the access is served and its hold measured.
+    localparam logic [11:0] CUT_ADDRESS    = 12'h7DF;
+    localparam logic [31:0] CUT_OLD        = 32'h0021_FD8E;
+    localparam logic [31:0] CUT_NEW        = 32'hFD70_FFEE;
+    localparam int          CUT_LAST       = 10;
+    localparam int          CUT_PROFILE    = 12;
+    localparam int          HELD_CUT_FIRST = -9;
+    localparam int          HELD_CUT_LAST  = 0;
+
+    typedef struct {
+        bit     refused;
+        bit     landed;
+        longint least;
+        longint most;
+    } cut_t;
+
+    task automatic cut_trial(input logic write, input int cut, input bit held, input int frame_offset,
+                             input longint least_held, input longint most_held, output cut_t result);
+        crossing_t   expected;
+        logic [31:0] rdata;
+        logic [31:0] value;
+        longint      raise_edge;
+        longint      c_ps;
+        longint      prior;
+        longint      r_cycle;
+        longint      release_cycle;
+        bit          early;
+        int          outcome;
+        string       what;
+
+        what = $sformatf("tap %s of 0x%03h", access_name(write), CUT_ADDRESS);
+        if (cut >= 0)
+            what = {what, $sformatf(" with rst_n falling after R + %0d", cut)};
+        if (held)
+            what = {what, ", a frame at ", after_r(frame_offset)};
+        result.refused = 1'b0;
+        result.landed  = 1'b0;
+        result.least   = 0;
+        result.most    = 0;
+        reg_wr(REG_TAP_ADDR, CUT_ADDRESS);
+        wait_until_cycle(last_frame_cycle + 64);
+
+        raise_edge = cfg_edge_at(now_ps());
+        if (raise_edge < reg_ack_edge + 2)
+            raise_edge = reg_ack_edge + 2;
+        do begin
+            raise_edge++;
+            c_ps    = cfg_edge_ps(raise_edge + 1);
+            prior   = clk_edge_at(c_ps);
+            r_cycle = prior + 2;
+        end while (r_cycle + frame_offset < clk_cycle + 4 || c_ps - clk_edge_ps(prior) < CROSS_MARGIN_PS ||
+                   clk_edge_ps(prior + 1) - c_ps < CROSS_MARGIN_PS);
+        expected.first_r = r_cycle;
+        expected.last_r  = r_cycle;
+        if (!held && !tap_unheld(expected, write))
+            fail($sformatf("%s: something can hold the access, so the cut cannot be judged", what));
+
+        fork
+            begin
+                while (cfg_rises <= raise_edge) begin
+                    @(posedge cfg_clk);
+                    #1;
+                end
+                reg_transfer(write, REG_TAP_DATA, write ? CUT_NEW : 32'd0, rdata, 1'b1);
+            end
+            if (cut >= 0) begin
+                wait_until_cycle(r_cycle + cut);
+                @(posedge clk);
+                #1;
+                rst_n = 1'b0;
+                repeat (4) @(posedge clk);
+                #1;
+                rst_n         = 1'b1;
+                release_cycle = clk_cycle + 1;
+            end
+            if (held) begin
+                wait_until_cycle(r_cycle + frame_offset - 1);
+                start_frame(CUT_PROFILE);
+            end
+        join
+        if (crossing.first_r != r_cycle || crossing.last_r != r_cycle)
+            fail($sformatf("%s: %s, R predicted in cycle %0d", what, crossing_text(crossing), r_cycle));
+
+        // served as usual, and its hold measured
+        if (cut < 0) begin
+            if (!flag_within(crossing, FLAG_TAP, FLAG_TAP + TAPS + 1))
+                fail($sformatf("%s: %s, expected R + %0d to R + %0d", what, crossing_text(crossing),
+                               FLAG_TAP, FLAG_TAP + TAPS + 1));
+            result.least = least_hold(crossing);
+            result.most  = most_hold(crossing);
+            if (write)
+                reg_expect(REG_TAP_DATA, CUT_NEW, what);
+            else if (rdata !== CUT_OLD)
+                fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, rdata, CUT_OLD));
+            reg_wr(REG_TAP_DATA, CUT_OLD);
+            return;
+        end
+
+        // The core's flag can rise before the reset reaches the core only
+        // on the first edge that takes rst_n low, R + cut + 1, or earlier.
+        early = cfg_edge_at(to_ps(reg_ack_time)) <= cfg_edge_at(ack_stop_ps);
+        if (early && cut + 1 < FLAG_TAP + least_held)
+            fail($sformatf("%s: %s, acknowledged before the reset, which reached the core before R + %0d",
+                           what, crossing_text(crossing), FLAG_TAP + least_held));
+        if (early && !write && rdata !== CUT_OLD)
+            fail($sformatf("%s: read 0x%08h before the reset, expected 0x%08h", what, rdata, CUT_OLD));
+        if (!early)
+            judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, what);
+        if (!early && !write && rdata !== 32'd0)
+            fail($sformatf("%s: read 0x%08h, expected 0 as refused", what, rdata));
+        wait_cycles(CORE_SETTLE);
+        check_refusal(!early, what);
+
+        // a fresh access reads the word, then writes the old data back
+        reg_wr(REG_TAP_ADDR, CUT_ADDRESS);
+        reg_rd(REG_TAP_DATA, value);
+        outcome = !write ? 0 : early ? 1 : cut_outcome(cut, cut, least_held, most_held);
+        check_cut_word(value, CUT_OLD, CUT_NEW, outcome, what);
+        if (write) begin
+            reg_wr(REG_TAP_DATA, CUT_OLD);
+            reg_expect(REG_TAP_DATA, CUT_OLD, {what, ", the word written again after the reset"});
+        end
+        reg_expect(REG_STATUS, 32'd0, {what, ", STATUS after tap accesses that follow the reset"});
+        result.refused = !early;
+        result.landed  = value === CUT_NEW;
+    endtask
+
+    // Cuts from R to R + last_cut, printed as refused (r) or acknowledged
+    // before the reset (a), and the word as old (o) or new (n). The word
+    // must take the new data from one cut on.
+    task automatic cut_series(input logic write, input bit held, input int frame_offset, input int last_cut,
+                              input longint least_held, input longint most_held, output int first_new);
+        cut_t  result;
+        string refusals;
+        string words;
+
+        refusals  = "";
+        words     = "";
+        first_new = -1;
+        for (int cut = 0; cut <= last_cut; cut++) begin
+            cut_trial(write, cut, held, frame_offset, least_held, most_held, result);
+            refusals = {refusals, result.refused ? "r" : "a"};
+            words    = {words, result.landed ? "n" : "o"};
+            if (result.landed && first_new < 0)
+                first_new = cut;
+            if (!result.landed && first_new >= 0)
+                fail($sformatf("tap write of 0x%03h: the word keeps its old data with rst_n falling after R + %0d, after a cut at R + %0d that wrote it",
+                               CUT_ADDRESS, cut, first_new));
+        end
+        $display("INFO core reset after R + 0 to R + %0d of a tap %s%s: refused %s, word %s",
+                 last_cut, access_name(write),
+                 held ? $sformatf(" held %0d to %0d cycles (frame at %s)", least_held, most_held, after_r(frame_offset)) : "",
+                 refusals, words);
     endtask
 
     task automatic run_resets();
@@ -1937,6 +2240,10 @@ module tlc_tb;
         longint      raise_edge;
         logic [31:0] last_held;
         bit          past_ack;
+        int          first_new;
+        int          held_offset;
+        cut_t        held;
+        cut_t        trial;
 
         watchdog_cycles = clk_cycle + 150000;
         reset_all();
@@ -2149,6 +2456,7 @@ module tlc_tb;
 
         // core reset of minimum length in each cycle of a write, a tap write
         // and a tap write held by a load
+        tap_wr(0, 0, 0, 0, WORD0_VALUE);
         for (int kind = 0; kind < 3; kind++) begin
             core_reset_hits[kind][0] = 0;
             core_reset_hits[kind][1] = 0;
@@ -2157,11 +2465,67 @@ module tlc_tb;
             for (int position = 0; !past_ack && position < CORE_RESET_STEPS; position++)
                 core_reset_trial(kind, position, past_ack);
             $display("INFO core reset in %0d cycles of a %s: %0d acknowledged before it, tenths %b",
-                     core_reset_hits[kind][0], kind == 0 ? "write" : kind == 1 ? "tap write" : "tap write held by a load",
+                     core_reset_hits[kind][0], core_reset_name(kind),
                      core_reset_hits[kind][1], core_reset_tenths[kind]);
             if (!past_ack)
                 fail($sformatf("no core reset came after the acknowledgement of a %s within %0d cycles",
                                kind == 0 ? "write" : "tap write", CORE_RESET_STEPS));
+        end
+
+        // core reset after each edge from R to R + CUT_LAST of a tap write
+        // and a tap read that nothing holds
+        reg_wr(REG_TAP_ADDR, CUT_ADDRESS);
+        reg_wr(REG_TAP_DATA, CUT_OLD);
+        cut_series(1'b1, 1'b0, 0, CUT_LAST, 0, 0, first_new);
+        if (first_new != 3)
+            fail($sformatf("a tap write that nothing holds reached its word with rst_n falling after R + %0d, expected R + 3",
+                           first_new));
+        cut_series(1'b0, 1'b0, 0, CUT_LAST, 0, 0, first_new);
+
+        // the same for a tap write held by a load, with the frame that holds
+        // it longest and the hold measured without a reset
+        for (int offset = HELD_CUT_FIRST; offset <= HELD_CUT_LAST; offset++) begin
+            cut_trial(1'b1, -1, 1'b1, offset, 0, 0, trial);
+            if (offset == HELD_CUT_FIRST || trial.least > held.least) begin
+                held        = trial;
+                held_offset = offset;
+            end
+        end
+        cut_trial(1'b1, -1, 1'b1, held_offset, 0, 0, trial);
+        if (trial.least != held.least || trial.most != held.most)
+            fail($sformatf("a tap write with a frame at %s was held %0d to %0d cycles, and %0d to %0d cycles again",
+                           after_r(held_offset), held.least, held.most, trial.least, trial.most));
+        if (held.least < CLASH_HELD)
+            fail($sformatf("no frame from %s to %s held a tap write for %0d cycles or more (at least %0d)",
+                           after_r(HELD_CUT_FIRST), after_r(HELD_CUT_LAST), CLASH_HELD, held.least));
+        cut_series(1'b1, 1'b1, held_offset, held.most + 4, held.least, held.most, first_new);
+        if (first_new < 3 + held.least || first_new > 3 + held.most)
+            fail($sformatf("a tap write held %0d to %0d cycles reached its word with rst_n falling after R + %0d, expected R + %0d to R + %0d",
+                           held.least, held.most, first_new, 3 + held.least, 3 + held.most));
+
+        // a tap access raised during a core reset is refused after it
+        for (int write = 1; write >= 0; write--) begin
+            string what;
+            what = $sformatf("tap %s raised during a core reset", access_name(write[0]));
+            reg_wr(REG_TAP_ADDR, CUT_ADDRESS);
+            fork
+                begin
+                    pulse_core_reset(12);
+                    release_cycle = clk_cycle;
+                end
+                begin
+                    wait (!rst_n);
+                    wait_cycles(3);
+                    reg_transfer(write[0], REG_TAP_DATA, CUT_NEW, value);
+                end
+            join
+            judge_core_restart(crossing, release_cycle, FLAG_REGISTER, 0, what);
+            if (value !== 32'd0)
+                fail($sformatf("%s: read 0x%08h, expected 0", what, value));
+            wait_cycles(CORE_SETTLE);
+            check_refusal(1'b1, what);
+            reg_wr(REG_TAP_ADDR, CUT_ADDRESS);
+            reg_expect(REG_TAP_DATA, CUT_OLD, what);
         end
         wait_cycles(CORE_SETTLE);
         for (int n = 0; n < 8; n++)
@@ -2237,14 +2601,18 @@ module tlc_tb;
         $display("INFO test %s, clk %0.3f ns, cfg_clk %0.3f ns, first cfg_clk edge at %0.3f ns",
                  test, clk_period, cfg_period, cfg_edge_ps(0) / 1000.0);
         case (test)
-            "bist":     run_bist();
-            "host":     begin
-                            run_host();
-                            run_revision();
-                        end
-            "resets":   run_resets();
-            "revision": run_revision();
-            default:    run_case(test);
+            "bist":        run_bist();
+            "host":        begin
+                               run_host();
+                               run_revision();
+                           end
+            "resets":      run_resets();
+            "reset_seeds": begin
+                               run_case("reset_seeds");
+                               run_case("reset_frames");
+                           end
+            "revision":    run_revision();
+            default:       run_case(test);
         endcase
 
         report_phases(test == "host" || test == "resets");
