@@ -151,20 +151,19 @@ module tlc_tap_engine #(
     // Every frame moves it on by one, so that frames of one repeated code
     // pair each tap with other samples.
     reg  [3:0] restart_slot;
-    reg  [2:0] restart_tap;
-    reg        restart_odd;
+    wire       restart_odd;
+    wire [3:0] restart_tap;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_slot <= 4'd0;
-            restart_tap  <= 3'd0;
-            restart_odd  <= 1'b0;
         end else if (lead_first) begin
             restart_slot <= (restart_slot == LAST_SLOT) ? 4'd0 : restart_slot + 4'd1;
-            restart_tap  <= ({1'b0, restart_tap} == LAST_TAP) ? 3'd0 : restart_tap + 3'd1;
-            restart_odd  <= restart_odd ^ ({1'b0, restart_tap} == LAST_TAP);
         end
     end
+
+    assign restart_odd = (restart_slot >= ODD_BASE);
+    assign restart_tap = restart_odd ? restart_slot - ODD_BASE : restart_slot;
 
     // sweep slot, restarts at the restart slot after a load or a BIST hold
     always @(posedge clk or negedge rst_n) begin
@@ -174,7 +173,7 @@ module tlc_tap_engine #(
             slot_odd <= 1'b0;
         end else if (!issue_sweep) begin
             slot     <= restart_slot;
-            slot_tap <= restart_tap;
+            slot_tap <= restart_tap[2:0];
             slot_odd <= restart_odd;
         end else begin
             slot     <= (slot == LAST_SLOT) ? 4'd0 : slot + 4'd1;

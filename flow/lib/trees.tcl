@@ -138,11 +138,12 @@ proc reset_edge_sources {sram} {
 # Rebuilds the tree below a net: the old buffers go, and groups of at most
 # fanout sinks, taken by place, get a buffer at their middle sink, level by
 # level up to the net's driver. The clear pins of the instances named in
-# early get a tree of their own beside it.
-proc rebuild_tree {net leaf_cell upper_cell fanout {early {}}} {
+# early get a tree of their own beside it. With early_only, the other sinks
+# stay on the net for repair to buffer.
+proc rebuild_tree {net leaf_cell upper_cell fanout {early {}} {early_only 0}} {
     set block [ord::get_db_block]
     lassign [tree_below $net] sinks buffers
-    if {[llength $buffers]} {
+    if {[llength $buffers] && !$early_only} {
         remove_buffers {*}[lmap inst $buffers { $inst getName }]
     }
     set name [$net getName]
@@ -163,6 +164,46 @@ proc rebuild_tree {net leaf_cell upper_cell fanout {early {}}} {
     set added 0
     set built {}
     set levels {}
+    # With early_only the early clear pins leave the buffers that synthesis
+    # put on the net, and buffers left without a load go.
+    if {$early_only} {
+        dict unset groups {}
+        foreach iterm $sinks {
+            if {[[$iterm getMTerm] getName] ne "RESET_B" || ![dict exists $early_insts [$iterm getInst]]} continue
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set names [lmap inst $buffers { $inst getName }]
+        set changed 1
+        while {$changed} {
+            set changed 0
+            set kept {}
+            foreach buffer_name $names {
+                set inst [$block findInst $buffer_name]
+                if {$inst eq "NULL"} continue
+                set out_net "NULL"
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+                }
+                set used 0
+                if {$out_net ne "NULL"} {
+                    foreach iterm [$out_net getITerms] {
+                        if {[$iterm isInputSignal]} { set used 1 }
+                    }
+                }
+                if {$used} {
+                    lappend kept $buffer_name
+                    continue
+                }
+                odb::dbInst_destroy $inst
+                if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
+                set changed 1
+            }
+            set names $kept
+        }
+    }
     dict for {key loads} $groups {
         set level 0
         while {[llength $loads] > $fanout} {

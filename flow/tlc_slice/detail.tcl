@@ -16,10 +16,11 @@ set_wire_values
 buffer_ports -inputs -outputs
 
 # Reset tree
-# Repair would string the reset into chains of buffers, 3.5 ns long in one
-# layout. A tree by place replaces them, and the engine registers that drive
-# the macros and the output registers take the reset from a subtree of their
-# own, since their clears are timed into the macros' pins and the outputs.
+# Repair strings the reset into chains of buffers, 3.5 ns from the pin to an
+# engine register in one layout, which the clears into the macros' pins and
+# the outputs cannot afford. The registers whose clears are timed there take
+# the reset from a tree by place of their own; repair buffers the rest, which
+# a full tree would do at 5,600 um2 more, beyond the 52% utilization.
 set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
     if {[$iterm isInputSignal]} { set reset_buffer [$iterm getInst] }
@@ -27,7 +28,7 @@ foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
 foreach iterm [$reset_buffer getITerms] {
     if {[$iterm isOutputSignal]} { set reset_net [$iterm getNet] }
 }
-rebuild_tree $reset_net $tree_leaf_cell $tree_upper_cell $tree_fanout [reset_edge_sources $sram_master]
+rebuild_tree $reset_net $tree_leaf_cell $tree_upper_cell $tree_fanout [reset_edge_sources $sram_master] 1
 
 # Repair
 # The scan enable gets its buffer tree here, with the other high fanout nets.

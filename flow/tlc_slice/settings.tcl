@@ -18,8 +18,10 @@ set margin_x     12.00
 set margin_y     15.12
 
 # Macro arrangement in um: two columns of two, every macro flipped (MX) so
-# that its pins face the pin edge on top
-set central_gap  120.0
+# that its pins face the pin edge on top. The gap takes nine sites beyond
+# 120 um, which the die's 1,610,000 um2 goal leaves, since the reset subtree
+# and the restart slot brought the cells to 52.0% of the former core.
+set central_gap  124.32
 set rear_channel 120.0
 set macro_orient MX
 
