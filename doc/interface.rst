@@ -125,12 +125,14 @@ Release    Commit       Revision  ``ID``
 1.2        0812775      0x01      0x544C_4301 (seed registers tell it apart)
 1.3        99ccdfa      0x02      0x544C_4302
 1.4        e658ef8      0x02      0x544C_4302 (not told apart from 1.3)
-1.5        --           0x02      0x544C_4302 (not told apart from 1.3)
+1.5        d4c0c23      0x02      0x544C_4302 (not told apart from 1.3)
+1.6        --           0x02      0x544C_4302 (not told apart from 1.3)
 =========  ===========  ========  ========================================
 
 Release 1.4 is a new layout of release 1.3's RTL for both speed grades and
 keeps revision 0x02, so ``ID`` does not tell the two apart. Release 1.5
-changes the testbench alone and keeps release 1.4's layout. A change of metal
+changes the testbench alone and keeps release 1.4's layout. Release 1.6 is
+a new layout with RTL changes and keeps revision 0x02 as well. A change of metal
 and via layers on the revision sources can set another value, as the
 metal-only ECO rehearsal does (0x03).
 

@@ -770,12 +770,13 @@ The partition is drawn with its pin edge on top.
 ============  ============================  ============================================
 Item          Value                         Reason
 ============  ============================  ============================================
-Outline       1,549.92 x 1,035.72 um        385,067 um2 of SRAM and 306,206 um2 of cells
-                                            at first synthesis, plus 51,137 um2 for scan
-                                            flops and 15% for tree and repair, at 52%
+Outline       1,554.24 x 1,035.72 um        385,067 um2 of SRAM and 306,118 um2 of cells
+                                            at synthesis, plus 51,369 um2 for scan flops
+                                            and 16% for tree and repair, at 52%
 SRAMs         two columns of two, all MX    pins face the pin edge
 Rear channel  about 120 um between rows     rear engines, read capture at their pins
-Central gap   about 120 um between columns  rear engines to the main region
+Central gap   124.32 um between columns     rear engines to the main region, and the
+                                            outline under its 1,610,000 um2 goal
 Main region   front row to pin edge         trees, working taps, front engines, ports
 Pins          Metal2 and Metal4, top edge,  lanes line up with their receivers' spine
               3.36 um raster, by lane       wires, on tracks in both orientations
@@ -1141,8 +1142,8 @@ library's fanout limit), and outputs stay open. Gates, ties and tie nets are kep
 and removal, and every spare is held in place once legalized. The spares of
 the top take 2,367 cells (383 of them ties) and 23,377 um2; those of the
 partition 143 cells (26 ties) and 1,840 um2, the same in every instance. The
-partition's routed utilization, spares counted, is 51.72% against 52% in
-release 1.4 (its outline is unchanged, 1,605,283 um2 of die).
+partition's routed utilization, spares counted, is 51.79% against 52%, on a
+die of 1,609,749 um2.
 
 A spare flop (``sg13g2_dfrbpq_1``) has its clock pin on ``clk`` (``cfg_clk``
 for the register port's groups), so it is a sink of the clock tree from the
@@ -1311,8 +1312,7 @@ flat timing on the routed layout (runs H2 to H10).
   the top's does. The derate covers the wire and fan-out that synthesis
   cannot see, so the replica trees come out shallower behind the code bits,
   which drive every tree of their lane. High effort gives 1.7% less cell
-  area, which keeps the outline of release 1.3 (1,605,283 um2) under the
-  outline goal.
+  area, which keeps the outline under its goal.
 - Each macro's 64 read capture registers are placed in a band 40 um deep
   along its pin edge, past the keep-out, which keeps them at the pins
   (Section 15) and their clock leaves within 0.05 ns of each other. The

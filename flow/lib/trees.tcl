@@ -138,12 +138,12 @@ proc reset_edge_sources {sram} {
 # Rebuilds the tree below a net: the old buffers go, and groups of at most
 # fanout sinks, taken by place, get a buffer at their middle sink, level by
 # level up to the net's driver. The clear pins of the instances named in
-# early get a tree of their own beside it. With early_only, the other sinks
-# stay on the net for repair to buffer.
-proc rebuild_tree {net leaf_cell upper_cell fanout {early {}} {early_only 0}} {
+# early get a tree of their own beside it, of early_cells (leaf and upper)
+# where given.
+proc rebuild_tree {net leaf_cell upper_cell fanout {early {}} {early_cells {}}} {
     set block [ord::get_db_block]
     lassign [tree_below $net] sinks buffers
-    if {[llength $buffers] && !$early_only} {
+    if {[llength $buffers]} {
         remove_buffers {*}[lmap inst $buffers { $inst getName }]
     }
     set name [$net getName]
@@ -164,50 +164,11 @@ proc rebuild_tree {net leaf_cell upper_cell fanout {early {}} {early_only 0}} {
     set added 0
     set built {}
     set levels {}
-    # With early_only the early clear pins leave the buffers that synthesis
-    # put on the net, and buffers left without a load go.
-    if {$early_only} {
-        dict unset groups {}
-        foreach iterm $sinks {
-            if {[[$iterm getMTerm] getName] ne "RESET_B" || ![dict exists $early_insts [$iterm getInst]]} continue
-            if {[$iterm getNet] ne $net} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        set names [lmap inst $buffers { $inst getName }]
-        set changed 1
-        while {$changed} {
-            set changed 0
-            set kept {}
-            foreach buffer_name $names {
-                set inst [$block findInst $buffer_name]
-                if {$inst eq "NULL"} continue
-                set out_net "NULL"
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
-                }
-                set used 0
-                if {$out_net ne "NULL"} {
-                    foreach iterm [$out_net getITerms] {
-                        if {[$iterm isInputSignal]} { set used 1 }
-                    }
-                }
-                if {$used} {
-                    lappend kept $buffer_name
-                    continue
-                }
-                odb::dbInst_destroy $inst
-                if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
-                set changed 1
-            }
-            set names $kept
-        }
-    }
     dict for {key loads} $groups {
         set level 0
+        lassign [expr {$key ne "" && [llength $early_cells] ? $early_cells : [list $leaf_cell $upper_cell]}] leaf upper
         while {[llength $loads] > $fanout} {
-            set cell [expr {$level == 0 ? $leaf_cell : $upper_cell}]
+            set cell [expr {$level == 0 ? $leaf : $upper}]
             set next {}
             set index 0
             foreach group [split_groups $loads $fanout] {

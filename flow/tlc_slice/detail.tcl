@@ -18,17 +18,11 @@ buffer_ports -inputs -outputs
 # Reset tree
 # Repair strings the reset into chains of buffers, 3.5 ns from the pin to an
 # engine register in one layout, which the clears into the macros' pins and
-# the outputs cannot afford. The registers whose clears are timed there take
-# the reset from a tree by place of their own; repair buffers the rest, which
-# a full tree would do at 5,600 um2 more, beyond the 52% utilization.
-set block [ord::get_db_block]
-foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { set reset_buffer [$iterm getInst] }
-}
-foreach iterm [$reset_buffer getITerms] {
-    if {[$iterm isOutputSignal]} { set reset_net [$iterm getNet] }
-}
-rebuild_tree $reset_net $tree_leaf_cell $tree_upper_cell $tree_fanout [reset_edge_sources $sram_master] 1
+# the outputs cannot afford. A tree by place of small buffers replaces them,
+# and the registers whose clears are timed there take the reset from a
+# faster one of their own.
+set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
+rebuild_tree $reset_net $tree_leaf_cell $tree_upper_cell $tree_fanout [reset_edge_sources $sram_master] $tree_early_cells
 
 # Repair
 # The scan enable gets its buffer tree here, with the other high fanout nets.

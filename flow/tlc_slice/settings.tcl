@@ -63,10 +63,12 @@ set place_density 0.60
 # Depth in um of the band past each macro's pin keep-out that holds its read
 # capture registers
 set capture_band  40.0
-# buffer tree of the partition's reset
-set tree_fanout     8   ;# the kit's fanout limit
-set tree_leaf_cell  sg13g2_buf_4
-set tree_upper_cell sg13g2_buf_16
+# buffer tree of the partition's reset, small for area, and a faster one for
+# the clears timed into the macros' pins and the outputs
+set tree_fanout      8   ;# the kit's fanout limit
+set tree_leaf_cell   sg13g2_buf_1
+set tree_upper_cell  sg13g2_buf_4
+set tree_early_cells {sg13g2_buf_4 sg13g2_buf_8}
 
 # ===== Spare cells =====
 # A group within the radius (um) of every register of the update engines,
