@@ -15,9 +15,9 @@ anabranch-tlc: Integration Notes
 
 The block is handed to chip integration as the top, ``tlc``, with four
 instances of the hardened partition ``tlc_slice`` inside. Both levels of
-release 1.5 are the layouts of release 1.4, new layouts of release 1.3's RTL
-closed at 6.666 ns for two speed grades (Section 9), with the spare cells of
-release 1.3 (Section 8). Release 1.5 changes the testbench alone. ``make handoff``
+release 1.6 are new layouts, closed at 6.666 ns for two speed grades
+(Section 9), with the spare cells planned in release 1.3 (Section 8).
+``make handoff``
 builds the views from the routed layouts and the sign-off runs as it finds
 them, checks them and collects them in ``build/handoff/``, one folder a level.
 It reruns no placement or routing, and it stops if an input is missing or
@@ -337,7 +337,8 @@ Release    Commit       Revision  Told apart by
 1.2        0812775      0x01      seed registers reset a fifth of a period apart
 1.3        99ccdfa      0x02      ``ID``
 1.4        e658ef8      0x02      not by ``ID``: the same RTL in a new layout
-1.5        --           0x02      not by ``ID``: release 1.4's layout, new bench
+1.5        d4c0c23      0x02      not by ``ID``: release 1.4's layout, new bench
+1.6        --           0x02      not by ``ID``: a new layout with RTL changes
 =========  ===========  ========  ================================================
 
 Every revision bit has a tie-high and a tie-low cell beside the register
@@ -384,7 +385,7 @@ green, and those of the partition in ``doc/layout.rst``.
 9.1 Grades and constraints
 --------------------------
 
-Release 1.5, as release 1.4, is one layout that serves two speed grades,
+Release 1.6, as releases 1.4 and 1.5, is one layout that serves two speed grades,
 133.33 MHz and 150 MHz (specification, Section 18). The views, netlists, parasitics and GDS
 are the same for both. Each grade has its own constraints and flat timing in
 the hand-off: ``tlc/tlc_<mode>_<corner>.sdc`` and ``timing/`` for
