@@ -143,6 +143,15 @@ R10  2026-12-26  7de1b13  sign-off record pass    --        --        --        
 F17  2026-12-26  d4c0c23  make signoff, clean     +1.061    0         +0.069     --         0    RELEASE=1, 33 of 33 steps; PASS at both grades, the rehearsal too; 88 min
 F18  2026-12-26  d4c0c23  hand-off                --        --        --         --         --   make handoff on F17's build, both grades' constraints, manifest d4c0c23
 F19  2026-12-26  d4c0c23  DRC, whole deck         --        --        --         --         0    862 rules on F17's GDS of both levels, 0 markers; 10 and 30 min
+Y1   2026-12-27  d4c0c23  reset edge, flat        -1.753    --        --         --         --   release 1.5's layout rebuilt; reset edge fails at both grades, macro slack at 150 MHz
+B2   2026-12-27  6f5690d  bench, both grades      --        --        --         --         --   12 runs pass on the new RTL; release 1.5's RTL fails resets and reset_seeds
+Y2   2026-12-27  --       top routed              --        --        --         0          0    new RTL; sign-off extraction splits a spare tie net
+Y3   2026-12-27  --       reset edge, flat        -2.015    --        --         0          0    tie net routed again; register, BIST and output fail at 150 MHz
+Y4   2026-12-27  --       reset edge, flat        -1.415    --        --         0          0    reset trees by place with a subtree for the timed clears
+Y5   2026-12-27  b77b55a  reset edge, flat        +0.091    0         +0.065     0          0    every class passes; partition 52.35%, die 1,617,000 um2
+Y6   2026-12-27  a592384  partition routed        +0.429    0         +0.072     0          0    51.79%, die 1,609,749 um2; macro slack at 150 MHz +0.070
+Y7   2026-12-27  c2e5bb0  flat timing, both       +0.362    0         +0.060     0          0    51.94%; reset edge +0.465 at 150 MHz; macro slack +0.508
+R11  2026-12-27  04d6fd5  sign-off record pass    +0.423    0         +0.081     --         --   figures of both levels at both grades written by --record
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
@@ -217,6 +226,9 @@ committed flow.
   release 1.4.
 - ``release15.rst``: W1, W2, R10 and F17 to F19, the testbench at every phase
   of ``cfg_clk`` and release 1.5.
+- ``release16.rst``: Y1 to Y7, B2, R11 and F20 to F21, a tap access cut by a
+  core reset, adaptation on repeated short frames, the reset edge timed, and
+  release 1.6.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
   corner of the L, the reset tree and the repair after routing.
 - ``signoff_top.rst``: T8 to T12, the top's sign-off and its own checks.
