@@ -8,10 +8,11 @@ anabranch-tlc: Layouts
 =======================
 
 The pictures below are drawn by ``make doc-images``, ``make image-slice`` and
-``make doc-image-routed-top`` from the layouts of release 1.4, closed at
-6.666 ns for both speed grades (run H10, which the release run rebuilds), and
-by ``make doc-image-rehearsal`` from the top after the metal-only ECO
-rehearsal on that layout. Spare cells are drawn in green.
+``make doc-image-routed-top`` from the layouts of release 1.6, closed at
+6.666 ns for both speed grades (run Y7, which the release run F20 rebuilds),
+and by ``make doc-image-rehearsal`` from the top after the metal-only ECO
+rehearsal on release 1.5's layout (commit 0cba8cf). Spare cells are drawn in
+green.
 
 1. Partition
 ============
