@@ -288,7 +288,41 @@ reaches the fault there. The hold of a tap access is read from ``reg_ack``
 to within one cycle at 7.5 ns and three at 6.666 ns, so the one-cycle bounds
 rest on the clash scan's loads, whose start is exact to the cycle.
 
-4. Checked and Closed
+4. Checks Changed in Release 1.6
+================================
+
+Release 1.6 mends three faults of release 1.5 in the RTL and the layout,
+and each mend comes with a check that fails on release 1.5 (runs Y1 and B2).
+No check was dropped or given a looser bound. The changed checks are given
+in the following table with their old and new form.
+
+======================  ====================================  ====================================================
+Check                   Release 1.5                           Release 1.6
+======================  ====================================  ====================================================
+core reset during a     the tap write expected in word 0 of   refused after the reset (flag on S + 1,
+tap write               partition 0, performed again on       ``tap_error`` set, read 0, ``TAP_ADDR`` 0), word 0
+                        reset values                          unchanged, the own word new exactly from a reset
+                                                              after R + 3 + h
+tap access cut at each  none                                  a write and a read of word 0x7DF with ``rst_n``
+edge                                                          falling after each edge from R to R + 10, a held
+                                                              write, accesses raised during the reset, each
+                                                              followed by a fresh access
+repeated short frames   none                                  case ``reset_frames`` compared in every cycle, and
+                                                              the cleaned power of its last three frames 30 dB
+                                                              under the raw
+sweep clash slots       the sweep at slot 0 after every load  slot numbers moved by the frames taken since reset
+output in a core reset  0 from the second edge after          0 from the third edge
+                        ``rst_n`` falls
+flat timing             setup and hold in every mode and      the same, and every path through a clear pin into
+                        corner                                the macros' pins (300 ps on functional pins in
+                                                              func), the output ports but the scan outputs and
+                                                              the registers without reset
+macro slack check       the macros' functional pins           the same with the clear arcs timed
+sign-off extraction     none in the flow                      the routed top read back from DEF and extracted,
+of the routed top                                             every net that falls apart routed again
+======================  ====================================  ====================================================
+
+5. Checked and Closed
 =====================
 
 The review also recomputed these budgets and found that they close: the input
