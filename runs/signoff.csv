@@ -13,7 +13,7 @@ tlc,exceptions,10
 tlc,hold_slack_ns,0.081382
 tlc,max_delays_ns,77.5
 tlc,period_ns,7.5
-tlc,power_mw,89.4966
+tlc,power_mw,267.668
 tlc,setup_slack_ns,0.923682
 tlc,synth_cells,18835
 tlc,timed_endpoints,42006
@@ -32,7 +32,7 @@ tlc-150,exceptions,10
 tlc-150,hold_slack_ns,0.081382
 tlc-150,max_delays_ns,76.666
 tlc-150,period_ns,6.666
-tlc-150,power_mw,100.647
+tlc-150,power_mw,300.946
 tlc-150,setup_slack_ns,0.423282
 tlc-150,synth_cells,18835
 tlc-150,timed_endpoints,42006
