@@ -125,3 +125,33 @@ The core reads the fields by R + 1, at most three ``clk`` periods after C
 ones comes 20.010 ns after C, so no output changes at that grade. At 7.5 ns
 R + 1 can fall 22.5 ns after C, and the ``resets`` run, whose requester
 clears the fields with a register-port reset, kills it there.
+
+
+M5: release 1.6
+===============
+
+Run F20 drew the top's mutants with release 1.6's RTL and bench (commit
+04d6fd5). The RTL changed, so the draw changed where it met the changed
+lines; the figures are given in the following table.
+
+=============  ==============  ==============
+Figure         133.33 MHz      150 MHz
+=============  ==============  ==============
+All modules    28 of 30        28 of 30
+Control logic  18 of 20        17 of 20
+=============  ==============  ==============
+
+The survivors 12 (``A_BIST_REN`` stuck at 1, the former 13), 28 and 108 are
+those of M2 and M4, and 102 survives at 150 MHz alone, as in M4. One is new
+at both grades: 110, ``a_sweep`` of one engine without its reset. During a
+core reset the engine's sweep condition is high, so the mutant holds the
+flag at 1 where the design clears it, and in the first cycle after the
+reset the engine loads working tap 0 of its even receiver from the macro's
+last read before the reset, one cycle ahead of the sweep's own load of the
+same tap from the same slot. That tap multiplies chip 0 of the history,
+whose active bit the reset cleared, and the first active chip of a frame
+raised in the first cycle after the reset reaches the taps only after the
+generators' reload offset and the spine, by when the sweep has loaded the
+tap again. No output can change, so no test is added; the
+bench's output and tap read-backs after every core reset stand as they
+are.
