@@ -64,7 +64,7 @@ The top's timing views are written from the routed top with the sign-off
 parasitics, and hold the partitions through their own timing views. The
 partition's views are timed on sign-off's extraction of the routed
 partition, and agree with flat timing of both levels within 0.001 ns in every
-port group at slow and fast at both grades (run F14), against the specification's 0.02 ns
+port group at slow and fast at both grades (run F21), against the specification's 0.02 ns
 (section 14.4; the project's view check in ``make signoff``). Each
 corner is written in a session of its own, because with several corners loaded
 the fast view takes the slow corner's delays. The views of both levels are
@@ -174,7 +174,7 @@ Ports                                               Direction  Max (ns)  Min (ns
 ==================================================  =========  ========  ========
 
 The maximum is 3.0 ns in func and bist (2.666 ns at 150 MHz) and 20 ns in
-shift. The minimum
+shift, and for ``rst_n`` 1.875 ns (1.667 ns at 150 MHz). The minimum
 delays set the hold windows. The top must not change an input earlier than
 0.10 ns after the partition's mean clock arrival, and each output must stay
 valid until that arrival. ``test_mode`` and ``scan_en`` are held by
@@ -256,7 +256,7 @@ buffered trunk from the pin to a root in front of ``u_slice2``, an H of
 equal wire length to the four partition ``clk`` pins, and a second tree from
 the root for the top's registers, balanced to the partitions' insertion
 delay. The insertion delay of each clock from its pin to the registers,
-measured flat on the final layouts of both levels of release 1.4 (run F14,
+measured flat on the final layouts of both levels of release 1.6 (run F21,
 the project's clock-tree check), is given in the following table. Figures
 are late arrivals with the constraints' 5% derate, in ns, and skew is the
 spread over the set. The tree is the same at both grades.
@@ -264,52 +264,49 @@ spread over the set. The tree is the same at both grades.
 =======================  =====  ===========  ===========  ===========  ===========
 Set                      Pins   Slow mean    Slow skew    Fast mean    Fast skew
 =======================  =====  ===========  ===========  ===========  ===========
-``clk``, top registers   5047   2.539        0.212        1.147        0.156
-``clk``, partitions      14144  2.493-2.518  0.184 each   1.143-1.161  0.093 each
-``clk``, every register  19191  2.515        0.220        1.150        0.156
-``clk``, SRAM clocks     64     2.490        0.077        1.156        0.050
-``cfg_clk``              88     0.850        0.045        0.411        0.031
+``clk``, top registers   5048   2.649        0.191        1.205        0.135
+``clk``, partitions      14208  2.559-2.599  0.249 each   1.168-1.199  0.145 each
+``clk``, every register  19256  2.598        0.305        1.188        0.176
+``clk``, SRAM clocks     64     2.505        0.155        1.165        0.124
+``cfg_clk``              89     0.891        0.040        0.412        0.021
 =======================  =====  ===========  ===========  ===========  ===========
 
 The top's registers include its 118 spare flops, which sit on the trees
-from the start. The latest ``clk`` register lies 2.623 ns after the pin at
-slow and 1.229 ns at fast, within the specification's bound of 3.0 and 1.4
-ns. The partition alone has an insertion delay of 1.210 ns at slow and
-0.531 ns at fast from its ``clk`` pin, with 0.184 and 0.093 ns of skew, so
-the top reaches the partitions' ``clk`` pins about 1.29 to 1.30 ns after
-its own ``clk`` pin at slow and 0.61 to 0.63 ns at fast. The clock edge is
-at most 0.187 ns at every pin of both trees at every corner, against the
-0.26 ns limit of the 150 MHz grade (run F14, the project's clock slew
+from the start. The latest ``clk`` register lies 2.746 ns after the pin at
+slow and 1.288 ns at fast, within the specification's bound of 3.0 and 1.4
+ns. The partition alone has an insertion delay of 1.269 ns at slow and
+0.551 ns at fast from its ``clk`` pin, with 0.249 and 0.145 ns of skew, so
+the top reaches the partitions' ``clk`` pins about 1.29 to 1.33 ns after
+its own ``clk`` pin at slow and 0.62 to 0.65 ns at fast. The clock edge is
+at most 0.226 ns at every pin of both trees at every corner, against the
+0.26 ns limit of the 150 MHz grade (run F21, the project's clock slew
 check).
 
 6. Power and Supplies
 =====================
 
 The power on the sustained workload of the testbench at the typical corner
-(run R2 of release 1.4, sign-off's power check on the kit's Liberty
+(run F21 of release 1.6, sign-off's power check on the kit's Liberty
 revision 0.1.4, switching activity from the simulation of each level at the
 grade's period) is given in the following table.
 
 ==============================  ==========  ==========  ================================
 Level                           133.33 MHz  150 MHz     Note
 ==============================  ==========  ==========  ================================
-``tlc_slice``, one instance     44.3 mW     49.7 mW     13.0 and 14.6 mW in the SRAMs
-``tlc``, the top's own cells    91.0 mW     102.3 mW    13.8 and 15.5 mW in the clock tree
-``tlc``, with four partitions   268.0 mW    301.2 mW    the partitions by their own runs
+``tlc_slice``, one instance     44.5 mW     50.1 mW     the SRAMs included
+``tlc``, the top's own cells    89.5 mW     100.6 mW    the clock tree included
+``tlc``, with four partitions   267.7 mW    300.9 mW    the partitions by their own runs
 ==============================  ==========  ==========  ================================
 
-At 133.33 MHz release 1.4 takes 3.8 mW (1.4%) more than release 1.3
-(264.2 mW), for the faster arm sums and junction that the 150 MHz grade
-asks (1,154 more cells at the top). At 150 MHz the power grows with the
-clock, by 12.4%.
+At 150 MHz the power grows with the clock, by 12.4%.
 
 The top's figure for the partitions rests on their own runs, whose activity
 comes from the partition's testbench rather than from the top's, so it is an
 estimate. The supplies are ``VDD`` (1.2 V) and ``VSS``, on 65 and 66
 TopMetal2 lines of the top's grid, which chip assembly joins to its own
 grid or bumps. The static drop was fed over every one of those lines, not
-from bumps: 0.097% of the supply at the top and 0.030% in a partition at
-133.33 MHz, 0.109% and 0.034% at 150 MHz, against shares of 1.5% each.
+from bumps: 0.109% of the supply at the top and 0.028% in a partition at
+133.33 MHz, 0.123% and 0.031% at 150 MHz, against shares of 1.5% each.
 
 7. Fill and Density
 ===================
@@ -317,8 +314,9 @@ from bumps: 0.097% of the supply at the top and 0.030% in a partition at
 Neither level carries metal or active fill, and the kit's density rules were
 not run. The block keeps every cell row filled with plain filler cells, and
 fill and the density check are left to chip assembly, which fills the whole
-die at once. The kit's other DRC rules, the extra ones included, pass on both
-levels (run F14).
+die at once. The kit's other DRC rules pass on both levels (run F21, without
+the extra rules), and the whole deck with its extra rules passes on the GDS of
+both levels (run F22).
 
 8. Revisions and Spare Cells
 ============================
@@ -416,7 +414,7 @@ Scan ports in func and bist       3.0 ns each side      2.666 ns each side
 The chip must time these boundaries, its clock tree to the block's ``clk``
 pin and its own paths around the block at 6.666 ns with the 150 MHz
 constraints. The block's insertion delay is the same at both grades: the
-latest ``clk`` register lies 2.7 ns after the pin at slow and 1.26 ns at
+latest ``clk`` register lies 2.75 ns after the pin at slow and 1.29 ns at
 fast (Section 5). Scan shift stays at 20 MHz, and the memory BIST runs
 5,146 cycles at the core clock, 34.3 us at 150 MHz.
 
