@@ -3,9 +3,9 @@
    release16.rst : three faults mended in one new layout, release 1.6
    ===========================================================================
 
-===============================================================
-Runs Y1 to Y7, B2, R11 and F20 to F21: Release 1.6, Three Mends
-===============================================================
+====================================================================
+Runs Y1 to Y7, B2, R11, R12 and F20 to F23: Release 1.6, Three Mends
+====================================================================
 
 1. Aim
 ======
@@ -142,10 +142,43 @@ reset edge, hold        +0.355 (fast)       +0.355 (fast)
 =====================
 
 R11 (commit 04d6fd5) wrote the sign-off figures of both levels at both grades
-with ``signoff run --record``.
+with ``signoff run --record --only``. F20, one ``RELEASE=1 make signoff``
+from a clean checkout of that commit, passed 23 of 25 steps in 42 minutes:
+both partition sign-offs and every own check passed, and both top sign-offs
+passed every check but the record::
 
-F20 is one ``RELEASE=1 make signoff`` from a clean checkout of commit
-04d6fd5 with an empty build folder.
+    FAIL  record       20 of 21 items passed, 0 s
+            fail power_mw: 267.67, recorded as 89.497 (within 1.79)
+
+R11 had taken the top's power while the partitions' sign-off folders held
+their timing alone, so it counted the top's own cells. R12 took the figure
+again on F20's build with ``--only power --record`` (267.7 and 300.9 mW,
+commit 5be90a6).
+
+F21 is one ``RELEASE=1 make signoff`` from a clean checkout of commit 5be90a6
+with an empty build folder. Its synthesis netlists, the partition's DEF and
+GDS and the top's DEF are byte for byte F20's, and the top's GDS differs
+only in the dates of its records. It took 42 minutes and gave::
+
+    SIGNOFF PASS tlc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tlc_slice-150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tlc: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tlc-150: 32 passed; not applicable: frozen, rebuilt
+    signoff: 25 passed, 0 failed
+
+The release bars run the kit's DRC deck without its extra rules, so F22 ran
+``signoff run --only drc`` with each level's own configuration on F20's GDS,
+the whole deck of 862 rules::
+
+    PASS  drc          3 of 3 items passed, 705 s     (partition)
+    PASS  drc          3 of 3 items passed, 1994 s    (top)
+
+F23 ran ``make handoff`` on F21's build. At commit 5be90a6 it wrote a new
+scan chain table (the partition's chains now hold 707 and 708 flops), so
+its manifest named a changed tree. With the table committed (e31f1f6) it
+ran again in 51 s: every view of both levels, 24 constraint files and 12
+flat timing runs passing, 29 chains with 19,160 flops traced, and a
+manifest of 56 files naming e31f1f6 on a clean tree.
 
 6. Not checked, or weak
 =======================

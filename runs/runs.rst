@@ -152,6 +152,11 @@ Y5   2026-12-27  b77b55a  reset edge, flat        +0.091    0         +0.065    
 Y6   2026-12-27  a592384  partition routed        +0.429    0         +0.072     0          0    51.79%, die 1,609,749 um2; macro slack at 150 MHz +0.070
 Y7   2026-12-27  c2e5bb0  flat timing, both       +0.362    0         +0.060     0          0    51.94%; reset edge +0.465 at 150 MHz; macro slack +0.508
 R11  2026-12-27  04d6fd5  sign-off record pass    +0.423    0         +0.081     --         --   figures of both levels at both grades written by --record
+F20  2026-12-27  04d6fd5  make signoff, clean     +0.423    0         +0.081     --         0    RELEASE=1, 23 of 25 steps; the top's record failed on power at both grades, 42 min
+R12  2026-12-27  5be90a6  sign-off record pass    --        --        --         --         --   the top's power with its partitions, on F20's build
+F21  2026-12-27  5be90a6  make signoff, clean     +0.423    0         +0.081     --         0    RELEASE=1, 25 of 25 steps; PASS at both grades, 42 min
+F22  2026-12-27  04d6fd5  DRC, whole deck         --        --        --         --         0    862 rules on F20's GDS of both levels, 0 markers; 12 and 33 min
+F23  2026-12-27  e31f1f6  hand-off                --        --        --         --         --   make handoff on F21's build, both grades' constraints, manifest e31f1f6
 ===  ==========  =======  ======================  ========  ========  =========  =========  ===  ===================================================
 
 H1 to H10 give flat setup at slow and hold at fast at 150 MHz, on
@@ -226,7 +231,7 @@ committed flow.
   release 1.4.
 - ``release15.rst``: W1, W2, R10 and F17 to F19, the testbench at every phase
   of ``cfg_clk`` and release 1.5.
-- ``release16.rst``: Y1 to Y7, B2, R11 and F20 to F21, a tap access cut by a
+- ``release16.rst``: Y1 to Y7, B2, R11, R12 and F20 to F23, a tap access cut by a
   core reset, adaptation on repeated short frames, the reset edge timed, and
   release 1.6.
 - ``top_routing.rst``: T3 to T7, the top's scan chains, the congestion at the
