@@ -1143,7 +1143,7 @@ and removal, and every spare is held in place once legalized. The spares of
 the top take 2,367 cells (383 of them ties) and 23,377 um2; those of the
 partition 143 cells (26 ties) and 1,840 um2, the same in every instance. The
 partition's routed utilization, spares counted, is 51.94% against 52%, on a
-die of 1,609,749 um2.
+die of 1,609,757 um2.
 
 A spare flop (``sg13g2_dfrbpq_1``) has its clock pin on ``clk`` (``cfg_clk``
 for the register port's groups), so it is a sink of the clock tree from the

@@ -149,7 +149,7 @@ Y2   2026-12-27  --       top routed              --        --        --        
 Y3   2026-12-27  --       reset edge, flat        -2.015    --        --         0          0    tie net routed again; register, BIST and output fail at 150 MHz
 Y4   2026-12-27  --       reset edge, flat        -1.415    --        --         0          0    reset trees by place with a subtree for the timed clears
 Y5   2026-12-27  b77b55a  reset edge, flat        +0.091    0         +0.065     0          0    every class passes; partition 52.35%, die 1,617,000 um2
-Y6   2026-12-27  a592384  partition routed        +0.429    0         +0.072     0          0    51.79%, die 1,609,749 um2; macro slack at 150 MHz +0.070
+Y6   2026-12-27  a592384  partition routed        +0.429    0         +0.072     0          0    51.79%, die 1,609,757 um2; macro slack at 150 MHz +0.070
 Y7   2026-12-27  c2e5bb0  flat timing, both       +0.362    0         +0.060     0          0    51.94%; reset edge +0.465 at 150 MHz; macro slack +0.508
 R11  2026-12-27  04d6fd5  sign-off record pass    +0.423    0         +0.081     --         --   figures of both levels at both grades written by --record
 F20  2026-12-27  04d6fd5  make signoff, clean     +0.423    0         +0.081     --         0    RELEASE=1, 23 of 25 steps; the top's record failed on power at both grades, 42 min

@@ -57,7 +57,7 @@ both levels (run F22), and `make handoff` gives the views of both levels
   power check, and fails on release 1.5's RTL (`runs/release16.rst`);
 - the routing stage reroutes a net whose wire the sign-off extraction would
   read apart, which happened once to a spare tie net;
-- the partition's central gap is 124.32 um, for a die of 1,609,749 um2
+- the partition's central gap is 124.32 um, for a die of 1,609,757 um2
   under the 1,610,000 um2 goal at 51.94% utilization;
 - the metal-only ECO rehearsal, made on release 1.5's layout, stays in the
   tree but runs only at commit 0cba8cf ([eco/README.rst](eco/README.rst)).
@@ -128,7 +128,7 @@ uncertainty, in every mode.
 | Clock skew over every `clk` register | (reported) | 0.305 ns slow, 0.176 ns fast | same tree | 0.220 / 0.156 ns |
 | Clock transition, every corner and mode | at most 0.30 ns; 0.26 ns at 150 MHz (own limits) | 0.226 ns (own check) | 0.226 ns (own check) | 0.187 ns |
 | Macro-path setup slack | 300 ps in func | +1.342 ns (own check, reset edge included) | +0.508 ns | +1.334 / +0.500 ns, reset edge not timed |
-| Partition utilization, spares counted | 52% | 51.94%, die 1,609,749 um2 | same layout | 51.72%, die 1,605,283 um2 |
+| Partition utilization, spares counted | 52% | 51.94%, die 1,609,757 um2 | same layout | 51.72%, die 1,605,283 um2 |
 | Plain channels between partitions | at most 40 um | 8.16 um | same layout | 12.48 um |
 | Scan chains | at most 800 flops, identical in every instance | partition 5 x 707 to 708, top 8 x 615 to 616 and 79 on `cfg_clk`; every chain shifted in simulation | same | partition 5 x 704 to 705 |
 | Partition size | about 19,000 cells | 16,958 at synthesis | same | 16,769 |
