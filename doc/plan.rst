@@ -1216,10 +1216,12 @@ cells_moved     0        none
 nets_rerouted   35       (6R + B) x 5
 ==============  =======  ========================
 
-The rehearsal is signed off at both grades, ``tlc_rehearsal`` at 133.33 MHz
-and ``tlc_rehearsal-150`` at 150 MHz with that grade's constraints. Its
-netlist keeps the base's scan chains and is shifted through every chain in
-the own scan simulation, as the base's is.
+The rehearsal was made on release 1.5's layout and runs at commit 0cba8cf,
+where it is signed off at both grades, ``tlc_rehearsal`` at 133.33 MHz and
+``tlc_rehearsal-150`` at 150 MHz with that grade's constraints. Its netlist
+keeps the base's scan chains and is shifted through every chain in the own
+scan simulation, as the base's is. Later layouts keep its files outside the
+build.
 
 18. Speed Grades
 ================
