@@ -648,7 +648,10 @@ core reset.
 A core reset clears the generators, the frame state, the pipeline, the mean,
 the BIST controller and the register file (which returns to its reset values).
 ``clean_valid``, ``clean_i`` and ``clean_q`` are 0 from the third edge after
-``rst_n`` falls until the first sample after the reset reaches them.
+``rst_n`` falls until the first sample after the reset reaches them. After a
+core reset that acts for a single cycle as ``test_mode`` falls (Section 11),
+``clean_i`` and ``clean_q`` can be other than 0 on the one invalid sample
+before that first sample.
 Working taps clear to 0 and the sweep reloads them from profile 0, starting at
 slot 0 on the second edge after the partition's ``rst_n`` rises. A register
 port request that is still raised when the core leaves reset, because the core
